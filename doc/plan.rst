@@ -1,0 +1,293 @@
+Avulsion-XCOR plan
+==================
+
+Avulsion-XCOR is the delta-DOR cross-correlator block of the tracking-station
+correlator chip. It takes the recorded baseband of two stations, A and B,
+delays A by a residual delay that a delay model and a delay-lock tracker set,
+and correlates the delayed A against B at LAGS complex lags on every pair.
+Lag sums go into SRAM banks and leave east as packets on a 32-bit AXI4-Stream.
+B with its aligned A also leaves east, six cycles after it arrived, for the
+phase-calibration block. Configuration and status move over a byte-wide
+register ring on its own clock.
+
+The block is flat, on sky130hd, with a 75 MHz core clock ``clk`` and a
+12.5 MHz ring clock ``ring_clk``. It is laid out twice from one frozen,
+scan-stitched netlist: the base revision and the cut revision, whose outline
+loses a strip along the south edge. The ports, registers, packet and record
+formats are in the interface document. This document gives the arithmetic
+and the structure.
+
+Units
+-----
+
+========================  ==========================================================
+module                    job
+========================  ==========================================================
+``xcor``                  top: units, reset synchronizers, scan ports
+``xcor_input``            registers the station streams, forms pairs, counts pairing
+                          errors, blocks and sub-integrations, allocates slots and
+                          decides drops
+``xcor_model_port``       takes delay-model records and hands them to the NCO
+``xcor_delay_nco``        the delay d and its rate, the clamp, the read position
+``xcor_delay_buffer``     four 1024x8 macros, write of A and the four tap reads
+``xcor_interpolator``     four-tap interpolation at 64 phases
+``xcor_pair_out``         aligned pair to the east pins
+``xcor_subint_table``     per-slot packet header fields and the validity bookkeeping
+``xcor_lag_array``        four ``xcor_lag_group``, each LAGS/4 ``xcor_lag_cell``
+``xcor_bank_rmw``         one per group: read-modify-write of the group's dump
+                          registers into its 256x32 bank
+``xcor_tracker``          peak search, error, loop filter, on ``xcor_loop_mac``
+``xcor_readout``          packets on ``ro_*``, frees slots
+``xcor_ring_node``        ring frames, shadow registers and the status copy
+``xcor_config_cdc``       configuration to the core and status back
+``xcor_sram_1024x8``      wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+``xcor_sram_256x32``      wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8``
+``xcor_clock_gate``       wrapper of the kit's ``sdlclkp`` clock gate
+``xcor_sync``             two-flop synchronizer
+``xcor_reset_sync``       reset synchronizer with the test-mode bypass
+========================  ==========================================================
+
+The lag count is the top parameter ``LAGS``, legal from 24 to 40 in steps of
+4, so that each bank holds LAGS/4 lags. It is 32.
+
+Pipeline and latency
+--------------------
+
+A pair passes exactly six registers from the west pins to the east pins, on A's
+path and on B's.
+
+=====  =============================================  ==========================
+edge   A path                                         B path
+=====  =============================================  ==========================
+1      input register at the west edge                input register
+2      tap addresses into the delay macros (the       B stage 2
+       macros' own input registers), A written
+3      tap capture registers beside the macros        B stage 3
+4      interpolator products                          B stage 4
+5      interpolator sum, rounding and saturation      B stage 5
+6      output register at the east edge               output register
+=====  =============================================  ==========================
+
+The NCO add sits between edge 1 and edge 2 and is not pipelined, because the
+address must move on the very pair it delays. The path from the edge 5
+register to the east output register crosses the middle region and the bank
+cluster, about 1.6 mm, and has a whole cycle for it. A pair that is presented
+in cycle c is therefore on the east pins in cycle c + 6.
+
+The lag array takes A' and B from the edge 5 registers.
+
+Delay stage
+-----------
+
+Numbers
+~~~~~~~
+
+The delay is held as an unsigned fixed-point number D with 12 integer and 32
+fraction bits (D = d x 2^32). The delay-model rate R and the loop correction Y
+are signed integers in units of 2^-32 sample per pair. The limits are
+DMIN = 8 and DMAX = 4,080 samples. R is clipped to -2^30 to 2^30 when it is
+loaded and Y is held to -2^24 to 2^24.
+
+Sub-integration σ begins at pair n0(σ). Its delay rate is
+
+    r(σ) = R(σ) + c(σ)
+
+where R(σ) is the rate in force at n0(σ) and c(σ) is the loop correction Y as
+it stands when pair n0(σ) reaches the NCO, or 0 where a record with ``LOAD``
+is applied at n0(σ). r(σ) is fixed for the whole sub-integration.
+
+Delay of each pair
+~~~~~~~~~~~~~~~~~~
+
+For every pair n of σ, with r = r(σ):
+
+* the step is held, r_eff(n) = 0, when r > 0 and D(n) >= DMAX x 2^32 (the pair
+  is held at the upper limit), or when r < 0 and D(n) <= DMIN x 2^32 (held at
+  the lower limit),
+* otherwise r_eff(n) = r,
+* D(n + 1) = D(n) + r_eff(n).
+
+A record with ``LOAD`` applied at pair n sets D(n) = clip(delay, DMIN x 2^32,
+DMAX x 2^32) instead. The first record after ``rst_n`` is applied at the first
+pair after it, and later records at the first pair of the next
+sub-integration. The limits can be passed by less than one step, so D always
+lies between 7.74 and 4,080.26 samples.
+
+Read position and taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The write address of pair n is w = n mod 4,096, and A(n) is written there on
+edge 2. The read position is p(n) = n x 2^32 - D(n). Its integer part
+q = floor(p / 2^32) and its phase φ = the top six bits of its fraction select
+four taps, the A samples of pair numbers q - 1, q, q + 1 and q + 2, and one of
+64 coefficient sets. Buffer address t is in macro t mod 4 at row
+floor(t / 4) mod 1,024, so the four taps always lie in four different macros.
+Every tap is at least five pairs older than the pair being written, so port 1
+never reads the row that port 0 writes.
+
+As a check: with D = 100.25 samples at pair n = 1,000, p = 899.75, q = 899,
+φ = 48, and the taps are A(898) to A(901).
+
+Buffer fill
+~~~~~~~~~~~
+
+A'(n) is available when a model has been applied and
+
+    min(n, 4,096) >= floor(D(n) / 2^32) + 4
+
+which holds once enough pairs have been written since ``rst_n`` for all four
+taps. It then holds for good unless a later ``LOAD`` record lengthens the delay
+beyond what has been written. Pair n is driven east only when A'(n) is
+available (``FILLED``).
+
+Interpolator
+~~~~~~~~~~~~
+
+For phase φ (0 to 63) let f = φ / 64. The weights are the cubic
+convolution kernel with a = -1/2 (Catmull-Rom):
+
+    w(-1) = (-f^3 + 2 f^2 - f) / 2
+    w(0)  = (3 f^3 - 5 f^2 + 2) / 2
+    w(+1) = (-3 f^3 + 4 f^2 + f) / 2
+    w(+2) = (f^3 - f^2) / 2
+
+The coefficients are c(i) = round(128 w(i)) for i = -1, +1, +2, rounding
+halves away from zero, and c(0) = 128 - c(-1) - c(+1) - c(+2), so every set sums
+to 128 and phase 0 is (0, 128, 0, 0). They need nine bits with sign. Each of I
+and Q is
+
+    A' = sat( floor( (c(-1) x(q-1) + c(0) x(q) + c(+1) x(q+1) + c(+2) x(q+2) + 64) / 128 ) )
+
+where sat clips to -8 to 7. For example φ = 32 gives (-8, 72, 72, -8), and
+taps with I = (0, 4, 6, 0) give I' = floor((288 + 432 + 64) / 128) = 6.
+
+``model/coefficients.py`` computes the table, and ``rtl/xcor_coeff_rom.vh`` is
+generated from it.
+
+Lag array
+---------
+
+With C = LAGS/2, cell k (k = 0 to LAGS-1) multiplies A'(n + C - k) by the
+conjugate of B(n), so it holds lag k - C, and the centre cell k = C sees the
+pairing that goes east. Lower cells hold earlier A, so a peak at a cell above
+the centre means the delay is too short. For sub-integration s with B pairs n0
+to n1 = n0 + 256 N - 1, with a = A' and b = B:
+
+    I(k) = sum over n = n0..n1 of  aI(n+C-k) bI(n) + aQ(n+C-k) bQ(n)
+    Q(k) = sum over n = n0..n1 of  aQ(n+C-k) bI(n) - aI(n+C-k) bQ(n)
+
+A shifts along the cells on each pair and B is broadcast to a group, after a
+delay of C pairs that advances only on pairs. Each group adds one register
+on B, on A and on the block strobe, so group g works one cycle after group
+g - 1. A cell's accumulators are 17 bits: a block of 256 pairs lies in -28,672
+to 32,768 for I and -30,720 to 30,720 for Q. On the first pair of a block each
+cell moves its sums into its dump registers and restarts from that pair's
+product, so no pair is lost. The sums of cell k < C use A up to C pairs after
+n1, so a sub-integration is finished only when C pairs of the next one have
+arrived.
+
+Banks and slots
+---------------
+
+Group g (cells g LAGS/4 to (g+1) LAGS/4 - 1) owns bank g. A slot holds LAGS/2
+words of each bank, and there are S = min(16, floor(512 / LAGS)) slots (16 at
+32 lags, 12 at 40). Cell k's sums lie in bank g = floor(k / (LAGS/4)) at
+
+    address = slot x LAGS/2 + 2 (k mod LAGS/4) + (0 for I, 1 for Q)
+
+The bank engine has the 256 pairs of the next block, at least 256 cycles, for
+its LAGS/2 read-modify-writes on port 0. The first block of a sub-integration
+writes without reading. Port 1 serves the tracker and then the readout, which
+read only finished slots. Because the input stage decides the slot and the
+drop at group 0's boundary and the decision travels with the strobe, the four
+engines always agree on what a slot holds.
+
+A full-scale input (every sample -8-8j) gives 32,768 per block in I, so
+65,535 blocks stay inside a signed 32-bit word.
+
+Validity
+~~~~~~~~
+
+Sub-integration s is ``VALID`` when A' is available for every pair m from
+n0 - LAGS to n1 + C (so no m is negative). This keeps out sums that hold
+unwritten A, including the A still in the shift chain at n0 and the A taken
+after n1, and it covers a ``LOAD`` record that lengthens the delay
+mid-stream. The lag sums of a sub-integration that is not ``VALID`` are
+undefined.
+
+Tracker
+-------
+
+The tracker runs once for every finished sub-integration s. It starts after
+group 3 has written the last block of s and must finish before the first pair
+of s + 2 reaches the NCO, whatever the pattern of valid. At 32 lags and
+every cycle a pair, that leaves it about 180 cycles, and it takes at most 150
+(window 30 lags). It takes the gains and the window at its start, so it uses
+the configuration in force for sub-integration s + 1.
+
+The update for s is skipped, changing nothing, unless s is ``VALID`` and no
+delay was loaded after n0(s) up to and including n0(s + 1). Otherwise:
+
+1. Scale. Over cells k = lo - 1 to hi + 1, M is the OR of |I(k)| and |Q(k)|,
+   and sh = max(0, bitlength(M) - 15). Each sum is shifted right by sh with
+   sign (floor), which leaves 16 bits with sign.
+2. Power. P(k) = I'(k)^2 + Q'(k)^2 for k = lo - 1 to hi + 1, on the shared
+   multiply-accumulate.
+3. Peak. j is the lowest k in lo to hi with the largest P(k).
+4. Error. With S = P(j-1) + P(j) + P(j+1), the late-minus-early term is
+   F = trunc(256 (P(j+1) - P(j-1)) / S), rounded toward zero, and 0 where S is 0.
+   The error is E = 256 (j - C) + F, in units of 2^-8 sample.
+5. Loop filter. Y' = Y + a0 E + a1 E1, where E1 is the error of the last
+   update, and then the limits below. E1 becomes E.
+
+F is positive when the later lag holds more power. Both terms then ask for a
+longer delay, and the loop adds Y to the rate, so a positive error lengthens
+the delay. For example a true peak 0.3 sample above the centre cell of a
+triangular correlation gives F = trunc(256 x 0.09 / 0.58) = 39, so E = 39 and
+the delay grows toward the peak.
+
+When s was dropped the tracker runs a hold step instead, with E = 0:
+Y' = Y + a1 E1 and then E1 = 0. This takes the proportional part of the last
+error back out and keeps the learned rate, so a stalled readout costs output
+but not lock. The same skip rule applies.
+
+Limits. When the delay was at or past DMAX at n0(s + 1) an update that would
+raise Y is refused (Y' = Y), and when it was at or below DMIN one that would
+lower Y is refused. An update that moves away from the limit is always
+taken. Y' is then held to -2^24 to 2^24, which likewise never stops a move
+back from that limit. The error history E1 is updated in every case.
+
+The loop filter is the PI controller discretized with the bilinear
+transform, following the FPGA temperature-controller thesis, section 3.3.3:
+Y(k) = Y(k-1) + a0 E(k) + a1 E(k-1) with a0 = Kp + Ki T/2 and
+a1 = Ki T/2 - Kp. As in section 3.4.1 of that thesis, one multiply-accumulate
+unit is stepped by a small state machine through every product, here the lag
+powers as well as the two loop terms. T is the sub-integration time, so the
+host recomputes a0 and a1 when it changes N. The units of a0 and a1 are 2^-24
+sample per pair for each sample of error (a0 E is then in units of Y). The
+correction takes effect on the NCO at the first pair of s + 2. A loop gain
+per update of K = a0 x 256 N / 2^24 is a useful guide: K = 0.25 at N = 1
+needs a0 = 16,384.
+
+The peak j and the error E of the last update are kept for the ``PEAK``
+register.
+
+Clocks and resets
+-----------------
+
+``clk`` (75 MHz) clocks everything but the ring node and the ring half of
+the crossings, which run on ``ring_clk`` (12.5 MHz). The two are asynchronous.
+Configuration moves to the core by a four-phase handshake whose data the ring
+side holds stable until the core acknowledges it, and status moves back the
+same way. Each domain has its own reset synchronizer. In ``test_mode`` the
+internal reset of each domain follows its pin through a multiplexer after the
+synchronizer, so that shifting through the synchronizer flops never resets
+the chains. The lag groups and the banks are clock-gated when idle by
+``xcor_clock_gate``, whose test enable is ``test_mode``.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains on ``clk`` and one on
+``ring_clk``, so no chain crosses clocks. Scan is inserted and stitched once,
+and the stitched netlist is the frozen netlist for both revisions.
