@@ -156,7 +156,8 @@ sub-integration gets the next bank slot in turn (there are
 min(16, floor(512 / LAGS)) slots, 16 at 32 lags). A slot stays in use from the
 first pair of its sub-integration until the last word of its packet is taken.
 When the next slot is still in use at the first pair of a sub-integration, the
-whole sub-integration is dropped: it is not accumulated or sent, the drop
+whole sub-integration is dropped and takes no slot, so the one after it asks
+for the same slot again. A dropped sub-integration is not accumulated or sent, the drop
 count is incremented (saturating at 65,535) and the sticky bit ``DROP`` is set.
 Data that has not been read out is never overwritten. A dropped
 sub-integration still takes a sequence number, and the tracker runs its

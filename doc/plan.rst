@@ -253,7 +253,8 @@ but not lock. The same skip rule applies.
 
 Limits. When the delay was at or past DMAX at n0(s + 1) an update that would
 raise Y is refused (Y' = Y), and when it was at or below DMIN one that would
-lower Y is refused. An update that moves away from the limit is always
+lower Y is refused. The direction is that of the step a0 E + a1 E1 (a1 E1 for
+a hold step) before the hold below, and a zero step is taken. An update that moves away from the limit is always
 taken. Y' is then held to -2^24 to 2^24, which likewise never stops a move
 back from that limit. The error history E1 is updated in every case.
 
@@ -269,8 +270,9 @@ correction takes effect on the NCO at the first pair of s + 2. A loop gain
 per update of K = a0 x 256 N / 2^24 is a useful guide: K = 0.25 at N = 1
 needs a0 = 16,384.
 
-The peak j and the error E of the last update are kept for the ``PEAK``
-register.
+The peak j and the error E of the last full update are kept for the
+``PEAK`` register. A skipped update changes nothing, E1 included, and a
+``LOAD`` record clears Y and E1 but not ``PEAK``.
 
 Clocks and resets
 -----------------

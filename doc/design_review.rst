@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case that they worked through the plan, with the fix now in the
+specification and the test or run that covers it. A second review of the plan
+added the cases R-1 to R-6. Severity is serious where the block would give
+wrong results or lose data in normal use, and moderate where it fails at a
+limit or after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Valid high for 100 cycles, low for one, high again. An NCO stepped on
+       an earlier pair's valid sends B(100) with A(101), so 20% of pairs are
+       mispaired at 90% valid.
+     - serious
+     - No read-ahead. The NCO steps on the pair's own registered valid, and A
+       and B pass the same six registers.
+     - bench run ``gaps`` (random gaps and pairing errors, every pair and
+       packet against the model)
+   * - DR-2
+     - With B entering the array directly, the cells hold lags 0 to 31 and
+       the tracker pulls the peak to lag 16, leaving the east pairs 16
+       samples off.
+     - serious
+     - B enters the array through a delay of LAGS/2 pairs, so cell k holds
+       lag k - LAGS/2 and the centre cell sees the east pairing.
+     - bench run ``centre`` (peak on the centre cell, A on the east pins
+       equal to the delayed A)
+   * - DR-3
+     - A model 5 samples off puts the peak on lag 21 with early-minus-late
+       near 0, so the loop holds the wrong lag.
+     - serious
+     - The error is (j - LAGS/2) plus the fractional term.
+     - bench run ``pullin`` (centre lag within 20 updates)
+   * - DR-4
+     - With every slot full, a slot frees between group 0's and group 1's
+       boundary, so engine 0 drops a sub-integration that engines 1 to 3
+       keep.
+     - serious
+     - The slot and drop decision is made once at the input stage and
+       travels with the block strobe.
+     - bench runs ``stall`` and ``stall_edge`` (release of ``ro_tready`` in
+       every cycle around a boundary, packets compared by sequence number)
+   * - DR-5
+     - A 0 shifted into the reset synchronizer's output flop clears every
+       flop of the domain in mid-shift.
+     - serious
+     - In ``test_mode`` each domain's reset follows its pin through a
+       multiplexer after the synchronizer.
+     - scan-shift simulation through every chain (not yet written)
+   * - DR-6
+     - A saturated correction moves the delay from 2,048 to 4,095 in about
+       1.8 s, after which port 1 reads the address that port 0 writes.
+     - serious
+     - The delay is clamped to 8 to 4,080 samples on the registered value,
+       with sticky status, and tracker updates that push into the limit are
+       refused.
+     - bench run ``clamp``
+   * - DR-7
+     - A bank's read data facing the north edge sees 36 to 56 fF to the
+       nearest rows, over the 27.56 fF limit.
+     - serious
+     - Delay macros face port 1 to the central channel, rows are kept along
+       both sides of both clusters, and capture flops stand beside the pins.
+     - placed max-capacitance report and the floorplan check (not yet run)
+   * - DR-8
+     - The interpolator needs about 0.030 mm2 of a delay-cluster channel
+       that holds 0.035 mm2 in the cut revision.
+     - serious
+     - Only input registers, write path, capture flops and address drivers
+       stay in that channel. Each channel has a cell-area budget.
+     - placed density per channel in both revisions (not yet run)
+   * - DR-9
+     - A cut of 32.2 um is not a whole row, and straps offset from the cut's
+       core edge move every supply pin.
+     - serious
+     - The cut is a whole number of rows and keeps the base's coordinate
+       frame, rows, tracks and straps.
+     - edge comparison script (not yet written)
+   * - DR-10
+     - A round outline gives 43.3% in the base and 48.3% after the cut.
+     - moderate
+     - The base outline is sized from the measured area to at most 43.0%,
+       and the cut must stay at or below 48.0%.
+     - floorplan check on both revisions (not yet run)
+   * - DR-11
+     - The first record waits a whole sub-integration, the taps read
+       unwritten words, and X enters the NCO for good.
+     - moderate
+     - The first record is applied at once. Pairs are not driven and
+       sub-integrations are not ``VALID`` until the buffer holds their A,
+       and the tracker skips them.
+     - bench runs ``records`` and ``reset``, and the four-state simulation
+       (not yet written)
+   * - DR-12
+     - N = 65,536 overflows a bank word with a full-scale input.
+     - moderate
+     - N is a 16-bit field from 1 to 65,535 and 0 is refused.
+     - bench run ``ring`` (refusal of N = 0) and the arithmetic in the plan
+   * - DR-13
+     - Kp changed as two separate writes lets one update use the new a0 with
+       the old a1.
+     - moderate
+     - Shadow registers moved together by one commit at a sub-integration
+       boundary, and each update takes its gains at its start.
+     - bench run ``commit``
+   * - DR-14
+     - Stitching scan in each revision's placement gives two netlists.
+     - moderate
+     - Scan is stitched once and that netlist is frozen for both revisions.
+     - frozen-logic comparison in the cut revision's sign-off (not yet run)
+   * - R-1
+     - At the delay limit the integrator held its state, so an error of the
+       other sign could never free the loop.
+     - serious
+     - Only updates that push further into the active limit are refused,
+       for the delay and for the correction limit.
+     - bench run ``clamp``
+   * - R-2
+     - Early-minus-late had the opposite sign to the integer term, so the
+       loop hunted around half a sample.
+     - serious
+     - The fractional term is late minus early, (P(j+1) - P(j-1)) over the
+       sum of the three powers.
+     - bench run ``fraction`` (error settles near zero)
+   * - R-3
+     - The delay applied to each sub-integration was not reported, so the
+       differential delay was lost once the tracker centred both sources.
+     - serious
+     - Each packet carries the delay and the delay rate at its first pair.
+     - every packet header is compared with the model in every run
+   * - R-4
+     - With the readout stalled, the last correction kept moving the delay
+       until the peak left the lag window.
+     - serious
+     - Each dropped sub-integration runs a hold step with E = 0, which
+       removes the proportional part and keeps the learned rate.
+     - bench run ``stall``
+   * - R-5
+     - A later record that lengthens the delay makes the taps read unwritten
+       words while the sums stay marked valid.
+     - serious
+     - Buffer fill is checked on every pair, and a sub-integration is
+       ``VALID`` only if every pair from LAGS before it to LAGS/2 after it
+       had its A.
+     - bench run ``records``
+   * - R-6
+     - A refreshed record for the same source either loses the tracked
+       offset or can't switch sources.
+     - serious
+     - The record's ``LOAD`` bit chooses between loading the delay and
+       clearing the loop, and loading only the rate.
+     - bench run ``records``
