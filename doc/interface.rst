@@ -91,11 +91,15 @@ older A. The rate is added to the delay on every pair. A loaded delay outside
 -2^30 to 2^30 is clipped to it.
 
 The port holds one complete record. ``dm_ready`` is high while the port can take
-a word, which is whenever no complete record is waiting. A complete record is
-applied at the first pair of the next sub-integration and the port then takes
-words again. The only exception is the first record after ``rst_n``: it is
-applied at once, from the next pair, and it always loads delay and rate
-whatever its ``LOAD`` bit says. Before that record no pair is driven east and
+a word, which is whenever no complete record is waiting. A record whose last
+word is taken in cycle t is complete for pairs presented from cycle t + 1 on.
+It is applied at the first pair of the next sub-integration presented from
+then, and the port then takes words again. The only exception is the first
+record after ``rst_n``: it is applied at once, from the first pair presented
+from cycle t + 1, and it always loads delay and rate whatever its ``LOAD`` bit
+says. Its delay rate is its own rate with no correction. When it is applied in
+the middle of a sub-integration, that sub-integration's header keeps the
+values of its first pair. Before that record no pair is driven east and
 every sub-integration is marked not valid.
 
 A record with ``LOAD`` = 1 also clears the tracker's loop state (the
@@ -140,9 +144,10 @@ that started since ``rst_n``, dropped ones too, starting at 0, so a gap in the
 numbers shows a drop.
 
 A packet is streamed once its sub-integration is finished and the tracker has
-read it. A sub-integration is finished when LAGS/2 pairs of the next one have
-arrived, because the lags below the centre use A samples from after its last
-B sample. The words of a packet need not be consecutive in time. ``ro_tvalid``
+read it. A sub-integration is finished when LAGS/2 + 1 pairs of the next one
+have arrived. The lags below the centre use A samples up to LAGS/2 pairs after
+its last B sample, and the lag array moves the sums out on the pair after
+that. The words of a packet need not be consecutive in time. ``ro_tvalid``
 may fall between words only where the tracker holds the bank port, and never
 while a word waits for ``ro_tready``. Once ``ro_tvalid`` is high it stays high
 with the same word until it is taken.
@@ -157,7 +162,9 @@ min(16, floor(512 / LAGS)) slots, 16 at 32 lags). A slot stays in use from the
 first pair of its sub-integration until the last word of its packet is taken.
 When the next slot is still in use at the first pair of a sub-integration, the
 whole sub-integration is dropped and takes no slot, so the one after it asks
-for the same slot again. A dropped sub-integration is not accumulated or sent, the drop
+for the same slot again. A slot whose last word is taken in the cycle in which
+the first pair of a sub-integration is at the input register still counts as
+in use there. A dropped sub-integration is not accumulated or sent, the drop
 count is incremented (saturating at 65,535) and the sticky bit ``DROP`` is set.
 Data that has not been read out is never overwritten. A dropped
 sub-integration still takes a sequence number, and the tracker runs its
@@ -186,10 +193,11 @@ count one lower. A write or read frame whose hop count is zero is for this
 node: a write is performed and passed on as a write reply with the same data,
 and a read is passed on as a read reply whose data bytes are replaced by the
 register's value at the time that byte 1 arrived. Reply frames are passed on
-unchanged. A frame that is cut short (fewer than six bytes) is passed on as it
-came, with the hop count of a write or read frame lowered as usual when it is
-not for this node, and a write in it is not performed. Bytes after the sixth,
-before ``ring_in_valid`` falls, are passed on unchanged.
+unchanged. A frame that is cut short (fewer than six bytes) is passed on as
+far as it came and changed byte by byte as a whole frame would be, so one for
+this node leaves with its reply operation and, for a read, the register bytes
+that had been reached. A write in a cut frame is not performed. Bytes after
+the sixth, before ``ring_in_valid`` falls, are passed on unchanged.
 
 Registers
 ~~~~~~~~~
@@ -223,11 +231,12 @@ Illegal values are N = 0, and a window whose first cell is below 1, whose last
 cell is above LAGS-2, or whose first cell is above its last. ``GAIN_A0`` and
 ``GAIN_A1`` take bits [15:0] and ignore the rest.
 
-``COMMIT`` bit 0 reads 1 from a commit write until the core has taken the
-shadows, a few ring cycles later. A commit written while one is busy is
-ignored. Bit 1 of a ``COMMIT`` write clears the sticky status bits and both
-counts in the core when it arrives there, at once. Both bits may be set in
-one write.
+``COMMIT`` bit 0 reads 1 from a commit write until the ring side has seen the
+core take the shadows, a few ring cycles later. A commit written while one is
+busy is ignored. Bit 1 of a ``COMMIT`` write clears the sticky status bits and
+both counts in the core when it arrives there, at once, and reads as busy in
+bit 0 until then. Both bits may be set in one write, and a write with neither
+does nothing.
 
 ``STATUS`` bits, all from the core:
 
@@ -294,8 +303,9 @@ reset                  minimum length  what it does alone
                                        configuration back to its reset values. A packet in
                                        progress is cut off without ``ro_tlast``. The ring
                                        shadows keep their values, so the host must commit
-                                       again. A commit that was busy completes after the
-                                       release.
+                                       again. A commit that was busy is either completed
+                                       after the release or lost, and ``COMMIT`` bit 0
+                                       falls in both cases.
 ``ring_rst_n``         4 ``ring_clk``  clears the ring node: shadows to reset values, status
                        cycles          copy to 0, a frame in progress is lost. The core keeps
                                        its configuration and keeps running.
@@ -304,8 +314,9 @@ both                   4 ``ring_clk``  as both of the above
 =====================  ==============  ====================================================
 
 The two halves of each crossing recover when only one side is reset. A
-configuration transfer that the ring side had started completes once the core
-is out of reset. One that a ring reset cuts off is either applied whole or not
+configuration transfer that the ring side had started either completes once
+the core is out of reset or is lost, if the core had taken it just before its
+reset. One that a ring reset cuts off is either applied whole or not
 at all, because the ring side holds the data stable through its own reset. The
 memories keep their contents across a reset, but the block treats them as
 empty.

@@ -183,8 +183,8 @@ g - 1. A cell's accumulators are 17 bits: a block of 256 pairs lies in -28,672
 to 32,768 for I and -30,720 to 30,720 for Q. On the first pair of a block each
 cell moves its sums into its dump registers and restarts from that pair's
 product, so no pair is lost. The sums of cell k < C use A up to C pairs after
-n1, so a sub-integration is finished only when C pairs of the next one have
-arrived.
+n1, and the dump happens on the pair after that, so a sub-integration is
+finished only when C + 1 pairs of the next one have arrived.
 
 Banks and slots
 ---------------

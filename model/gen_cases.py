@@ -499,9 +499,7 @@ sub-integration was not dropped. Its gains are 0, so drops change nothing else.
 
 
 def main():
-    if os.path.isdir(ROOT):
-        shutil.rmtree(ROOT)
-    os.makedirs(ROOT)
+    os.makedirs(ROOT, exist_ok=True)
 
     phases = set()
     held = set()
@@ -509,6 +507,9 @@ def main():
     for build in CASES:
         case = build()
         check_timing(case)
+        folder = os.path.join(ROOT, case["name"])
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
         write_case(case)
         result = case["result"]
         phases |= {p for p in result.phases if p is not None}

@@ -311,7 +311,7 @@ def run(a_bytes, b_bytes, records, commits=(), dropped=(), lags=32):
         clamp_low |= sub.held_low
 
         # The update for sigma - 1 runs inside sigma and takes the configuration in force for it.
-        if sigma >= 1 and subs[sigma - 1].last_pair + centre < total:
+        if sigma >= 1 and subs[sigma - 1].last_pair + centre + 1 < total:
             finish_update(subs[sigma - 1], config, sub)
 
         first_pair = sub.last_pair + 1

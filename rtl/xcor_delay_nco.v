@@ -1,0 +1,190 @@
+// The delay NCO holds the delay D (12 integer and 32 fraction bits), reads the buffer
+// for each pair at p = n - D and then steps D by the rate of the sub-integration,
+// r = R + c, which is fixed at its first pair. The step is one add in one cycle and is
+// not pipelined, because the address must move on the very pair it delays. The clamp
+// looks only at the registered D or at flags that came with a loaded record.
+module xcor_delay_nco (
+  input clk,
+  input rst_n,
+
+  input pair,
+  input subint_start,
+  input [11:0] pair_index,
+  input pair_wrapped,
+
+  input apply,
+  input apply_load,
+  input [43:0] record_delay,
+  input record_at_high,
+  input record_at_low,
+  input [31:0] record_rate,
+  input model,
+
+  input [31:0] loop_y,
+  input status_clear,
+
+  output [39:0] tap_rows,
+  output [1:0] tap_base,
+  output [5:0] phase,
+  output filled,
+  output held_high,
+  output held_low,
+
+  output [31:0] rate,
+  output [31:0] start_delay,
+  output lim_high,
+  output lim_low,
+  output [31:0] status_delay,
+  output status_filled,
+  output clamp_high_sticky,
+  output clamp_low_sticky
+);
+
+  reg [43:0] delay_q;
+  reg [31:0] model_rate_q;
+  reg [31:0] rate_q;
+
+  // delay of this pair
+  wire [43:0] delay = apply_load ? record_delay : delay_q;
+  wire [11:0] delay_int = delay[43:32];
+  wire [31:0] delay_fraction = delay[31:0];
+
+  wire held_at_high = (delay_q[43:36] == 8'hFF);
+  wire held_at_low = (delay_q[43:35] == 9'd0) | ((delay_q[43:32] == 12'd8) & (delay_q[31:0] == 32'd0));
+  wire at_high = apply_load ? record_at_high : held_at_high;
+  wire at_low = apply_load ? record_at_low : held_at_low;
+
+  // rate of this pair: R + c at the first pair, else the held r
+  wire rate_update = subint_start | apply;
+  wire [31:0] model_rate = apply ? record_rate : model_rate_q;
+  wire [31:0] correction = apply_load ? 32'd0 : loop_y;
+  wire [31:0] step_main = rate_update ? model_rate : rate_q;
+  wire [31:0] step_extra = rate_update ? correction : 32'd0;
+  wire [31:0] step = step_main + step_extra;
+
+  wire step_up = ~step[31] & (step != 32'd0);
+  wire step_down = step[31];
+  wire hold_high = step_up & at_high;
+  wire hold_low = step_down & at_low;
+
+  // D + R + c in carry-save form, so that the first pair of a sub-integration costs
+  // no more than one adder. A loaded record has its own short sum, and the load
+  // select comes last, off the adder's path.
+  wire [43:0] add_b = {{12{step_main[31]}}, step_main};
+  wire [43:0] add_c = {{12{step_extra[31]}}, step_extra};
+  wire [43:0] save_sum = delay_q ^ add_b ^ add_c;
+  wire [42:0] carry_ab = delay_q[42:0] & add_b[42:0];
+  wire [42:0] carry_ac = delay_q[42:0] & add_c[42:0];
+  wire [42:0] carry_bc = add_b[42:0] & add_c[42:0];
+  wire [42:0] save_carry = carry_ab | carry_ac | carry_bc;
+  wire [43:0] held_stepped = save_sum + {save_carry, 1'b0};
+  wire [43:0] loaded_stepped = record_delay + {{12{record_rate[31]}}, record_rate};
+
+  // A zero step leaves D where it is whether held or not, so the hold selects skip
+  // the zero test and only the flags use it.
+  wire held_hold = step[31] ? held_at_low : held_at_high;
+  wire loaded_hold = record_rate[31] ? record_at_low : record_at_high;
+  wire [43:0] held_next = held_hold ? delay_q : held_stepped;
+  wire [43:0] loaded_next = loaded_hold ? record_delay : loaded_stepped;
+  wire [43:0] delay_next = apply_load ? loaded_next : held_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= 44'd0;
+      model_rate_q <= 32'd0;
+      rate_q <= 32'd0;
+    end else if (pair) begin
+      delay_q <= delay_next;
+      if (apply)
+        model_rate_q <= record_rate;
+      if (rate_update)
+        rate_q <= step;
+    end
+  end
+
+  // Tap rows. Macro m reads row (q + 2 - m) / 4 with q = w - D_int - (fraction != 0).
+  // The borrow enters as the adder's carry, and both delays are worked out in parallel
+  // so that the load select is the last gate before the macro pins.
+  wire held_borrow = (delay_q[31:0] != 32'd0);
+  wire loaded_borrow = (record_delay[31:0] != 32'd0);
+  wire [11:0] held_inverse = ~delay_q[43:32];
+  wire [11:0] loaded_inverse = ~record_delay[43:32];
+
+  genvar m;
+  generate
+    for (m = 0; m < 4; m = m + 1) begin : g_row
+      wire [11:0] write_offset = pair_index + 12'd2 - m;
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [12:0] held_position = {write_offset, 1'b1} + {held_inverse, ~held_borrow};
+      wire [12:0] loaded_position = {write_offset, 1'b1} + {loaded_inverse, ~loaded_borrow};
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign tap_rows[m*10 +: 10] = apply_load ? loaded_position[12:3] : held_position[12:3];
+    end
+  endgenerate
+
+  // q - 1 modulo 4 is the macro of the oldest tap
+  wire borrow = (delay_fraction != 32'd0);
+  wire [11:0] oldest_offset = pair_index - 12'd1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [12:0] oldest = {oldest_offset, 1'b1} + {~delay_int, ~borrow};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tap_base = oldest[2:1];
+  assign phase = ~delay_fraction[31:26] + {5'd0, (delay_fraction[25:0] == 26'd0)};
+
+  // buffer fill: min(n, 4096) >= D_int + 4, with a model applied
+  wire [12:0] needed = {1'b0, delay_int} + 13'd4;
+
+  assign filled = (model | apply) & (pair_wrapped | ({1'b0, pair_index} >= needed));
+  assign held_high = pair & hold_high;
+  assign held_low = pair & hold_low;
+
+  // values at the first pair, and status
+  reg [31:0] start_delay_q;
+  reg lim_high_q;
+  reg lim_low_q;
+  reg filled_q;
+  reg clamp_high_q;
+  reg clamp_low_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay_q <= 32'd0;
+      lim_high_q <= 1'b0;
+      lim_low_q <= 1'b0;
+      filled_q <= 1'b0;
+    end else if (pair) begin
+      filled_q <= filled;
+      if (subint_start) begin
+        start_delay_q <= delay[43:12];
+        lim_high_q <= at_high;
+        lim_low_q <= at_low;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_high_q <= 1'b0;
+      clamp_low_q <= 1'b0;
+    end else if (status_clear) begin
+      clamp_high_q <= 1'b0;
+      clamp_low_q <= 1'b0;
+    end else begin
+      if (held_high)
+        clamp_high_q <= 1'b1;
+      if (held_low)
+        clamp_low_q <= 1'b1;
+    end
+  end
+
+  assign rate = rate_q;
+  assign start_delay = start_delay_q;
+  assign lim_high = lim_high_q;
+  assign lim_low = lim_low_q;
+  assign status_delay = delay_q[43:12];
+  assign status_filled = filled_q;
+  assign clamp_high_sticky = clamp_high_q;
+  assign clamp_low_sticky = clamp_low_q;
+
+endmodule
