@@ -75,7 +75,7 @@
       "+test=records +seed=9",
       "+test=commit +seed=10",
       "+test=ring +seed=11",
-      "+test=reset +seed=12"
+      "+test=reset +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

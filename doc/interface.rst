@@ -47,8 +47,8 @@ Samples are 4-bit two's complement, so each component lies in -8 to 7. A
 transfer on ``dm_*`` or ``ro_*`` happens in a cycle where valid and ready are
 both high at the rising edge of ``clk``. The station streams have no ready.
 
-In functional use ``test_mode`` and ``scan_en`` are held at 0. ``scan_out`` is
-0 in functional use.
+In functional use ``test_mode`` and ``scan_en`` are held at 0, and
+``scan_out`` carries the last flop of each chain, which has no meaning there.
 
 Station streams and aligned pairs
 ---------------------------------

@@ -48,7 +48,9 @@ module                    job
 ========================  ==========================================================
 
 The lag count is the top parameter ``LAGS``, legal from 24 to 40 in steps of
-4, so that each bank holds LAGS/4 lags. It is 32.
+4, so that each bank holds LAGS/4 lags. It is 24, the count that comes
+nearest the planned 36,000 cells (see Sizes), which gives lags -12 to +11 and
+a tracker window of cells 1 to 22.
 
 Pipeline and latency
 --------------------
@@ -293,3 +295,35 @@ Scan
 Every flop is a scan flop. There are eight chains on ``clk`` and one on
 ``ring_clk``, so no chain crosses clocks. Scan is inserted and stitched once,
 and the stitched netlist is the frozen netlist for both revisions.
+
+Sizes
+-----
+
+The first synthesis of the whole block (ORFS synthesis, hierarchical, slow
+corner, the flow's settings) counted cells by unit as below, at 32 lags and
+then at 24. Every count includes the buffers that synthesis inserts, which
+are about 5% of the cells.
+
+===================================================  ===========  ===========
+unit                                                 32 lags      24 lags
+===================================================  ===========  ===========
+lag array (cells, groups, B delay)                   26,642       19,558
+bank engines (four)                                  3,424        2,948
+sub-integration table                                7,537        7,537
+tracker and loop MAC                                 8,337        8,490
+delay NCO                                            2,863        2,863
+interpolator                                         2,358        2,355
+input stage, model port, pair output                 1,401        1,394
+delay buffer control                                 444          444
+readout                                              1,900        2,038
+ring node and configuration crossing                 3,049        3,058
+reset synchronizers, clock gates, top                about 40     about 40
+total                                                58,024       50,754
+===================================================  ===========  ===========
+
+No legal lag count reaches 36,000, because the units other than the lag
+array came to about 31,000 cells against the architecture's 16,000. The
+table that carries each sub-integration's delay and rate to its packet
+(1,344 flops for 16 slots) had no line in that estimate. A lag costs about
+800 cells, so 24 lags is the nearest count. The synthesized area at 24 lags
+is given with the floorplan.

@@ -39,6 +39,9 @@ def clip(value, low, high):
     return max(low, min(high, value))
 
 
+LAGS = 24
+
+
 def slot_count(lags):
     return min(16, 512 // lags)
 
@@ -64,7 +67,7 @@ class Record:
 class Config:
     """Core configuration as one commit moves it: loop gains, lag window, N."""
 
-    def __init__(self, a0=0, a1=0, first=1, last=None, intlen=1, lags=32):
+    def __init__(self, a0=0, a1=0, first=1, last=None, intlen=1, lags=LAGS):
         self.a0 = a0
         self.a1 = a1
         self.first = first
@@ -179,7 +182,7 @@ class Result:
     pass
 
 
-def run(a_bytes, b_bytes, records, commits=(), dropped=(), lags=32):
+def run(a_bytes, b_bytes, records, commits=(), dropped=(), lags=LAGS):
     """Run the block over every pair.
 
     records: (sigma, Record) pairs, sigma None for the first record, applied at pair 0.
@@ -363,7 +366,7 @@ def selftest():
     assert interpolate((-8, -8, -8, -8), 40) == -8
     assert interpolate((0, 0, 0, 0), 63) == 0
 
-    # triangular correlation 0.3 sample above the centre cell
+    # triangular correlation 0.3 sample above the centre cell of a 32-lag window
     lags = 32
     powers_i = [0] * lags
     powers_q = [0] * lags

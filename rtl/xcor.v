@@ -1,6 +1,6 @@
 // Avulsion-XCOR delta-DOR cross-correlator
 module xcor #(
-  parameter LAGS = 32
+  parameter LAGS = 24
 ) (
   input clk,
   input rst_n,

@@ -3,10 +3,12 @@
 
 module xcor_tb;
 
-  localparam int LAGS = 32;
+  localparam int LAGS = 24;
   localparam int CENTRE = LAGS / 2;
-  localparam int SLOTS = 16;
+  localparam int SLOTS = (512 / LAGS < 16) ? 512 / LAGS : 16;
   localparam int PACKET_WORDS = 3 + 2 * LAGS;
+  localparam int FRESH_PAIRS = 2 * 256 + LAGS + 4;
+  localparam int STALL_PAIRS = SLOTS * 256 + LAGS + 16;
   localparam int CASE_WORDS = PACKET_WORDS + 1;
   localparam int MAX_PAIRS = 16384;
   localparam int MAX_SUBINTS = 64;
@@ -15,6 +17,7 @@ module xcor_tb;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
   localparam logic [31:0] ID_VALUE = {16'h5843, 8'(LAGS), 8'h01};
   localparam logic [31:0] WINDOW_RESET = {18'd0, 6'(LAGS - 2), 2'd0, 6'd1};
+  localparam logic [31:0] WINDOW_EDGE = {18'd0, 6'(LAGS - 2), 2'd0, 6'(LAGS - 2)};
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -126,21 +129,30 @@ module xcor_tb;
   int error_count = 0;
 
   // random streams, one per purpose so that each stays repeatable
-  int unsigned rng_station = 1;
-  int unsigned rng_ready = 2;
-  int unsigned rng_ring = 3;
-  int unsigned rng_clock = 4;
-  int unsigned rng_misc = 5;
+  localparam int RNG_STATION = 0;
+  localparam int RNG_READY = 1;
+  localparam int RNG_RING = 2;
+  localparam int RNG_CLOCK = 3;
+  localparam int RNG_MISC = 4;
+  int unsigned rng_state [5] = '{1, 2, 3, 4, 5};
 
-  function automatic int unsigned draw(inout int unsigned state);
+  function automatic int unsigned xorshift(input int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
     return state;
   endfunction
 
-  function automatic int unsigned draw_below(inout int unsigned state, input int unsigned limit);
-    return draw(state) % limit;
+  // The states live in one array and are never passed as inout arguments. Verilator 5.046 with
+  // --output-split-cfuncs turned a scalar state passed that way into a local of each process, so the
+  // stream restarted from 0 on every call.
+  function automatic int unsigned draw(input int stream);
+    rng_state[stream] = xorshift(rng_state[stream]);
+    return rng_state[stream];
+  endfunction
+
+  function automatic int unsigned draw_below(input int stream, input int unsigned limit);
+    return draw(stream) % limit;
   endfunction
 
   function automatic int unsigned seed_stream(input int unsigned salt);
@@ -148,7 +160,8 @@ module xcor_tb;
     state = (32'(seed) * 32'h9E37_79B9) ^ (salt * 32'h85EB_CA6B) ^ 32'h2545_F491;
     if (state == 0)
       state = 32'h1234_5678;
-    repeat (4) void'(draw(state));
+    repeat (4)
+      state = xorshift(state);
     return state;
   endfunction
 
@@ -189,7 +202,7 @@ module xcor_tb;
     wait (setup_done);
     #(ring_phase);
     forever begin
-      half = RING_PERIOD / 2.0 + ring_jitter * ((real'(draw_below(rng_clock, 2001)) - 1000.0) / 1000.0);
+      half = RING_PERIOD / 2.0 + ring_jitter * ((real'(draw_below(RNG_CLOCK, 2001)) - 1000.0) / 1000.0);
       #(half);
       ring_clk = ~ring_clk;
     end
@@ -401,15 +414,13 @@ module xcor_tb;
   function automatic void check_unknowns();
     if ($isunknown({pair_valid, ro_tvalid, dm_ready}) || (ro_tvalid === 1'b1 && $isunknown(ro_tlast)))
       fail("unknown value on a control output");
-    if (scan_out !== 9'd0)
-      fail($sformatf("scan_out is %h in functional use", scan_out));
   endfunction
 
   function automatic void drive_stations();
     int kind;
     logic [15:0] samples;
     presented_now = -1;
-    samples = 16'(draw(rng_station));
+    samples = 16'(draw(RNG_STATION));
     kind = 0;
     if (!rst_n) begin
       if (reset_junk_on)
@@ -423,9 +434,9 @@ module xcor_tb;
           gap_left = gap_left - 1;
           kind = 0;
         end else begin
-          case (draw_below(rng_station, 100))
+          case (draw_below(RNG_STATION, 100))
             0: begin
-              gap_left = int'(draw_below(rng_station, 40));
+              gap_left = int'(draw_below(RNG_STATION, 40));
               kind = 0;
             end
             1, 2, 3, 4, 5, 6, 7, 8, 9, 10: kind = 0;
@@ -433,7 +444,7 @@ module xcor_tb;
             default: kind = 1;
           endcase
         end
-      end else if (errors_pending > 0 && draw_below(rng_station, 64) == 0) begin
+      end else if (errors_pending > 0 && draw_below(RNG_STATION, 64) == 0) begin
         kind = 2;
         errors_pending = errors_pending - 1;
       end
@@ -530,8 +541,8 @@ module xcor_tb;
       READY_EDGE: edge_step();
       default: begin
         if (ready_run == 0) begin
-          ready_level = draw_below(rng_ready, 100) < 70;
-          ready_run = 1 + int'(draw_below(rng_ready, 12));
+          ready_level = draw_below(RNG_READY, 100) < 70;
+          ready_run = 1 + int'(draw_below(RNG_READY, 12));
         end
         ready_run = ready_run - 1;
         ro_tready <= ready_level;
@@ -816,7 +827,7 @@ module xcor_tb;
     ->ring_frame_sent;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
-    ring_in_data = 8'(draw(rng_ring));
+    ring_in_data = 8'(draw(RNG_RING));
   endtask
 
   task automatic ring_frame(input logic [1:0] op, input int hop, input logic [7:0] address,
@@ -829,7 +840,7 @@ module xcor_tb;
     tx_bytes[4] = data[15:8];
     tx_bytes[5] = data[7:0];
     for (int i = 6; i < 16; i++)
-      tx_bytes[i] = 8'(draw(rng_ring));
+      tx_bytes[i] = 8'(draw(RNG_RING));
     ring_send(length);
     ring_release();
   endtask
@@ -844,7 +855,7 @@ module xcor_tb;
     tx_bytes[0] = {OP_READ, 6'd0};
     tx_bytes[1] = address;
     for (int i = 2; i < 16; i++)
-      tx_bytes[i] = 8'(draw(rng_ring));
+      tx_bytes[i] = 8'(draw(RNG_RING));
     ring_send(6);
     // The reply ends two edges after its last byte went in; an earlier frame may end in between.
     guard = 0;
@@ -884,12 +895,12 @@ module xcor_tb;
     logic [7:0] address;
     int length;
     int kind;
-    data = draw(rng_ring);
-    address = 8'(draw(rng_ring));
-    kind = int'(draw_below(rng_ring, 11));
+    data = draw(RNG_RING);
+    address = 8'(draw(RNG_RING));
+    kind = int'(draw_below(RNG_RING, 11));
     case (kind)
       0, 1: begin
-        case (draw_below(rng_ring, 8))
+        case (draw_below(RNG_RING, 8))
           0: address = REG_ID;
           1: address = REG_GAIN_A0;
           2: address = REG_GAIN_A1;
@@ -901,16 +912,16 @@ module xcor_tb;
         endcase
         ring_frame(OP_READ, 0, address, data, 6);
       end
-      2: ring_frame(OP_READ, 0, 8'(REG_STATUS + draw_below(rng_ring, 6)), data, 6);
-      3, 4: ring_frame(2'(draw_below(rng_ring, 2)), 1 + int'(draw_below(rng_ring, 63)), address, data, 6);
-      5: ring_frame(2'(2 + draw_below(rng_ring, 2)), int'(draw_below(rng_ring, 64)), address, data, 6);
-      6: ring_frame(2'(draw_below(rng_ring, 2)), 1 + int'(draw_below(rng_ring, 63)), address, data,
-                    1 + int'(draw_below(rng_ring, 5)));
-      7: ring_frame(OP_READ, 0, REG_ID, data, 1 + int'(draw_below(rng_ring, 5)));
-      8: ring_frame(2'(draw_below(rng_ring, 4)), 1 + int'(draw_below(rng_ring, 63)), address, data,
-                    7 + int'(draw_below(rng_ring, 6)));
+      2: ring_frame(OP_READ, 0, 8'(REG_STATUS + draw_below(RNG_RING, 6)), data, 6);
+      3, 4: ring_frame(2'(draw_below(RNG_RING, 2)), 1 + int'(draw_below(RNG_RING, 63)), address, data, 6);
+      5: ring_frame(2'(2 + draw_below(RNG_RING, 2)), int'(draw_below(RNG_RING, 64)), address, data, 6);
+      6: ring_frame(2'(draw_below(RNG_RING, 2)), 1 + int'(draw_below(RNG_RING, 63)), address, data,
+                    1 + int'(draw_below(RNG_RING, 5)));
+      7: ring_frame(OP_READ, 0, REG_ID, data, 1 + int'(draw_below(RNG_RING, 5)));
+      8: ring_frame(2'(draw_below(RNG_RING, 4)), 1 + int'(draw_below(RNG_RING, 63)), address, data,
+                    7 + int'(draw_below(RNG_RING, 6)));
       default: begin
-        length = 7 + int'(draw_below(rng_ring, 4));
+        length = 7 + int'(draw_below(RNG_RING, 4));
         ring_frame(OP_READ, 0, REG_ID, data, length);
       end
     endcase
@@ -920,7 +931,7 @@ module xcor_tb;
     ring_background_running = 1'b1;
     while (ring_background_on) begin
       ring_background_frame();
-      ring_idle(int'(draw_below(rng_ring, 6)));
+      ring_idle(int'(draw_below(RNG_RING, 6)));
     end
     ring_background_running = 1'b0;
   endtask
@@ -980,7 +991,7 @@ module xcor_tb;
     end
     @(negedge clk);
     dm_valid = 1'b0;
-    dm_data = draw(rng_misc);
+    dm_data = draw(RNG_MISC);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1119,7 +1130,7 @@ module xcor_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // reset helpers
+  // resets
   // ---------------------------------------------------------------------------
 
   task automatic wait_core_release();
@@ -1153,7 +1164,7 @@ module xcor_tb;
 
   task automatic pulse_core_reset(input int cycles);
     @(negedge clk);
-    #(clk_period * (0.05 + 0.4 * real'(draw_below(rng_misc, 1000)) / 1000.0));
+    #(clk_period * (0.05 + 0.4 * real'(draw_below(RNG_MISC, 1000)) / 1000.0));
     rst_n = 1'b0;
     pairs_on = 1'b0;
     hold_core_cycles(cycles);
@@ -1162,7 +1173,7 @@ module xcor_tb;
 
   task automatic pulse_ring_reset(input int cycles);
     @(negedge ring_clk);
-    #(RING_PERIOD * (0.05 + 0.4 * real'(draw_below(rng_misc, 1000)) / 1000.0));
+    #(RING_PERIOD * (0.05 + 0.4 * real'(draw_below(RNG_MISC, 1000)) / 1000.0));
     ring_rst_n = 1'b0;
     hold_ring_cycles(cycles);
     ring_rst_n = 1'b1;
@@ -1170,7 +1181,7 @@ module xcor_tb;
 
   task automatic pulse_both_resets(input int ring_cycles);
     @(negedge ring_clk);
-    #(RING_PERIOD * (0.05 + 0.4 * real'(draw_below(rng_misc, 1000)) / 1000.0));
+    #(RING_PERIOD * (0.05 + 0.4 * real'(draw_below(RNG_MISC, 1000)) / 1000.0));
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     pairs_on = 1'b0;
@@ -1263,7 +1274,7 @@ module xcor_tb;
       end
       if (background) begin
         ring_background_frame();
-        ring_idle(int'(draw_below(rng_ring, 8)));
+        ring_idle(int'(draw_below(RNG_RING, 8)));
       end else begin
         ring_idle(1);
       end
@@ -1293,7 +1304,7 @@ module xcor_tb;
       @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (1 + draw_below(rng_misc, 5))
+    repeat (1 + draw_below(RNG_MISC, 5))
       @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1487,7 +1498,7 @@ module xcor_tb;
     ring_read(REG_GAIN_A1, value);
     ring_write(REG_WINDOW, 32'h0000_0F0F);
     ring_read(REG_WINDOW, value);
-    ring_write(REG_WINDOW, 32'h0000_1E1E);
+    ring_write(REG_WINDOW, WINDOW_EDGE);
     ring_read(REG_WINDOW, value);
     ring_write(REG_WINDOW, 32'h0000_0101);
     ring_read(REG_WINDOW, value);
@@ -1511,11 +1522,11 @@ module xcor_tb;
     expect_register(REG_COMMIT, 32'd2, 32'hFFFF_FFFF, "COMMIT written with neither bit, refused kept");
     ring_write(REG_GAIN_A0, 32'h0000_0042);
     expect_refused(1'b0, "refused cleared by a legal write");
-    ring_write(REG_WINDOW, 32'h0000_1E00);
+    ring_write(REG_WINDOW, {18'd0, 6'(LAGS - 2), 2'd0, 6'd0});
     expect_refused(1'b1, "first cell 0");
     ring_write(REG_INTLEN, 32'h0000_0002);
     expect_refused(1'b0, "legal INTLEN");
-    ring_write(REG_WINDOW, 32'h0000_1F01);
+    ring_write(REG_WINDOW, {18'd0, 6'(LAGS - 1), 2'd0, 6'd1});
     expect_refused(1'b1, "last cell LAGS-1");
     ring_write(REG_GAIN_A1, 32'h0000_0007);
     ring_write(REG_WINDOW, 32'h0000_3F01);
@@ -1619,6 +1630,8 @@ module xcor_tb;
       fail($sformatf("record into an empty port taken only at pair %0d", next_pair));
     for (int boundary = 1; boundary <= 2; boundary++) begin
       dm_send_record(32'd0, 32'd0, 32'd0);
+      $display("record behind a waiting one taken %0d cycles after pair %0d was presented",
+               dm_first_word_cycle - pair_cycle[512 * boundary], 512 * boundary);
       if (dm_first_word_cycle <= pair_cycle[512 * boundary] || dm_first_word_cycle > pair_cycle[512 * boundary] + 8)
         fail($sformatf("record taken at cycle %0d, but the waiting one was applied with pair %0d at cycle %0d",
                        dm_first_word_cycle, 512 * boundary, pair_cycle[512 * boundary]));
@@ -1646,9 +1659,9 @@ module xcor_tb;
     ready_mode = READY_LOW;
     dm_send_record(case_records[1], case_records[2], case_records[3]);
     errors_pending = 5;
-    pair_stop = SLOTS * 256 + 40;
+    pair_stop = STALL_PAIRS;
     pairs_on = 1'b1;
-    wait_pairs(SLOTS * 256 + 40);
+    wait_pairs(STALL_PAIRS);
     repeat (400)
       @(posedge clk);
     if (errors_pending != 0)
@@ -1714,8 +1727,8 @@ module xcor_tb;
 
   task automatic junk_records();
     while (junk_on && rst_n) begin
-      dm_send_record({draw(rng_misc) & 32'h8000_0FFF}, draw(rng_misc), draw(rng_misc) >>> 4);
-      repeat (draw_below(rng_misc, 50))
+      dm_send_record({draw(RNG_MISC) & 32'h8000_0FFF}, draw(RNG_MISC), draw(RNG_MISC) >>> 4);
+      repeat (draw_below(RNG_MISC, 50))
         @(posedge clk);
     end
   endtask
@@ -1725,14 +1738,14 @@ module xcor_tb;
   task automatic junk_ring();
     logic [31:0] data;
     while (ring_junk_on && ring_rst_n) begin
-      data = draw(rng_ring);
-      case (draw_below(rng_ring, 8))
+      data = draw(RNG_RING);
+      case (draw_below(RNG_RING, 8))
         0: ring_write(REG_GAIN_A0, data);
         1: ring_write(REG_GAIN_A1, data);
-        2: ring_write(REG_WINDOW, {18'd0, 6'(1 + draw_below(rng_ring, 40)), 2'd0, 6'(draw_below(rng_ring, 31))});
+        2: ring_write(REG_WINDOW, {18'd0, 6'(1 + draw_below(RNG_RING, LAGS + 8)), 2'd0, 6'(draw_below(RNG_RING, LAGS))});
         3: ring_write(REG_INTLEN, {31'd0, data[0]});
         4: ring_write(REG_COMMIT, {30'd0, data[1:0]});
-        5: ring_frame(OP_WRITE, 0, REG_GAIN_A1, data, 1 + int'(draw_below(rng_ring, 5)));
+        5: ring_frame(OP_WRITE, 0, REG_GAIN_A1, data, 1 + int'(draw_below(RNG_RING, 5)));
         default: ring_background_frame();
       endcase
     end
@@ -1767,8 +1780,15 @@ module xcor_tb;
   localparam int TRIAL_GAIN_A0 = 5;
   localparam int TRIAL_GAIN_A1 = -3;
 
+  // Both trial windows leave out the centre cell, so each moves the peak away from the reset window's.
+  localparam int LATE_FIRST = CENTRE + 4;
+  localparam int LATE_LAST = LAGS - 4;
+  localparam int EARLY_FIRST = 2;
+  localparam int EARLY_LAST = CENTRE - 2;
+
   function automatic logic [31:0] trial_window(input int trial);
-    return (trial % 2 == 0) ? {18'd0, 6'd28, 2'd0, 6'd20} : {18'd0, 6'd14, 2'd0, 6'd2};
+    return (trial % 2 == 0) ? {18'd0, 6'(LATE_LAST), 2'd0, 6'(LATE_FIRST)}
+                            : {18'd0, 6'(EARLY_LAST), 2'd0, 6'(EARLY_FIRST)};
   endfunction
 
   // The update of sub-integration 1 shows the configuration in force: reset values, or the committed one whole.
@@ -1778,7 +1798,7 @@ module xcor_tb;
     int polls;
     int set;
     set = trial % 2;
-    wait_pairs(540);
+    wait_pairs(FRESH_PAIRS);
     peak = 32'd0;
     polls = 0;
     while (peak[5:0] == 6'd0 && polls < 40) begin
@@ -1830,7 +1850,7 @@ module xcor_tb;
       centre_record();
       wait_not_busy(what);
     join
-    centre_pairs(540, 1'b0);
+    centre_pairs(FRESH_PAIRS, 1'b0);
     trial_outcome(what, offset);
   endtask
 
@@ -1856,7 +1876,7 @@ module xcor_tb;
     wait_ring_release();
     wait_not_busy(what);
     ring_idle(20);
-    fresh_centre(540, 1'b0);
+    fresh_centre(FRESH_PAIRS, 1'b0);
     trial_outcome(what, offset);
   endtask
 
@@ -1868,10 +1888,11 @@ module xcor_tb;
     // expected tracker results for sub-integration 1 of the centre case
     compute_lags(256, 511);
     tracker_error(1, LAGS - 2, peak_old, error_old);
-    tracker_error(20, 28, peak_new[0], error_new[0]);
-    tracker_error(2, 14, peak_new[1], error_new[1]);
-    $display("sub-integration 1: reset window peak %0d error %0d, window 20..28 peak %0d error %0d, window 2..14 peak %0d error %0d",
-             peak_old, error_old, peak_new[0], error_new[0], peak_new[1], error_new[1]);
+    tracker_error(LATE_FIRST, LATE_LAST, peak_new[0], error_new[0]);
+    tracker_error(EARLY_FIRST, EARLY_LAST, peak_new[1], error_new[1]);
+    $display("sub-integration 1: reset window peak %0d error %0d, window %0d..%0d peak %0d error %0d, window %0d..%0d peak %0d error %0d",
+             peak_old, error_old, LATE_FIRST, LATE_LAST, peak_new[0], error_new[0], EARLY_FIRST, EARLY_LAST, peak_new[1],
+             error_new[1]);
 
     // both resets from power-up at their minimum length, junk on every input
     reset_junk_on = 1'b1;
@@ -1888,7 +1909,7 @@ module xcor_tb;
     fork
       begin
         wait_core_release();
-        fresh_centre(540, 1'b1);
+        fresh_centre(FRESH_PAIRS, 1'b1);
       end
       begin
         wait_ring_release();
@@ -1899,12 +1920,12 @@ module xcor_tb;
     // rst_n alone in mid-traffic while the ring carries frames
     start_ring_background();
     pair_stop = 3000;
-    wait_pairs(700 + int'(draw_below(rng_misc, 300)));
+    wait_pairs(700 + int'(draw_below(RNG_MISC, 300)));
     reset_junk_on = 1'b1;
     pulse_core_reset(4);
     reset_junk_on = 1'b0;
     wait_core_release();
-    fresh_centre(540, 1'b1);
+    fresh_centre(FRESH_PAIRS, 1'b1);
 
     // ring_rst_n alone in mid-traffic while the core keeps going
     pair_stop = 1700;
@@ -1941,13 +1962,13 @@ module xcor_tb;
 
     // both together at their minimum length
     pair_stop = 3000;
-    wait_pairs(1800 + int'(draw_below(rng_misc, 200)));
+    wait_pairs(1800 + int'(draw_below(RNG_MISC, 200)));
     stop_ring_background();
     pulse_both_resets(4);
     fork
       begin
         wait_core_release();
-        fresh_centre(540, 1'b1);
+        fresh_centre(FRESH_PAIRS, 1'b1);
       end
       begin
         wait_ring_release();
@@ -1957,19 +1978,19 @@ module xcor_tb;
 
     // from a random state: rst_n alone, ring_rst_n alone, both
     junk_phase_start();
-    repeat (300 + draw_below(rng_misc, 300))
+    repeat (300 + draw_below(RNG_MISC, 300))
       @(posedge clk);
     junk_on = 1'b0;
     ring_junk_on = 1'b0;
     pulse_core_reset(4);
     junk_phase_stop();
     wait_core_release();
-    fresh_centre(540, 1'b1);
+    fresh_centre(FRESH_PAIRS, 1'b1);
     ring_read(REG_GAIN_A0, value);
     ring_read(REG_WINDOW, value);
 
     junk_phase_start();
-    repeat (300 + draw_below(rng_misc, 300))
+    repeat (300 + draw_below(RNG_MISC, 300))
       @(posedge clk);
     ring_junk_on = 1'b0;
     pulse_ring_reset(4);
@@ -1980,10 +2001,10 @@ module xcor_tb;
     pulse_core_reset(4);
     junk_phase_stop();
     wait_core_release();
-    fresh_centre(540, 1'b1);
+    fresh_centre(FRESH_PAIRS, 1'b1);
 
     junk_phase_start();
-    repeat (300 + draw_below(rng_misc, 300))
+    repeat (300 + draw_below(RNG_MISC, 300))
       @(posedge clk);
     junk_on = 1'b0;
     ring_junk_on = 1'b0;
@@ -1992,7 +2013,7 @@ module xcor_tb;
     fork
       begin
         wait_core_release();
-        fresh_centre(540, 1'b1);
+        fresh_centre(FRESH_PAIRS, 1'b1);
       end
       begin
         wait_ring_release();
@@ -2014,7 +2035,7 @@ module xcor_tb;
     write_trial_shadows(0);
     ring_write(REG_COMMIT, 32'd1);
     wait_not_busy("commit after the trials");
-    fresh_centre(540, 1'b0);
+    fresh_centre(FRESH_PAIRS, 1'b0);
     trial_new = 0;
     trial_old = 0;
     trial_outcome("commit after the trials", 0);
@@ -2064,11 +2085,8 @@ module xcor_tb;
       core_trials = 36;
     if (!$value$plusargs("ring_trials=%d", ring_trials))
       ring_trials = 48;
-    rng_station = seed_stream(1);
-    rng_ready = seed_stream(2);
-    rng_ring = seed_stream(3);
-    rng_clock = seed_stream(4);
-    rng_misc = seed_stream(5);
+    for (int stream = 0; stream < 5; stream++)
+      rng_state[stream] = seed_stream(stream + 1);
     for (int i = 0; i < 2; i++) begin
       computed_words[i] = 0;
       for (int word = 0; word < PACKET_WORDS; word++)
