@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs a check on its bad case under tests/cases and passes only if the check rejects it:
+# expect_failure.sh scan_bad | four_state_bad
+set -euo pipefail
+
+name=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+work=build/checks/$name
+rm -rf "$work"
+mkdir -p "$work"
+
+case $name in
+  scan_bad)
+    scan_db=${XCOR_SCAN_DB:-build/flow/scan/xcor_scan.odb}
+    chain_list=${XCOR_SCAN_CHAINS:-${scan_db%.odb}.chains}
+    XCOR_GOOD_DB=$scan_db XCOR_BAD_NETLIST=$work/xcor_scan.v \
+      openroad -no_init -exit "$cases/scan_bad/skip_flop.tcl" > "$work/edit.log" 2>&1
+    grep 'chain 3 now runs' "$work/edit.log"
+    if "$root/scripts/scan_shift.sh" "$work/xcor_scan.v" "$chain_list" "$work" > "$work/check.log" 2>&1; then
+      echo "scan_shift passed a netlist with a broken chain"
+      exit 1
+    fi
+    # Only chain 3 may fail, or the check is failing for some other reason.
+    grep '^scan chain 3:.*FAIL$' "$work/check.log"
+    grep '^scan: 8 passed, 1 failed$' "$work/check.log"
+    ;;
+  four_state_bad)
+    cp -r "$root/rtl" "$work/rtl"
+    patch -s -p1 -d "$work" < "$cases/four_state_bad/pending_without_reset.patch"
+    mapfile -t sources < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    if FOUR_STATE_WORK=$work "$root/scripts/four_state.sh" "${sources[@]/#/$work/}" > "$work/check.log" 2>&1; then
+      echo "four_state passed RTL with an unreset control flop"
+      exit 1
+    fi
+    grep '^four-state: dm_ready unknown at [1-9].*FAIL$' "$work/check.log"
+    grep '^four-state: [0-9]* passed, [1-9][0-9]* failed$' "$work/check.log"
+    ;;
+  *)
+    echo "no bad case named $name"
+    exit 1
+    ;;
+esac
+echo "$name: the check rejected the bad input as expected"
