@@ -230,6 +230,11 @@ module xcor_tb;
   longint last_out_cycle = -1;
   longint pair_cycle [MAX_PAIRS];
 
+  // delay-model words taken
+  int dm_words_taken = 0;
+  longint dm_word_cycle = 0;
+  longint dm_first_word_cycle = 0;
+
   // station traffic
   bit pairs_on = 1'b0;
   bit gaps_on = 1'b0;
@@ -557,7 +562,7 @@ module xcor_tb;
     else if (core_rise_edges < 3)
       core_rise_edges = core_rise_edges + 1;
     // The sample at this edge is the cycle before it, and the logic leaves reset on the second edge after rst_n rises.
-    core_quiet = !rst_n || core_rise_edges <= 2;
+    core_quiet = !core_started || !rst_n || core_rise_edges <= 2;
     if (!rst_n)
       flush_core_checks();
     if (core_quiet) begin
@@ -569,14 +574,17 @@ module xcor_tb;
       check_pairs();
       check_stream();
     end
+    if (dm_valid === 1'b1 && dm_ready === 1'b1) begin
+      dm_words_taken = dm_words_taken + 1;
+      dm_word_cycle = core_cycle;
+    end
     drive_stations();
     drive_ready();
     if (!rst_n)
       core_started = 1'b1;
   end
 
-  // Reset assertion is asynchronous. From a random start the power-up reset may act only on the first clock
-  // edge, because a synchronized reset net that starts low never falls, so nothing is judged before that edge.
+  // reset assertion is asynchronous
   always @(negedge rst_n) begin
     #0.5;
     if (core_started && !rst_n && (pair_valid !== 1'b0 || ro_tvalid !== 1'b0 || dm_ready !== 1'b0))
@@ -769,7 +777,7 @@ module xcor_tb;
       ring_rise_edges = 0;
     else if (ring_rise_edges < 3)
       ring_rise_edges = ring_rise_edges + 1;
-    ring_quiet = !ring_rst_n || ring_rise_edges <= 2;
+    ring_quiet = !ring_started || !ring_rst_n || ring_rise_edges <= 2;
     check_ring_output();
 
     // frames on ring_out
@@ -790,7 +798,7 @@ module xcor_tb;
     // the node captures from the third edge after ring_rst_n rises
     if (!ring_rst_n)
       model_reset();
-    if (ring_rst_n && ring_rise_edges >= 3) begin
+    if (ring_started && ring_rst_n && ring_rise_edges >= 3) begin
       ring_model_step();
     end else begin
       expect_valid = 1'b0;
@@ -822,8 +830,9 @@ module xcor_tb;
       ring_in_valid = 1'b1;
       ring_in_data = tx_bytes[i % 16];
     end
+    // edge that takes the last byte
+    tx_end_cycle = ring_cycle + 1;
     @(posedge ring_clk);
-    tx_end_cycle = ring_cycle;
     ->ring_frame_sent;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
@@ -860,7 +869,7 @@ module xcor_tb;
     // The reply ends two edges after its last byte went in; an earlier frame may end in between.
     guard = 0;
     while (rx_end_cycle <= tx_end_cycle && guard < 8) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
       guard = guard + 1;
     end
     value = {rx_frame[2], rx_frame[3], rx_frame[4], rx_frame[5]};
@@ -952,44 +961,41 @@ module xcor_tb;
   // delay-model port
   // ---------------------------------------------------------------------------
 
-  int dm_words_taken = 0;
-  longint dm_first_word_cycle = 0;
-
-  // Words change on the falling edge of clk. A reset on the way abandons the record.
+  // Words change on the falling edge of clk, where the clocked block has already counted the transfer of
+  // the edge before. A reset on the way abandons the record.
   task automatic dm_send_record(input logic [31:0] word0, input logic [31:0] word1, input logic [31:0] word2);
     logic [31:0] words [3];
+    int taken;
     int guard;
     words[0] = word0;
     words[1] = word1;
     words[2] = word2;
+    @(negedge clk);
     for (int i = 0; i < 3; i++) begin
-      @(negedge clk);
       if (!rst_n) begin
         dm_valid = 1'b0;
         return;
       end
       dm_valid = 1'b1;
       dm_data = words[i];
+      taken = dm_words_taken;
       guard = 0;
       do begin
-        @(posedge clk);
+        @(negedge clk);
         guard = guard + 1;
-        if (!rst_n) begin
-          @(negedge clk);
-          dm_valid = 1'b0;
-          return;
-        end
-      end while (dm_ready !== 1'b1 && guard < 100000);
-      if (guard >= 100000) begin
+      end while (dm_words_taken == taken && rst_n && guard < 100000);
+      if (!rst_n) begin
+        dm_valid = 1'b0;
+        return;
+      end
+      if (dm_words_taken == taken) begin
         fail("dm_ready stayed low");
         dm_valid = 1'b0;
         return;
       end
-      dm_words_taken = dm_words_taken + 1;
       if (i == 0)
-        dm_first_word_cycle = core_cycle;
+        dm_first_word_cycle = dm_word_cycle;
     end
-    @(negedge clk);
     dm_valid = 1'b0;
     dm_data = draw(RNG_MISC);
   endtask
@@ -1146,19 +1152,26 @@ module xcor_tb;
   endtask
 
   // A reset is held for its length in time and for as many rising edges of its clock, whichever ends later.
+  // The edge count ends a quarter period late, so that a release never falls on a rising edge.
   task automatic hold_core_cycles(input int cycles);
     fork
       #(clk_period * cycles);
-      repeat (cycles)
-        @(posedge clk);
+      begin
+        repeat (cycles)
+          @(posedge clk);
+        #(clk_period * 0.25);
+      end
     join
   endtask
 
   task automatic hold_ring_cycles(input int cycles);
     fork
       #(RING_PERIOD * cycles);
-      repeat (cycles)
-        @(posedge ring_clk);
+      begin
+        repeat (cycles)
+          @(posedge ring_clk);
+        #(RING_PERIOD * 0.25);
+      end
     join
   endtask
 
@@ -1206,7 +1219,7 @@ module xcor_tb;
     int waited;
     waited = 0;
     while (!received[serial] && waited < cycles) begin
-      @(posedge clk);
+      @(negedge clk);
       waited = waited + 1;
     end
     if (!received[serial])
@@ -1215,6 +1228,14 @@ module xcor_tb;
 
   task automatic wait_pairs(input int count);
     wait (next_pair >= count);
+    @(negedge clk);
+  endtask
+
+  // Traffic starts on a falling edge, away from the clocked block that presents the pairs.
+  task automatic start_pairs(input int count);
+    @(negedge clk);
+    pair_stop = count;
+    pairs_on = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1290,6 +1311,7 @@ module xcor_tb;
     for (int s = SLOTS; s <= edge_last_boundary; s++) begin
       wait (next_pair >= int'(case_starts[s]) + 170);
       ring_read(REG_COUNTS, value);
+      @(negedge clk);
       feedback_dropped = int'(value[31:16]) > drops;
       drops = int'(value[31:16]);
       feedback_boundary = s;
@@ -1398,8 +1420,7 @@ module xcor_tb;
       end
     join
 
-    pair_stop = case_np;
-    pairs_on = 1'b1;
+    start_pairs(case_np);
     fork
       case_records_process();
       case_ring_process(ready_mode != READY_EDGE);
@@ -1619,8 +1640,7 @@ module xcor_tb;
     computed_words[0] = 3;
     computed_words[1] = PACKET_WORDS;
     dm_send_record(case_records[1], case_records[2], case_records[3]);
-    pair_stop = 1300;
-    pairs_on = 1'b1;
+    start_pairs(1300);
 
     // Rate refreshes with the same rate change nothing on the pins. The port holds one record, so the next
     // one is taken only once the waiting one has been applied at a boundary.
@@ -1656,11 +1676,11 @@ module xcor_tb;
     wait_not_busy("commit N = 1");
     begin_fresh(PACKETS_CASE);
     packet_strict = 1'b0;
+    @(negedge clk);
     ready_mode = READY_LOW;
     dm_send_record(case_records[1], case_records[2], case_records[3]);
     errors_pending = 5;
-    pair_stop = STALL_PAIRS;
-    pairs_on = 1'b1;
+    start_pairs(STALL_PAIRS);
     wait_pairs(STALL_PAIRS);
     repeat (400)
       @(posedge clk);
@@ -1676,6 +1696,7 @@ module xcor_tb;
     expect_register(REG_STATUS, 32'h30, 32'hFFFF_FFFF, "STATUS after the clear");
     expect_register(REG_COUNTS, 32'd0, 32'hFFFF_FFFF, "COUNTS after the clear");
     expect_register(REG_COMMIT, 32'd0, 32'hFFFF_FFFF, "COMMIT after the clear");
+    @(negedge clk);
     ready_mode = READY_RANDOM;
     wait_packet(SLOTS - 1, 8000, "draining every slot");
     for (int s = 0; s < SLOTS; s++)
@@ -1707,8 +1728,7 @@ module xcor_tb;
   endtask
 
   task automatic centre_pairs(input int pairs, input bit wait_done);
-    pair_stop = pairs;
-    pairs_on = 1'b1;
+    start_pairs(pairs);
     if (wait_done) begin
       wait_pairs(pairs);
       wait_packet(1, 2000, "fresh start");
@@ -1717,12 +1737,7 @@ module xcor_tb;
 
   task automatic fresh_centre(input int pairs, input bit wait_done);
     centre_record();
-    pair_stop = pairs;
-    pairs_on = 1'b1;
-    if (wait_done) begin
-      wait_pairs(pairs);
-      wait_packet(1, 2000, "fresh start");
-    end
+    centre_pairs(pairs, wait_done);
   endtask
 
   task automatic junk_records();
@@ -1742,7 +1757,8 @@ module xcor_tb;
       case (draw_below(RNG_RING, 8))
         0: ring_write(REG_GAIN_A0, data);
         1: ring_write(REG_GAIN_A1, data);
-        2: ring_write(REG_WINDOW, {18'd0, 6'(1 + draw_below(RNG_RING, LAGS + 8)), 2'd0, 6'(draw_below(RNG_RING, LAGS))});
+        2: ring_write(REG_WINDOW, {18'd0, 6'(1 + draw_below(RNG_RING, LAGS + 8)), 2'd0,
+                                   6'(draw_below(RNG_RING, LAGS))});
         3: ring_write(REG_INTLEN, {31'd0, data[0]});
         4: ring_write(REG_COMMIT, {30'd0, data[1:0]});
         5: ring_frame(OP_WRITE, 0, REG_GAIN_A1, data, 1 + int'(draw_below(RNG_RING, 5)));
@@ -1890,9 +1906,9 @@ module xcor_tb;
     tracker_error(1, LAGS - 2, peak_old, error_old);
     tracker_error(LATE_FIRST, LATE_LAST, peak_new[0], error_new[0]);
     tracker_error(EARLY_FIRST, EARLY_LAST, peak_new[1], error_new[1]);
-    $display("sub-integration 1: reset window peak %0d error %0d, window %0d..%0d peak %0d error %0d, window %0d..%0d peak %0d error %0d",
-             peak_old, error_old, LATE_FIRST, LATE_LAST, peak_new[0], error_new[0], EARLY_FIRST, EARLY_LAST, peak_new[1],
-             error_new[1]);
+    $display("sub-integration 1: reset window peak %0d error %0d, window %0d..%0d peak %0d error %0d, %s",
+             peak_old, error_old, LATE_FIRST, LATE_LAST, peak_new[0], error_new[0],
+             $sformatf("window %0d..%0d peak %0d error %0d", EARLY_FIRST, EARLY_LAST, peak_new[1], error_new[1]));
 
     // both resets from power-up at their minimum length, junk on every input
     reset_junk_on = 1'b1;
@@ -1919,7 +1935,7 @@ module xcor_tb;
 
     // rst_n alone in mid-traffic while the ring carries frames
     start_ring_background();
-    pair_stop = 3000;
+    start_pairs(3000);
     wait_pairs(700 + int'(draw_below(RNG_MISC, 300)));
     reset_junk_on = 1'b1;
     pulse_core_reset(4);
@@ -1979,7 +1995,7 @@ module xcor_tb;
     // from a random state: rst_n alone, ring_rst_n alone, both
     junk_phase_start();
     repeat (300 + draw_below(RNG_MISC, 300))
-      @(posedge clk);
+      @(negedge clk);
     junk_on = 1'b0;
     ring_junk_on = 1'b0;
     pulse_core_reset(4);
@@ -1991,7 +2007,7 @@ module xcor_tb;
 
     junk_phase_start();
     repeat (300 + draw_below(RNG_MISC, 300))
-      @(posedge clk);
+      @(negedge clk);
     ring_junk_on = 1'b0;
     pulse_ring_reset(4);
     wait_ring_release();
@@ -2005,7 +2021,7 @@ module xcor_tb;
 
     junk_phase_start();
     repeat (300 + draw_below(RNG_MISC, 300))
-      @(posedge clk);
+      @(negedge clk);
     junk_on = 1'b0;
     ring_junk_on = 1'b0;
     pulse_both_resets(4);
@@ -2022,6 +2038,7 @@ module xcor_tb;
     join
 
     // a reset in each cycle of a configuration transfer
+    @(negedge clk);
     ready_mode = READY_HIGH;
     write_trial_shadows(0);
     for (int offset = 0; offset < core_trials; offset++)
@@ -2112,12 +2129,16 @@ module xcor_tb;
       "reset": watchdog = 60000.0 + 2500.0 * (core_trials + ring_trials);
       default: watchdog = 60000.0;
     endcase
-    // Both resets fall before the first clock edge, so the asynchronous reset acts on a random start state.
-    #0.5;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // Both pins start high with the clocks running and fall once each synchronizer has passed a 1, so the
+    // reset acts on a random start state. A synchronized reset net that started low would never fall, and
+    // the flops on gated clocks, which see no edge while the core is in reset, would keep their start values.
     #0.5;
     setup_done = 1'b1;
+    repeat (3)
+      @(posedge ring_clk);
+    #(RING_PERIOD * 0.25);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     fork
       begin
         #(watchdog * clk_period + (test_name == "ring" || test_name == "reset" ? 0.0 : 3.0 * clk_period * MAX_PAIRS));
