@@ -45,11 +45,19 @@ module xcor_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_RELEASE = 3;
   localparam int READY_EDGE = 4;
+  localparam int READY_TAIL = 5;
 
   // packet checking modes
   localparam int PACKETS_SHAPE = 0;
   localparam int PACKETS_CASE = 1;
   localparam int PACKETS_COMPUTED = 2;
+
+  // Tail sweep. Every packet is held with a few words left and released a few pairs later than the one
+  // before, so that in some packet the last words meet the tracker's bank reads.
+  localparam int TAIL_HELD = PACKET_WORDS - 7;
+  localparam int TAIL_FIRST = 20;
+  localparam int TAIL_STEP = 5;
+  localparam int TAIL_PACKETS = 34;
 
   // stall sweep states
   localparam int EDGE_FILL = 0;
@@ -238,6 +246,7 @@ module xcor_tb;
   // station traffic
   bit pairs_on = 1'b0;
   bit gaps_on = 1'b0;
+  bit alternate_on = 1'b0;
   bit junk_on = 1'b0;
   bit reset_junk_on = 1'b0;
   int next_pair = 0;
@@ -263,6 +272,7 @@ module xcor_tb;
   bit packet_strict = 1'b0;
   int last_sequence = -1;
   bit received [MAX_SUBINTS];
+  logic [3:0] received_flags [MAX_SUBINTS];
   int packets_taken = 0;
   logic [31:0] computed_packets [2][PACKET_WORDS];
   int computed_words [2];
@@ -374,8 +384,10 @@ module xcor_tb;
     if (serial <= last_sequence)
       fail($sformatf("packet %0d follows packet %0d", serial, last_sequence));
     last_sequence = serial;
-    if (serial < MAX_SUBINTS)
+    if (serial < MAX_SUBINTS) begin
       received[serial] = 1'b1;
+      received_flags[serial] = packet_words[0][3:0];
+    end
     case (packet_mode)
       PACKETS_CASE:
         if (serial < case_nfin)
@@ -434,7 +446,9 @@ module xcor_tb;
       kind = 3;
     end else if (pairs_on && next_pair < pair_stop) begin
       kind = 1;
-      if (gaps_on) begin
+      if (alternate_on && core_cycle[0]) begin
+        kind = 0;
+      end else if (gaps_on) begin
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
           kind = 0;
@@ -538,12 +552,20 @@ module xcor_tb;
     endcase
   endfunction
 
+  // Packet s is released while the tracker works on sub-integration s + 1. N = 1 with a pair on every
+  // cycle, so s + 2 starts at pair 256 (s + 2).
+  function automatic int tail_release(input int serial);
+    return 256 * (serial + 2) + TAIL_FIRST + TAIL_STEP * (serial % TAIL_PACKETS);
+  endfunction
+
   function automatic void drive_ready();
     case (ready_mode)
       READY_HIGH: ro_tready <= 1'b1;
       READY_LOW: ro_tready <= 1'b0;
       READY_RELEASE: ro_tready <= next_pair >= release_pair;
       READY_EDGE: edge_step();
+      READY_TAIL:
+        ro_tready <= packet_length != TAIL_HELD || next_pair >= tail_release(int'(packet_words[0][31:16]));
       default: begin
         if (ready_run == 0) begin
           ready_level = draw_below(RNG_READY, 100) < 70;
@@ -967,6 +989,7 @@ module xcor_tb;
     logic [31:0] words [3];
     int taken;
     int guard;
+    longint previous_cycle;
     words[0] = word0;
     words[1] = word1;
     words[2] = word2;
@@ -993,8 +1016,13 @@ module xcor_tb;
         dm_valid = 1'b0;
         return;
       end
+      // No record is complete once word 0 is in, so dm_ready must take the rest back to back.
       if (i == 0)
         dm_first_word_cycle = dm_word_cycle;
+      else if (dm_word_cycle != previous_cycle + 1)
+        fail($sformatf("dm_ready low inside a record: word %0d taken %0d cycles after word %0d", i,
+                       dm_word_cycle - previous_cycle, i - 1));
+      previous_cycle = dm_word_cycle;
     end
     dm_valid = 1'b0;
     dm_data = draw(RNG_MISC);
@@ -1623,6 +1651,10 @@ module xcor_tb;
     wait_core_release();
     wait_not_busy("commit after the core reset");
 
+    // a clear alone sends no shadows, so N = 2 stays pending although the INTLEN shadow holds 3
+    ring_write(REG_COMMIT, 32'd2);
+    wait_not_busy("clear with a commit pending");
+
     // the first commit (N = 2) must be the one in force
     begin_fresh(PACKETS_COMPUTED);
     compute_lags(512, 1023);
@@ -1714,6 +1746,51 @@ module xcor_tb;
     start_ring_background();
     ring_idle(60);
     stop_ring_background();
+
+    // readout held near the end of each packet while the tracker reads the banks
+    pulse_core_reset(4);
+    wait_core_release();
+    begin_fresh(PACKETS_CASE);
+    packet_strict = 1'b0;
+    @(negedge clk);
+    ready_mode = READY_TAIL;
+    dm_send_record(case_records[1], case_records[2], case_records[3]);
+    start_pairs(256 * (TAIL_PACKETS + 2));
+    wait_pairs(256 * (TAIL_PACKETS + 2));
+    wait_packet(TAIL_PACKETS - 1, 2000, "tail sweep");
+    for (int s = 0; s < TAIL_PACKETS; s++)
+      if (!received[s])
+        fail($sformatf("packet %0d missing in the tail sweep", s));
+
+    // The next packet now waits for a release that never comes, so rst_n cuts it off mid-packet.
+    repeat (200)
+      @(posedge clk);
+    if (!ro_tvalid || ro_tready)
+      fail("no packet held before the core reset");
+    pulse_core_reset(4);
+    wait_core_release();
+    @(negedge clk);
+    ready_mode = READY_RANDOM;
+    fresh_centre(FRESH_PAIRS, 1'b1);
+
+    // A first record applied at pair 300 leaves sub-integration 1 not VALID and 2 VALID, however late
+    // their packets are read.
+    pulse_core_reset(4);
+    wait_core_release();
+    begin_fresh(PACKETS_SHAPE);
+    pair_check_on = 1'b0;
+    @(negedge clk);
+    ready_mode = READY_LOW;
+    start_pairs(1100);
+    wait_pairs(300);
+    dm_send_record(case_records[1], case_records[2], case_records[3]);
+    wait_pairs(1100);
+    @(negedge clk);
+    ready_mode = READY_HIGH;
+    wait_packet(2, 2000, "first record at pair 300");
+    if (received_flags[1][0] !== 1'b0 || received_flags[2][0] !== 1'b1)
+      fail($sformatf("VALID of packets 1 and 2 is %b and %b after a first record at pair 300, expected 0 and 1",
+                     received_flags[1][0], received_flags[2][0]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1976,10 +2053,17 @@ module xcor_tb;
     wait_pairs(1700);
     wait_packet(4, 2000, "core through the ring reset");
 
-    // both together at their minimum length
+    // The status copy restarts from 0 at a ring reset and is then refreshed from the running core.
     pair_stop = 3000;
     wait_pairs(1800 + int'(draw_below(RNG_MISC, 200)));
     stop_ring_background();
+    pulse_ring_reset(4);
+    wait_ring_release();
+    expect_register(REG_DELAY, 32'd0, 32'hFFFF_FFFF, "DELAY copy in the first ring cycle after a ring reset");
+    ring_idle(30);
+    expect_register(REG_DELAY, 32'h02D0_0000, 32'hFFFF_FFFF, "DELAY copy refreshed after a ring reset");
+
+    // both together at their minimum length
     pulse_both_resets(4);
     fork
       begin
@@ -2058,6 +2142,20 @@ module xcor_tb;
     trial_outcome("commit after the trials", 0);
     if (trial_new != 1)
       fail("commit after the reset trials not applied");
+
+    // the same with a pair on every second cycle only
+    pulse_core_reset(4);
+    wait_core_release();
+    ring_write(REG_COMMIT, 32'd1);
+    wait_not_busy("commit before pairs on every second cycle");
+    alternate_on = 1'b1;
+    fresh_centre(FRESH_PAIRS, 1'b0);
+    trial_new = 0;
+    trial_old = 0;
+    trial_outcome("pairs on every second cycle", 0);
+    alternate_on = 1'b0;
+    if (trial_new != 1)
+      fail("commit not applied with pairs on every second cycle");
   endtask
 
   // ---------------------------------------------------------------------------
