@@ -1,0 +1,126 @@
+Verification
+============
+
+The block is checked against the specification in three ways. A bit-exact
+reference model (``model/xcor_model.py``) works at the level of pairs and
+generates the expected outputs of each test case. A self-checking testbench
+(``tb/xcor_tb.sv``), written from the specification and not from the RTL,
+drives only the ports and compares everything the block sends with the
+model. The ``signoff`` command then judges the bench, coverage, mutants and,
+on the netlists, gate-level simulation. A few scripts of our own cover what
+``signoff`` does not measure.
+
+Model and cases
+---------------
+
+``model/gen_cases.py`` builds the cases under ``tests/cases/`` from fixed
+seeds and checks what each one promises before it writes anything (the
+pull-in converges within 20 updates, the stall drops exactly sub-integrations
+16 to 20, both clamps are reached, every interpolator phase is used).
+Rerunning it rebuilds the folder identically. The model has a self-test of
+the plan's worked examples (``python3 model/xcor_model.py --selftest``).
+
+Testbench runs
+--------------
+
+Each run is one entry of ``design.json``, run by ``signoff`` on Verilator.
+The bench checks every east pair and its six-cycle latency, every packet word
+by sequence number, the AXI4-Stream rules, and the status registers read over
+the ring at the end.
+
+===============  ===========================================================
+run              what it covers
+===============  ===========================================================
+``workload``     sustained traffic with valid on every cycle, the loop
+                 pulling in a 0.4-sample model error, and the figures
+                 ``pairs_per_cycle`` and ``pair_latency_cycles``; its
+                 activity is the one used for power
+``gaps``         random valid gaps and pairing errors (DR-1)
+``centre``       a known integer delay, peak on the centre cell and A on the
+                 east pins equal to the delayed A (DR-2)
+``pullin``       a model 5 samples off that must reach the centre cell
+                 (DR-3)
+``fraction``     a 0.3-sample error that must settle near zero (R-2)
+``stall``        ``ro_tready`` low until every slot is full, dropped
+                 sub-integrations and the tracker's hold step (DR-4, R-4)
+``stall_edge``   ``ro_tready`` released in each cycle around a boundary,
+                 packets compared by sequence number and the drop count
+                 checked (DR-4)
+``clamp``        the delay driven to both limits and away from the upper
+                 one by the loop (DR-6, R-1)
+``records``      the first record at the shortest delay, a refill that
+                 empties the buffer, a rate-only refresh and a source switch
+                 (DR-11, R-5, R-6)
+``commit``       changes of N, window and gains at stated boundaries, one
+                 landing while a tracker update runs (DR-13)
+``ring``         every register, refusals (N = 0, illegal windows), busy
+                 commits, status clear, hop counts, replies, cut and long
+                 frames, record-port timing, readout stalls that meet the
+                 tracker's bank reads (DR-12)
+``reset``        each reset alone in mid-traffic with an access in the first
+                 cycle after it, resets at their minimum length alone and
+                 together from a random start, and a reset in each cycle of
+                 a configuration transfer, which must then be applied whole
+                 or not at all (DR-11)
+===============  ===========================================================
+
+Results
+-------
+
+These figures come from ``signoff run signoff/xcor.toml --only
+lock,design,bench,coverage,mutants`` on the RTL at 24 lags.
+
+=============================  ===========  ==========
+check                          result       bar
+=============================  ===========  ==========
+bench runs                     12 of 12     all
+lines covered                  98.8%        90%
+branches covered               98.1%        90%
+mutants caught                 30 of 30     26 of 30
+control mutants caught         17 of 20     14 of 20
+=============================  ===========  ==========
+
+Three control mutants survive. Each leaves the behaviour that the
+specification defines at the ports unchanged, which was worked through for
+each, so no port-level test can catch it:
+
+* ``fifo_count`` of the readout without its reset. A legal reset holds
+  ``ro_tvalid`` low for at least six edges, which drains the four-word FIFO
+  before anything reads the count.
+* The tracker's window register loaded on every cycle instead of at the start
+  of an update. The window changes only at the first pair of a
+  sub-integration, and an update runs inside the sub-integration after the one
+  it measures and ends before the next boundary, so the window never changes
+  under an update.
+* The status snapshot loaded on every cycle but the intended one. Each
+  snapshot is still taken in one cycle, so the copy is only fresher. Whether
+  it is stable while the ring side samples it is a question for the crossing
+  check, not for a zero-delay simulation.
+
+Own checks
+----------
+
+==============================  ==================================================
+script                          what it checks
+==============================  ==================================================
+``scripts/scan_shift.sh``       a pattern shifted through each of the nine chains
+                                of a netlist arrives after exactly the chain's
+                                length, with no unknown bit
+``scripts/four_state.sh``       in a four-state Icarus simulation of the RTL or a
+                                netlist, no control output is unknown at any edge
+                                after reset
+``scripts/check_floorplan.tcl`` utilization, keep-outs, pin sides, macro
+                                orientation, chains and routing layers of a placed
+                                database
+==============================  ==================================================
+
+Each of them is shown to fail on a planted fault by
+``scripts/expect_failure.sh`` (``tests/cases/scan_bad``,
+``tests/cases/four_state_bad``) and by the floorplan check's bad case
+(``tests/cases/floorplan_bad``).
+
+Not yet run
+-----------
+
+Gate-level simulation, equivalence, the crossing check and everything after
+placement are run by ``make signoff`` and recorded in ``runs/``.
