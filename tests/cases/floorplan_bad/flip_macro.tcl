@@ -18,10 +18,11 @@ if {$flipped eq ""} {
   error "no north delay-buffer macro in MX to flip"
 }
 
-set box [$flipped getBBox]
+set x [[$flipped getBBox] xMin]
+set y [[$flipped getBBox] yMin]
 $flipped setPlacementStatus PLACED
 $flipped setOrient R0
-$flipped setLocation [$box xMin] [$box yMin]
+$flipped setLocation $x $y
 $flipped setPlacementStatus FIRM
 puts "flipped [$flipped getName] to [$flipped getOrient]"
 

@@ -1,0 +1,150 @@
+# Avulsion-XCOR physical flow, synthesis through placement, for the base and cut revisions
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+THREADS ?= 8
+REVISIONS := base cut
+REVISION ?= $(REVISIONS)
+
+BUILD := build/flow
+KIT := $(BUILD)/kit
+ORFS_WORK := $(BUILD)/orfs
+SYNTH_RESULTS := $(ORFS_WORK)/results/sky130hd/xcor/base
+SYNTH_DB := $(SYNTH_RESULTS)/1_synth.odb
+SCAN_DB := $(BUILD)/scan/xcor_scan.odb
+
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT)/$(master)_TT_1p8V_25C.lib)
+KIT_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT)/$(master).lef)
+
+XCOR_VERILOG ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+STAGE_ENV = XCOR_THREADS=$(THREADS) XCOR_BUILD=$(BUILD) XCOR_KIT=$(KIT) XCOR_SYNTH_DB=$(SYNTH_DB) \
+	XCOR_NETLIST_DB=$(SCAN_DB)
+
+.PHONY: all synth scan floorplan pdn place ci-place check-floorplan check-floorplan-bad clean-flow FORCE
+all: place
+
+# content stamps
+# A stamp holds the sha256 of its inputs and is rewritten only when that changes, so a stage
+# reruns when an input's content changes and never because a file was merely touched.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# SRAM run-time views
+$(BUILD)/kit.sha: FORCE Makefile $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_TT_1p8V_25C.lib $(SRAM_VIEWS)/lef/$(master).lef)
+	$(call write_stamp)
+
+$(KIT)/%_TT_1p8V_25C.lib: $(BUILD)/kit.sha
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04;' $(SRAM_VIEWS)/lib/$*_TT_1p8V_25C.lib > $@
+
+$(KIT)/%.lef: $(BUILD)/kit.sha
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_VIEWS)/lef/$*.lef > $@
+
+# synthesis
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth.mk \
+	WORK_HOME=$(CURDIR)/$(ORFS_WORK) XCOR_ROOT=$(CURDIR) XCOR_KIT=$(CURDIR)/$(KIT) \
+	XCOR_VERILOG="$(abspath $(XCOR_VERILOG))" NUM_CORES=$(THREADS)
+
+$(BUILD)/synth.sha: FORCE $(XCOR_VERILOG) flow/synth.mk constraints/xcor_func.sdc $(KIT_LIBS) $(KIT_LEFS)
+	@test -n "$(XCOR_VERILOG)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(call write_stamp,$(XCOR_VERILOG))
+
+$(SYNTH_DB): $(BUILD)/synth.sha
+	rm -rf $(ORFS_WORK)
+	$(ORFS_MAKE) synth 2>&1 | tee $(BUILD)/synth.log
+
+synth: $(SYNTH_DB)
+	@grep -m1 'Chip area' $(ORFS_WORK)/reports/sky130hd/xcor/base/synth_stat.txt || true
+
+# scan
+# The flops become scan flops and are stitched into nine chains once, independent of placement,
+# and this netlist is frozen for both revisions.
+$(BUILD)/scan.sha: FORCE $(SYNTH_DB) flow/scan.tcl $(KIT_LIBS)
+	$(call write_stamp)
+
+$(SCAN_DB): $(BUILD)/scan.sha
+	$(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan.log
+
+scan: $(SCAN_DB)
+
+# floorplan, pins, power grid and placement, once for each revision
+define revision_rules
+$(BUILD)/$(1)/floorplan.sha: FORCE $(SYNTH_DB) $(SCAN_DB) flow/setup.tcl flow/floorplan.tcl
+	$$(call write_stamp,$(1))
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/floorplan.log
+
+$(BUILD)/$(1)/pins.sha: FORCE $(BUILD)/$(1)/2_1_floorplan.odb flow/setup.tcl flow/pins.tcl
+	$$(call write_stamp,$(1))
+
+$(BUILD)/$(1)/2_2_pins.odb: $(BUILD)/$(1)/pins.sha
+	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/pins.tcl 2>&1 | tee $(BUILD)/$(1)/pins.log
+
+$(BUILD)/$(1)/pdn.sha: FORCE $(BUILD)/$(1)/2_2_pins.odb flow/setup.tcl flow/pdn.tcl
+	$$(call write_stamp,$(1))
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.sha
+	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/$(1)/pdn.log
+
+$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl constraints/xcor_func.sdc $(KIT_LIBS)
+	$$(call write_stamp,$(1))
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sha
+	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/place.log
+
+floorplan-$(1): $(BUILD)/$(1)/2_2_pins.odb
+pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb
+
+check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb $(if $(filter cut,$(1)),$(BUILD)/base/3_pdn.odb)
+	REVISION=$(1) XCOR_PLACED_DB=$(BUILD)/$(1)/4_place.odb $(if $(filter cut,$(1)),XCOR_BASE_DB=$(BUILD)/base/3_pdn.odb) \
+		$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
+
+floorplan: $(foreach revision,$(REVISION),floorplan-$(revision))
+pdn: $(foreach revision,$(REVISION),pdn-$(revision))
+place: $(foreach revision,$(REVISION),place-$(revision))
+check-floorplan: $(foreach revision,$(REVISION),check-floorplan-$(revision))
+
+# CI: base revision through global placement
+# place.tcl stops after global placement here and fails on SDC warnings, unconstrained endpoints
+# and unconnected supplies; floorplan.tcl and pdn.tcl fail on illegal macros and open supplies.
+ci-place: $(BUILD)/base/3_pdn.odb
+	REVISION=base XCOR_STOP_AFTER=global $(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/base/ci_place.log
+	REVISION=base XCOR_PLACED_DB=$(BUILD)/base/4_1_global.odb XCOR_CHECK_STAGE=global $(STAGE_ENV) \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must reject a placed design that breaks one of its rules.
+check-floorplan-bad: $(BUILD)/base/4_place.odb
+	@mkdir -p $(BUILD)/bad
+	XCOR_GOOD_DB=$(BUILD)/base/4_place.odb XCOR_BAD_DB=$(BUILD)/bad/4_place.odb \
+		$(OPENROAD) tests/cases/floorplan_bad/flip_macro.tcl
+	@if REVISION=base XCOR_PLACED_DB=$(BUILD)/bad/4_place.odb $(STAGE_ENV) \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep '^MISS' $(BUILD)/bad/check.log
+	@if grep '^MISS' $(BUILD)/bad/check.log | grep -v '^MISS orientation:'; then \
+		echo "check_floorplan missed more than the flipped macro"; exit 1; fi
+	@echo "check_floorplan rejected the bad floorplan as expected"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# clock tree, routing, ECO round and final views
+-include flow/backend_rules.mk

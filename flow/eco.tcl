@@ -1,0 +1,122 @@
+# ECO round on the routed database: the last setup, hold and slew misses on extracted parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+set eco $work/eco
+file mkdir $eco
+set corner_rules {slow max fast min}
+
+# parasitics, a session per corner
+if {[info exists ::env(XCOR_CORNER)]} {
+  read_db $work/6_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rules $::env(XCOR_CORNER)].calibre
+  write_spef $eco/6_route_$::env(XCOR_CORNER).spef
+  exit
+}
+foreach corner {slow fast} {
+  exec env XCOR_CORNER=$corner openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+}
+
+read_corners
+read_db $work/6_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/xcor_func.sdc
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco/6_route_$corner.spef
+}
+
+proc misses {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $setup $hold $slews $loads]
+  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0}]
+}
+
+# Nothing to mend: the routed database goes on unchanged.
+if {![misses]} {
+  write_db $work/6_eco.odb
+  exit
+}
+
+# repair
+# Every cell's master and place are recorded, so that only new, resized and moved cells are
+# legalized and only their nets lose their wires. Pin swaps and buffer removal are left out, since
+# they change nets without changing any cell.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+
+# placement of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of changed nets
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+# routing
+detailed_route \
+  -output_drc $eco/route_drc.rpt \
+  -verbose 1
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route \
+      -output_drc $eco/route_drc.rpt \
+    -verbose 1
+}
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+check_supplies
+check_antennas -report_file $eco/antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+
+write_db $work/6_eco.odb
