@@ -130,10 +130,12 @@ ci-place: $(BUILD)/base/3_pdn.odb
 	REVISION=base XCOR_PLACED_DB=$(BUILD)/base/4_1_global.odb XCOR_CHECK_STAGE=global $(STAGE_ENV) \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-# The floorplan check must reject a placed design that breaks one of its rules.
-check-floorplan-bad: $(BUILD)/base/4_place.odb
+# The floorplan check must reject a placed design that breaks one of its rules. CI runs it on
+# the globally placed database (FLOORPLAN_BAD_FROM=4_1_global).
+FLOORPLAN_BAD_FROM ?= 4_place
+check-floorplan-bad: $(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb
 	@mkdir -p $(BUILD)/bad
-	XCOR_GOOD_DB=$(BUILD)/base/4_place.odb XCOR_BAD_DB=$(BUILD)/bad/4_place.odb \
+	XCOR_GOOD_DB=$(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb XCOR_BAD_DB=$(BUILD)/bad/4_place.odb \
 		$(OPENROAD) tests/cases/floorplan_bad/flip_macro.tcl
 	@if REVISION=base XCOR_PLACED_DB=$(BUILD)/bad/4_place.odb $(STAGE_ENV) \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
@@ -147,4 +149,47 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # clock tree, routing, ECO round and final views
--include flow/backend_rules.mk
+include flow/backend_rules.mk
+
+# own checks
+SCAN_NETLIST := $(BUILD)/scan/xcor_scan.v
+SCAN_CHAINS := $(BUILD)/scan/xcor_scan.chains
+CHECKS := build/checks
+
+check-scan: $(SCAN_DB)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_shift
+
+check-scan-bad: $(SCAN_DB)
+	XCOR_SCAN_DB=$(SCAN_DB) scripts/expect_failure.sh scan_bad
+
+check-four-state: $(SYNTH_DB) $(SCAN_DB)
+	FOUR_STATE_WORK=$(CHECKS)/four_state_rtl scripts/four_state.sh
+	FOUR_STATE_WORK=$(CHECKS)/four_state_synth scripts/four_state.sh $(SYNTH_RESULTS)/1_2_yosys.v
+
+check-four-state-bad:
+	scripts/expect_failure.sh four_state_bad
+
+check-edges: $(BUILD)/base/final.odb $(BUILD)/cut/final.odb
+	XCOR_BASE_DB=$(BUILD)/base/final.odb XCOR_CUT_DB=$(BUILD)/cut/final.odb \
+		$(OPENROAD) scripts/compare_edges.tcl
+
+define final_checks
+check-final-$(1): $(BUILD)/$(1)/final.odb
+	scripts/scan_shift.sh $(BUILD)/$(1)/final.v $(SCAN_CHAINS) $(CHECKS)/scan_shift_$(1)
+	FOUR_STATE_WORK=$(CHECKS)/four_state_$(1) scripts/four_state.sh $(BUILD)/$(1)/final.v
+	REVISION=$(1) XCOR_PLACED_DB=$(BUILD)/$(1)/final.odb $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+.PHONY: check-final-$(1)
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
+
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges
+
+# landing checks, the project's test command
+ci:
+	scripts/ci.sh
+
+# whole sign-off: every level to GDS, the signoff command, then our own checks
+signoff:
+	scripts/signoff.sh
+
+.PHONY: ci signoff
