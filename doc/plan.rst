@@ -327,3 +327,47 @@ table that carries each sub-integration's delay and rate to its packet
 (1,344 flops for 16 slots) had no line in that estimate. A lag costs about
 800 cells, so 24 lags is the nearest count. The synthesized area at 24 lags
 is given with the floorplan.
+
+Floorplan
+---------
+
+The core is 2,507.00 x 1,082.56 um (398 rows of 2.72 um), inside a die of
+2,516.20 x 1,093.44 um. Its height is set by the west column: two delay
+macros (446.5 um each), rows along the north and south edges for their write
+ports, and a central channel that must still be 60 um wide after the cut.
+That gives an aspect of 2.32 rather than 2.5, and the width then follows from
+the area.
+
+Utilization is the synthesized cell area over the core less the macros and
+their 20 um halos. With 360,067 um2 of cells (r03), macros of 1,575,943 um2
+and halos of 297,446 um2:
+
+* base: free area 2,713,978 - 1,575,943 - 297,446 = 840,588 um2, so
+  360,067 / 840,588 = 42.84% (at most 43.0%),
+* cut: the strip must remove at least 84,059 um2, a tenth of the base free
+  area. At 2,507 um wide that is 12.3 rows, so the strip is 13 rows
+  (35.36 um, 88,648 um2) and the cut has 751,941 um2 free, or 47.88% (at
+  most 48.0%).
+
+The delay macros stand as a 2x2 cluster at the west end (x = 46.00 and
+561.66 um) and the banks at the east end (x = 1,450.38 and 1,990.42 um),
+north rows in MX and south rows in R0, so port 1 of every macro faces the
+central channel. The middle region between the clusters (x = 1,036.96 to
+1,430.38 um) holds the lag array, the tracker, the NCO and interpolator, the
+sub-integration table and the ring node. The cut keeps the base's
+coordinate frame, rows, tracks and met5 straps, and its south macros move up
+with the edge.
+
+The channels carry only what must sit beside the macros. Their placed
+density (cell area over channel area, r06) stays low in both revisions,
+while the middle region carries most of the logic:
+
+==============  =================  ============  =============  ============
+region          size (base)        base          cut (height)   cut
+==============  =================  ============  =============  ============
+delay channel   971.0 x 100.3 um   14.3%         64.9 um        8.0%
+bank channel    1,019.8 x 143.8    20.9%         108.4 um       19.0%
+middle region   433.4 x 1,082.6    62.5%         1,047.2 um     65.6%
+==============  =================  ============  =============  ============
+
+``scripts/channel_density.tcl`` measures these on a placed database.
