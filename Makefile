@@ -138,6 +138,7 @@ check-floorplan-bad: $(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb
 	XCOR_GOOD_DB=$(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb XCOR_BAD_DB=$(BUILD)/bad/4_place.odb \
 		$(OPENROAD) tests/cases/floorplan_bad/flip_macro.tcl
 	@if REVISION=base XCOR_PLACED_DB=$(BUILD)/bad/4_place.odb $(STAGE_ENV) \
+		XCOR_CHECK_STAGE=$(if $(filter 4_1_global,$(FLOORPLAN_BAD_FROM)),global,detailed) \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep '^MISS' $(BUILD)/bad/check.log

@@ -28,9 +28,14 @@ proc report_routed_timing {stage} {
 # rather than before placement, since the placer reads them too and would inflate the cells.
 # Heavier adjustments on met1 and met2 (0.6 and 0.45, or 0.45 and 0.35) left 5,500 and 611
 # overflows in the base revision; the platform's flat 0.2 routes it with none.
+# The cut revision overflowed by 286 at 0.2, in the tiles west of the delay macros and in the
+# rows along their north edge, where its narrower delay channel (64.9 um against 100.3) pushes
+# the interpolator's nets around the macros. There it takes 0.1, and the detailed router works
+# out the tighter tracks.
 set_routing_layers -signal met1-met4 -clock met3-met4
+set adjustment [expr {$revision eq "cut" ? 0.1 : 0.2}]
 foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0.2
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # global route

@@ -48,10 +48,15 @@ driver = "sky130_fd_sc_hd__buf_4"
 name = "test_mode"
 driver = "sky130_fd_sc_hd__buf_4"
 
+# In functional use the scan ports are timed like the station streams; scan_in[8] and
+# scan_out[8], on ring_clk, have the ring budget in the SDC, which is looser than this bound.
 [[timing.port]]
-name = "scan_en"
+name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
 driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
 
 # In shift the functional ports keep their functional budgets, with ring ports at 16 ns of 40.
 [[timing.port]]
