@@ -57,7 +57,7 @@ limit or after a reset.
      - serious
      - In ``test_mode`` each domain's reset follows its pin through a
        multiplexer after the synchronizer.
-     - scan-shift simulation through every chain (not yet written)
+     - ``scripts/scan_shift.sh`` through every chain of the stitched netlist (9 passed), and on each final netlist in ``make signoff``
    * - DR-6
      - A saturated correction moves the delay from 2,048 to 4,095 in about
        1.8 s, after which port 1 reads the address that port 0 writes.
@@ -72,27 +72,27 @@ limit or after a reset.
      - serious
      - Delay macros face port 1 to the central channel, rows are kept along
        both sides of both clusters, and capture flops stand beside the pins.
-     - placed max-capacitance report and the floorplan check (not yet run)
+     - placed design: no capacitance or slew miss on the read-data pins (r06), and ``scripts/check_floorplan.tcl``
    * - DR-8
      - The interpolator needs about 0.030 mm2 of a delay-cluster channel
        that holds 0.035 mm2 in the cut revision.
      - serious
      - Only input registers, write path, capture flops and address drivers
        stay in that channel. Each channel has a cell-area budget.
-     - placed density per channel in both revisions (not yet run)
+     - ``scripts/channel_density.tcl`` on both placed revisions (delay channel 14.3% base, 8.0% cut; plan, Floorplan)
    * - DR-9
      - A cut of 32.2 um is not a whole row, and straps offset from the cut's
        core edge move every supply pin.
      - serious
      - The cut is a whole number of rows and keeps the base's coordinate
        frame, rows, tracks and straps.
-     - edge comparison script (not yet written)
+     - ``scripts/compare_edges.tcl``, which still fails on two base supply pins inside the strip (open)
    * - DR-10
      - A round outline gives 43.3% in the base and 48.3% after the cut.
      - moderate
      - The base outline is sized from the measured area to at most 43.0%,
        and the cut must stay at or below 48.0%.
-     - floorplan check on both revisions (not yet run)
+     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.84% and 47.88%)
    * - DR-11
      - The first record waits a whole sub-integration, the taps read
        unwritten words, and X enters the NCO for good.
@@ -100,8 +100,7 @@ limit or after a reset.
      - The first record is applied at once. Pairs are not driven and
        sub-integrations are not ``VALID`` until the buffer holds their A,
        and the tracker skips them.
-     - bench runs ``records`` and ``reset``, and the four-state simulation
-       (not yet written)
+     - bench runs ``records`` and ``reset``, and ``scripts/four_state.sh`` on the RTL and netlists
    * - DR-12
      - N = 65,536 overflows a bank word with a full-scale input.
      - moderate
@@ -118,7 +117,7 @@ limit or after a reset.
      - Stitching scan in each revision's placement gives two netlists.
      - moderate
      - Scan is stitched once and that netlist is frozen for both revisions.
-     - frozen-logic comparison in the cut revision's sign-off (not yet run)
+     - ``[frozen]`` against the stitched netlist in both levels' sign-off (not yet run on a routed database)
    * - R-1
      - At the delay limit the integrator held its state, so an error of the
        other sign could never free the loop.

@@ -103,6 +103,12 @@ output_ns = [0.0, 16.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Both revisions are laid out from one stitched netlist, which the layout may only buffer and resize.
+[frozen]
+start = "build/flow/scan/xcor_scan.v"
+keep = ["logic", "ports"]
+reason = "the scan-stitched netlist is frozen for both revisions"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,40 @@
+Runs r07 and r08: clock tree and global routing
+===============================================
+
+r07 ran draft clock-tree and routing scripts on copies of the r04 placements
+to settle their settings before the stitched netlist was placed. The tree
+puts the SRAM clock pins on the register tree (12 pins moved to the leaf
+net of their nearest flop), and a clkbuf_16 beside each clock pin, since
+without it the port's own driver carried the trunk with 1.53 ns of slew at
+the slow corner. With both corners loaded the repair left setup at +0.09 ns
+(base) and +0.19 ns (cut), and hold at +0.10 ns at the fast corner.
+
+Global routing of the base was judged at four layer adjustments:
+
+==================================  ==============================
+adjustment met1 / met2 / met3 / met4  overflow (base)
+==================================  ==============================
+0.6 / 0.45 / 0.2 / 0.15             5,500 after 50 iterations
+0.45 / 0.35 / 0.1 / 0.1             611
+0.3 / 0.3 / 0.2 / 0.2               137
+0.2 flat                            0
+==================================  ==============================
+
+r08 ran the whole chain on the r06 placements. The base routed globally with
+no overflow. The cut overflowed:
+
+::
+
+  met1     263045   151991   57.78%   2 / 0 / 34
+  met2     229634   120131   52.31%   0 / 3 / 103
+  met3     167504    69862   41.71%   2 / 0 / 117
+  met4     102122    25773   25.24%   0 / 1 / 32
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report puts 112 of the 286 overflowing tiles west of the
+delay macros (x below 100 um, y 600 to 700 um) and most of the rest in the
+rows along the north edge of the delay cluster. These tiles lie over or
+beside the macros, whose lower metals are blocked, and the cut's delay
+channel is 64.9 um against 100.3 in the base, so the interpolator's and
+capture flops' nets go around the macros. The cut now takes a flat
+adjustment of 0.1 and the base keeps 0.2.
