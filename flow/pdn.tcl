@@ -38,9 +38,13 @@ pdngen -dont_add_pins
 
 # supply pins
 # The block is fed at both ends of every met5 strap, where the chip's straps continue, so each
-# end gets a pin on met5 flush with the west or east die edge.
+# end gets a pin on met5 flush with the west or east die edge. The base keeps its straps in the
+# rows that the cut gives up, but gives them no pins, so that both revisions have the same
+# supply pins.
 set die [$block getDieArea]
 set pin_length [dbu 2.0]
+set strip [dbu [[odb::dbDoubleProperty_find $block xcor_strip] getValue]]
+set pin_floor [expr {$revision eq "cut" ? [$die yMin] : [$die yMin] + $strip}]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
@@ -55,6 +59,7 @@ foreach name {VDD VSS} {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
       if {[$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} continue
+      if {[$wire yMin] < $pin_floor} continue
       foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $pin_length}] [expr {[$die xMax] - $pin_length}] [$die xMax]] {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin [$wire getTechLayer] $x0 [$wire yMin] $x1 [$wire yMax]

@@ -38,3 +38,21 @@ beside the macros, whose lower metals are blocked, and the cut's delay
 channel is 64.9 um against 100.3 in the base, so the interpolator's and
 capture flops' nets go around the macros. The cut now takes a flat
 adjustment of 0.1 and the base keeps 0.2.
+
+Edge comparison
+---------------
+
+``scripts/compare_edges.tcl`` on the r08 power-grid databases failed the
+west and east edges:
+
+::
+
+  west pin not found unchanged in the cut revision: west VDD met5 0 31840 2000 33440
+  west pin not found unchanged in the cut revision: west VSS met5 0 18240 2000 19840
+  FAIL west edge: 99 pin shapes in the base, 97 in the cut, 2 changed
+
+The base grid has two met5 straps below y = 35.36 um, inside the strip
+that the cut gives up, and the grid script put a supply pin at each end of
+every strap. The straps stay, since they feed the base's lowest rows, but
+only straps above the strip get pins now. r09 reran the grid stage of both
+revisions with that script, and the comparison passed all six checks.

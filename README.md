@@ -42,8 +42,10 @@ Open (each listed in `signoff/pending` with its figure):
 
 - sign-off of the routed revisions (`make signoff`), which has not yet
   completed a whole run;
-- the edge comparison: the base grid has two met5 straps inside the cut
-  strip, whose supply pins on the west and east edges the cut cannot keep;
+- the edge comparison on the final databases. It first failed on two base
+  supply pins inside the cut strip; the grid script now gives those straps
+  no pins, and the comparison passes on the power-grid databases, but the
+  routed databases of the corrected flow are not built yet;
 - RTL freeze, which waits for the first whole sign-off run.
 
 ## Targets and measured results
@@ -61,7 +63,7 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | outline | about 2.5:1 | 2,507.00 x 1,082.56 um core, 2.32:1 | r06 |
 | utilization, base | 43% at most | 42.84% | r06 |
 | utilization, cut | 48% at most | 47.88%, strip of 13 rows (35.36 um) | r06 |
-| kept edges in the cut | unchanged coordinates | north kept, south raised in order; west and east fail on two supply pins | r06 |
+| kept edges in the cut | unchanged coordinates | after the grid fix, west, north and east unchanged and south raised in order (power-grid databases); final databases open | r09 |
 | signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r06 |
 | static IR drop per rail, SRAMs at 4 mW | 3% | not yet measured | - |
 | cell count | about 36,000 (lag count 24 to 40 sets it) | 50,754 at 24 lags | r03 |
