@@ -25,6 +25,6 @@ r07     016b34a   global route, cut (trial)   +0.11            0.000     +0.07  
 r08     6a83b17   global route, cut           -                -         -        286       -      360,067
 ======  ========  ==========================  ===============  ========  =======  ========  =====  ============
 
-r09 (commit after 710f8d4) reran only the power grid of both revisions with the
+r09 (5d1d790) reran only the power grid of both revisions with the
 corrected grid script and compared their pins: 6 of 6 checks pass. It did not
 go on to placement.
