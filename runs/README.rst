@@ -28,3 +28,14 @@ r08     6a83b17   global route, cut           -                -         -      
 r09 (5d1d790) reran only the power grid of both revisions with the
 corrected grid script and compared their pins: 6 of 6 checks pass. It did not
 go on to placement.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of 5d1d790, with an empty home folder, ended
+``ci: 10 passed, 0 failed`` in about 15 minutes: signoff's lock, design,
+bench, coverage and mutants, the model self-test, the base revision through
+global placement with its checks, ``signoff --early`` on both levels, and the
+floorplan, scan-shift and four-state checks with their bad inputs. An
+earlier clone (6a83b17) ended 8 passed, 2 failed, which commit 249c6e9
+fixed.
