@@ -230,7 +230,7 @@ the configuration in force for sub-integration s + 1.
 The update for s is skipped, changing nothing, unless s is ``VALID`` and no
 delay was loaded after n0(s) up to and including n0(s + 1). Otherwise:
 
-1. Scale. Over cells k = lo - 1 to hi + 1, M is the OR of |I(k)| and |Q(k)|,
+1. Scale. Over cells k = lo - 1 to hi + 1, M is the OR of the magnitudes of I(k) and Q(k),
    and sh = max(0, bitlength(M) - 15). Each sum is shifted right by sh with
    sign (floor), which leaves 16 bits with sign.
 2. Power. P(k) = I'(k)^2 + Q'(k)^2 for k = lo - 1 to hi + 1, on the shared

@@ -100,19 +100,19 @@ each, so no port-level test can catch it:
 Own checks
 ----------
 
-==============================  ==================================================
-script                          what it checks
-==============================  ==================================================
-``scripts/scan_shift.sh``       a pattern shifted through each of the nine chains
-                                of a netlist arrives after exactly the chain's
-                                length, with no unknown bit
-``scripts/four_state.sh``       in a four-state Icarus simulation of the RTL or a
-                                netlist, no control output is unknown at any edge
-                                after reset
-``scripts/check_floorplan.tcl`` utilization, keep-outs, pin sides, macro
-                                orientation, chains and routing layers of a placed
-                                database
-==============================  ==================================================
+==================================  ==================================================
+script                              what it checks
+==================================  ==================================================
+``scripts/scan_shift.sh``           a pattern shifted through each of the nine chains
+                                    of a netlist arrives after exactly the chain's
+                                    length, with no unknown bit
+``scripts/four_state.sh``           in a four-state Icarus simulation of the RTL or a
+                                    netlist, no control output is unknown at any edge
+                                    after reset
+``scripts/check_floorplan.tcl``     utilization, keep-outs, pin sides, macro
+                                    orientation, chains and routing layers of a placed
+                                    database
+==================================  ==================================================
 
 Each of them is shown to fail on a planted fault by
 ``scripts/expect_failure.sh`` (``tests/cases/scan_bad``,

@@ -8,22 +8,26 @@ violation count. Area is the synthesized standard-cell area. A dash means
 the stage was not reached or the figure was not measured. The records
 beside this file give causes and fixes.
 
-======  ========  ==========================  ===============  ========  =======  ========  =====  ============
-run     commit    stage reached               WNS (ns)         TNS (ns)  hold     overflow  DRC    area (um2)
-======  ========  ==========================  ===============  ========  =======  ========  =====  ============
-r01     99a6c30   synthesis, 32 lags          -                -         -        -         -      416,343
-r02     99a6c30   global placement, base      -0.675           -3.34     -        -         -      416,343
-r03     75585ff   synthesis, 24 lags          -                -         -        -         -      360,067
-r04     75585ff   detailed placement, base    -0.011           -0.011    -        -         -      360,067
-r04     75585ff   detailed placement, cut     -0.073           -0.073    -        -         -      360,067
-r05     856d708   detailed placement, base    -0.115           -0.199    -        -         -      360,067
-r05     856d708   detailed placement, cut     -1.334           -9.533    -        -         -      360,067
-r06     016b34a   detailed placement, base    +0.030           0.000     -        -         -      360,067
-r06     016b34a   detailed placement, cut     -0.070           -0.113    -        -         -      360,067
-r07     016b34a   global route, base (trial)  +0.07            0.000     +0.07    0         -      360,067
-r07     016b34a   global route, cut (trial)   +0.11            0.000     +0.07    0         -      360,067
-r08     6a83b17   global route, cut           -                -         -        286       -      360,067
-======  ========  ==========================  ===============  ========  =======  ========  =====  ============
+===  =======  ===========================  ========  ========  =========  ========  ======  ==========
+run  commit   stage reached                WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)
+===  =======  ===========================  ========  ========  =========  ========  ======  ==========
+r01  99a6c30  synthesis, 32 lags           -         -         -          -         -       416,343
+r02  99a6c30  global placement, base       -0.675    -3.34     -          -         -       416,343
+r03  75585ff  synthesis, 24 lags           -         -         -          -         -       360,067
+r04  75585ff  detailed placement, base     -0.011    -0.011    -          -         -       360,067
+r04  75585ff  detailed placement, cut      -0.073    -0.073    -          -         -       360,067
+r05  856d708  detailed placement, base     -0.115    -0.199    -          -         -       360,067
+r05  856d708  detailed placement, cut      -1.334    -9.533    -          -         -       360,067
+r06  016b34a  detailed placement, base     +0.030    0.000     -          -         -       360,067
+r06  016b34a  detailed placement, cut      -0.070    -0.113    -          -         -       360,067
+r07  016b34a  global route, base (trial)   +0.07     0.000     +0.07      0         -       360,067
+r07  016b34a  global route, cut (trial)    +0.11     0.000     +0.07      0         -       360,067
+r08  6a83b17  global route, base           -         0.000     -          0         -       360,067
+r08  6a83b17  global route, cut            -         -         -          286       -       360,067
+r08  6a83b17  detailed route pass 2, base  -         -         -          0         32,519  360,067
+r08  249c6e9  detailed route pass 0, cut   -         -         -          0         71,069  360,067
+r09  5d1d790  power grid, both (edges)     -         -         -          -         -       360,067
+===  =======  ===========================  ========  ========  =========  ========  ======  ==========
 
 r09 (5d1d790) reran only the power grid of both revisions with the
 corrected grid script and compared their pins: 6 of 6 checks pass. It did not

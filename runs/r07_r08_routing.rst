@@ -11,14 +11,14 @@ the slow corner. With both corners loaded the repair left setup at +0.09 ns
 
 Global routing of the base was judged at four layer adjustments:
 
-==================================  ==============================
+====================================  =========================
 adjustment met1 / met2 / met3 / met4  overflow (base)
-==================================  ==============================
-0.6 / 0.45 / 0.2 / 0.15             5,500 after 50 iterations
-0.45 / 0.35 / 0.1 / 0.1             611
-0.3 / 0.3 / 0.2 / 0.2               137
-0.2 flat                            0
-==================================  ==============================
+====================================  =========================
+0.6 / 0.45 / 0.2 / 0.15               5,500 after 50 iterations
+0.45 / 0.35 / 0.1 / 0.1               611
+0.3 / 0.3 / 0.2 / 0.2                 137
+0.2 flat                              0
+====================================  =========================
 
 r08 ran the whole chain on the r06 placements. The base routed globally with
 no overflow. The cut overflowed:
@@ -56,3 +56,27 @@ that the cut gives up, and the grid script put a supply pin at each end of
 every strap. The straps stay, since they feed the base's lowest rows, but
 only straps above the strip get pins now. r09 reran the grid stage of both
 revisions with that script, and the comparison passed all six checks.
+
+Detailed routing of r08
+-----------------------
+
+Detailed routing of both revisions did not converge before the session
+ended, and no routed database was written. The router's counts per pass:
+
+======  ==============  ==============
+pass    base            cut
+======  ==============  ==============
+0       50,258          71,069
+1       35,533          not reached
+2       32,519          not reached
+======  ==============  ==============
+
+Most of them are met1 shorts (base pass 2: 23,995 met1 shorts, 5,702 met1
+spacing, 1,579 met2 shorts). Global routing had put 58% of met1's capacity
+to use in the cut and 43% over all layers in the base, and the middle region,
+where most of the logic sits, is 62 to 66% dense after placement while the
+channels beside the macros are 8 to 21% (plan, Floorplan). With signals on
+met1 to met4 only and met1 shared with the rails, the middle region has too
+few tracks. The next run lowers the global placement density so that logic
+spreads into the channels and the edge rows, and is judged at global route
+(met1 usage and overflow) before detailed routing starts again.
