@@ -219,7 +219,7 @@ address  name             type  reset       fields
 0x08     ``STATUS``       RO    0           see below
 0x09     ``COUNTS``       RO    0           [31:16] drop count, [15:0] pairing-error count
 0x0A     ``CORRECTION``   RO    0           loop correction Y, signed, 2^-32 sample per pair
-0x0B     ``DELAY``        RO    0           current delay, [31:20] integer, [19:0] fraction
+0x0B     ``DELAY``        RO    0           delay for the next pair, [31:20] integer, [19:0] fraction
 0x0C     ``PEAK``         RO    0           [31:16] last error E (signed, 2^-8 sample), [5:0] last peak cell j
 0x0D     ``SEQUENCE``     RO    0           [15:0] sequence number of the sub-integration in progress
 =======  ===============  ====  ==========  ============================================

@@ -71,7 +71,11 @@ edge   A path                                         B path
 =====  =============================================  ==========================
 
 The NCO add sits between edge 1 and edge 2 and is not pipelined, because the
-address must move on the very pair it delays. The path from the edge 5
+address must move on the very pair it delays. A record's delay is loaded into
+D on the edge before the pair that first uses it (from the edge after the last
+pair of a sub-integration, or as soon as the first record is complete), so
+the address always comes straight from the D register and the load decision
+stays off that path. The path from the edge 5
 register to the east output register crosses the middle region and the bank
 cluster, about 1.6 mm, and has a whole cycle for it. A pair that is presented
 in cycle c is therefore on the east pins in cycle c + 6.

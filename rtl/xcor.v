@@ -64,6 +64,7 @@ module xcor #(
 
   // configuration and status
   wire subint_start;
+  wire subint_next;
   wire [15:0] cfg_intlen;
   wire [5:0] cfg_lo;
   wire [5:0] cfg_hi;
@@ -112,6 +113,7 @@ module xcor #(
     .pair_index(pair_index),
     .pair_wrapped(pair_wrapped),
     .subint_start(subint_start),
+    .subint_next(subint_next),
     .block_start(block_start_1),
     .block_info(block_info_1),
     .sequence_number(st_sequence),
@@ -130,6 +132,7 @@ module xcor #(
   wire [31:0] record_rate;
   wire model;
   wire loop_clear;
+  wire delay_preload;
 
   xcor_model_port u_model_port (
     .clk(clk),
@@ -139,6 +142,7 @@ module xcor #(
     .dm_ready(dm_ready),
     .pair(pair_1),
     .subint_start(subint_start),
+    .subint_next(subint_next),
     .apply(apply),
     .apply_load(apply_load),
     .record_delay(record_delay),
@@ -146,7 +150,8 @@ module xcor #(
     .record_at_low(record_at_low),
     .record_rate(record_rate),
     .model(model),
-    .loop_clear(loop_clear)
+    .loop_clear(loop_clear),
+    .delay_preload(delay_preload)
   );
 
   // delay NCO
@@ -178,6 +183,7 @@ module xcor #(
     .record_at_low(record_at_low),
     .record_rate(record_rate),
     .model(model),
+    .delay_preload(delay_preload),
     .loop_y(loop_y),
     .status_clear(status_clear),
     .tap_rows(tap_rows),

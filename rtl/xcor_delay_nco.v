@@ -1,8 +1,9 @@
 // The delay NCO holds the delay D (12 integer and 32 fraction bits), reads the buffer
 // for each pair at p = n - D and then steps D by the rate of the sub-integration,
 // r = R + c, which is fixed at its first pair. The step is one add in one cycle and is
-// not pipelined, because the address must move on the very pair it delays. The clamp
-// looks only at the registered D or at flags that came with a loaded record.
+// not pipelined, because the address must move on the very pair it delays. A loaded
+// delay is written into D on the edge before its first pair, so the address and the
+// clamp always look only at the registered D.
 module xcor_delay_nco (
   input clk,
   input rst_n,
@@ -15,10 +16,14 @@ module xcor_delay_nco (
   input apply,
   input apply_load,
   input [43:0] record_delay,
+  // the limit flags of a loaded delay are read back from D
+  /* verilator lint_off UNUSEDSIGNAL */
   input record_at_high,
   input record_at_low,
+  /* verilator lint_on UNUSEDSIGNAL */
   input [31:0] record_rate,
   input model,
+  input delay_preload,
 
   input [31:0] loop_y,
   input status_clear,
@@ -45,14 +50,12 @@ module xcor_delay_nco (
   reg [31:0] rate_q;
 
   // delay of this pair
-  wire [43:0] delay = apply_load ? record_delay : delay_q;
-  wire [11:0] delay_int = delay[43:32];
-  wire [31:0] delay_fraction = delay[31:0];
+  wire [11:0] delay_int = delay_q[43:32];
+  wire [31:0] delay_fraction = delay_q[31:0];
 
-  wire held_at_high = (delay_q[43:36] == 8'hFF);
-  wire held_at_low = (delay_q[43:35] == 9'd0) | ((delay_q[43:32] == 12'd8) & (delay_q[31:0] == 32'd0));
-  wire at_high = apply_load ? record_at_high : held_at_high;
-  wire at_low = apply_load ? record_at_low : held_at_low;
+  // D was clipped on load, so its limits follow from D alone
+  wire at_high = (delay_q[43:36] == 8'hFF);
+  wire at_low = (delay_q[43:35] == 9'd0) | ((delay_q[43:32] == 12'd8) & (delay_q[31:0] == 32'd0));
 
   // rate of this pair: R + c at the first pair, else the held r
   wire rate_update = subint_start | apply;
@@ -68,8 +71,7 @@ module xcor_delay_nco (
   wire hold_low = step_down & at_low;
 
   // D + R + c in carry-save form, so that the first pair of a sub-integration costs
-  // no more than one adder. A loaded record has its own short sum, and the load
-  // select comes last, off the adder's path.
+  // no more than one adder
   wire [43:0] add_b = {{12{step_main[31]}}, step_main};
   wire [43:0] add_c = {{12{step_extra[31]}}, step_extra};
   wire [43:0] save_sum = delay_q ^ add_b ^ add_c;
@@ -77,24 +79,28 @@ module xcor_delay_nco (
   wire [42:0] carry_ac = delay_q[42:0] & add_c[42:0];
   wire [42:0] carry_bc = add_b[42:0] & add_c[42:0];
   wire [42:0] save_carry = carry_ab | carry_ac | carry_bc;
-  wire [43:0] held_stepped = save_sum + {save_carry, 1'b0};
-  wire [43:0] loaded_stepped = record_delay + {{12{record_rate[31]}}, record_rate};
+  wire [43:0] stepped = save_sum + {save_carry, 1'b0};
 
-  // A zero step leaves D where it is whether held or not, so the hold selects skip
+  // A zero step leaves D where it is whether held or not, so the hold select skips
   // the zero test and only the flags use it.
-  wire held_hold = step[31] ? held_at_low : held_at_high;
-  wire loaded_hold = record_rate[31] ? record_at_low : record_at_high;
-  wire [43:0] held_next = held_hold ? delay_q : held_stepped;
-  wire [43:0] loaded_next = loaded_hold ? record_delay : loaded_stepped;
-  wire [43:0] delay_next = apply_load ? loaded_next : held_next;
+  wire hold = step[31] ? at_low : at_high;
+  wire [43:0] delay_next = hold ? delay_q : stepped;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_q <= 44'd0;
+    end else if (delay_preload) begin
+      delay_q <= record_delay;
+    end else if (pair) begin
+      delay_q <= delay_next;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       model_rate_q <= 32'd0;
       rate_q <= 32'd0;
     end else if (pair) begin
-      delay_q <= delay_next;
       if (apply)
         model_rate_q <= record_rate;
       if (rate_update)
@@ -102,31 +108,26 @@ module xcor_delay_nco (
     end
   end
 
-  // Tap rows. Macro m reads row (q + 2 - m) / 4 with q = w - D_int - (fraction != 0).
-  // The borrow enters as the adder's carry, and both delays are worked out in parallel
-  // so that the load select is the last gate before the macro pins.
-  wire held_borrow = (delay_q[31:0] != 32'd0);
-  wire loaded_borrow = (record_delay[31:0] != 32'd0);
-  wire [11:0] held_inverse = ~delay_q[43:32];
-  wire [11:0] loaded_inverse = ~record_delay[43:32];
+  // Tap rows. Macro m reads row (q + 2 - m) / 4 with q = w - D_int - (fraction != 0),
+  // and the borrow enters as the adder's carry.
+  wire borrow = (delay_fraction != 32'd0);
+  wire [11:0] inverse = ~delay_int;
 
   genvar m;
   generate
     for (m = 0; m < 4; m = m + 1) begin : g_row
       wire [11:0] write_offset = pair_index + 12'd2 - m;
       /* verilator lint_off UNUSEDSIGNAL */
-      wire [12:0] held_position = {write_offset, 1'b1} + {held_inverse, ~held_borrow};
-      wire [12:0] loaded_position = {write_offset, 1'b1} + {loaded_inverse, ~loaded_borrow};
+      wire [12:0] position = {write_offset, 1'b1} + {inverse, ~borrow};
       /* verilator lint_on UNUSEDSIGNAL */
-      assign tap_rows[m*10 +: 10] = apply_load ? loaded_position[12:3] : held_position[12:3];
+      assign tap_rows[m*10 +: 10] = position[12:3];
     end
   endgenerate
 
   // q - 1 modulo 4 is the macro of the oldest tap
-  wire borrow = (delay_fraction != 32'd0);
   wire [11:0] oldest_offset = pair_index - 12'd1;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [12:0] oldest = {oldest_offset, 1'b1} + {~delay_int, ~borrow};
+  wire [12:0] oldest = {oldest_offset, 1'b1} + {inverse, ~borrow};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign tap_base = oldest[2:1];
@@ -156,7 +157,7 @@ module xcor_delay_nco (
     end else if (pair) begin
       filled_q <= filled;
       if (subint_start) begin
-        start_delay_q <= delay[43:12];
+        start_delay_q <= delay_q[43:12];
         lim_high_q <= at_high;
         lim_low_q <= at_low;
       end

@@ -25,6 +25,7 @@ module xcor_input #(
   output [11:0] pair_index,
   output pair_wrapped,
   output subint_start,
+  output subint_next,
   output block_start,
   output [6:0] block_info,
 
@@ -101,6 +102,9 @@ module xcor_input #(
 
   assign subint_start = first_pair;
   assign block_start = pair & at_block_start;
+
+  // the pair after this edge, if any, opens a sub-integration
+  assign subint_next = last_block & (pair ? (block_pair == 8'd255) : at_block_start);
 
   wire info_last = last_block ? (blocks_after == 16'd0) : (blocks_left == 16'd1);
   wire [3:0] info_slot = last_block ? next_slot : current_slot;

@@ -13,6 +13,7 @@ module xcor_model_port (
 
   input pair,
   input subint_start,
+  input subint_next,
 
   output apply,
   output apply_load,
@@ -21,7 +22,8 @@ module xcor_model_port (
   output record_at_low,
   output [31:0] record_rate,
   output model,
-  output loop_clear
+  output loop_clear,
+  output delay_preload
 );
 
   reg ready_q;
@@ -41,6 +43,10 @@ module xcor_model_port (
 
   assign apply = pending & pair & (subint_start | ~model_q);
   assign apply_load = apply & (load_bit | ~model_q);
+
+  // A record's delay goes into D on the edge before the pair it applies to, so the
+  // NCO takes every pair's address straight from its D register.
+  assign delay_preload = pending_next & (subint_next | ~model_q) & (load_bit | ~model_q);
 
   // north edge register
   always @(posedge clk) begin
