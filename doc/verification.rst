@@ -68,21 +68,26 @@ Results
 -------
 
 These figures come from ``signoff run signoff/xcor.toml --only
-lock,design,bench,coverage,mutants`` on the RTL at 24 lags.
+lock,design,bench,coverage,mutants`` on the RTL at 24 lags, after the delay
+load was moved one edge ahead (commit 6526f69).
 
 =============================  ===========  ==========
 check                          result       bar
 =============================  ===========  ==========
 bench runs                     12 of 12     all
 lines covered                  98.8%        90%
-branches covered               98.1%        90%
+branches covered               98.0%        90%
 mutants caught                 30 of 30     26 of 30
-control mutants caught         17 of 20     14 of 20
+control mutants caught         16 of 20     14 of 20
 =============================  ===========  ==========
 
-Three control mutants survive. Each leaves the behaviour that the
-specification defines at the ports unchanged, which was worked through for
-each, so no port-level test can catch it:
+Four control mutants survive. One is a gap in the tests: a mutant of the
+model port's clipping of a loaded delay (``int_at_max``) changes only a
+record whose delay lies between 4,080 and 4,081 samples, and no case sends
+one, so a case with an out-of-range record is still to be added. The other
+three leave the behaviour that the specification defines at the ports
+unchanged, which was worked through for each, so no port-level test can
+catch them:
 
 * ``fifo_count`` of the readout without its reset. A legal reset holds
   ``ro_tvalid`` low for at least six edges, which drains the four-word FIFO

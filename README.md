@@ -12,6 +12,9 @@ loses a strip along the south edge.
 
 ![base revision layout](runs/layout_base.png)
 
+*Base revision, delay macros west and banks east, from a trial stream of the
+placed and clock-tree database of r07 (not routed).*
+
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
 record and packet formats, resets). [doc/design_review.rst](doc/design_review.rst)
@@ -20,9 +23,10 @@ keeps the review findings and what covers them, and
 
 ## Status
 
-The block is **not signed off**. The RTL, specification, model, testbench and
-the flow from synthesis to GDS are complete for both revisions; the runs in
-progress and their results are listed in [runs/README.rst](runs/README.rst).
+The block is **not signed off**. The RTL, specification, model and testbench
+are complete, and the flow scripts run from synthesis to GDS for both
+revisions, but no routed database has been completed yet. Every run and its
+figures are listed in [runs/README.rst](runs/README.rst).
 
 Closed:
 
@@ -30,7 +34,7 @@ Closed:
   synthesis count (50,754 cells; no legal lag count reaches the planned
   36,000, see the plan's Sizes section);
 - the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
-  coverage (98.8% and 98.1%), mutants (30 of 30, and 17 of 20 in control
+  coverage (98.8% and 98.0%), mutants (30 of 30, and 16 of 20 in control
   logic) and gate-level simulation of the synthesized netlist (12 runs from
   random and all-ones starts);
 - both revisions placed on the designed floorplan within the pre-route
@@ -38,7 +42,7 @@ Closed:
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
   planted fault.
 
-Open (each listed in `signoff/pending` with its figure):
+Open (the sign-off items stand in `signoff/pending` with their figures):
 
 - sign-off of the routed revisions (`make signoff`), which has not yet
   completed a whole run;
@@ -46,7 +50,14 @@ Open (each listed in `signoff/pending` with its figure):
   supply pins inside the cut strip; the grid script now gives those straps
   no pins, and the comparison passes on the power-grid databases, but the
   routed databases of the corrected flow are not built yet;
-- RTL freeze, which waits for the first whole sign-off run.
+- RTL freeze, which waits for the first whole sign-off run. The last RTL
+  change (6526f69) took the delay load off the worst placed path; the
+  placement and routing figures below predate it;
+- routability: detailed routing of r08 had not converged (32,519 violations
+  after three passes in the base, mostly met1 shorts in the dense middle
+  region);
+- one control mutant (clipping of a loaded delay above 4,080 samples) that
+  no case exercises yet.
 
 ## Targets and measured results
 
