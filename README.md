@@ -12,8 +12,8 @@ loses a strip along the south edge.
 
 ![base revision layout](runs/layout_base.png)
 
-*Base revision, delay macros west and banks east, from a trial stream of the
-placed and clock-tree database of r07 (not routed).*
+*Base revision, delay macros west and banks east, from a trial GDS stream
+of an unrouted database of the r07 trial.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
