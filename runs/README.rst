@@ -42,4 +42,5 @@ bench, coverage and mutants, the model self-test, the base revision through
 global placement with its checks, ``signoff --early`` on both levels, and the
 floorplan, scan-shift and four-state checks with their bad inputs. An
 earlier clone (6a83b17) ended 8 passed, 2 failed, which commit 249c6e9
-fixed.
+fixed. A third clean clone, of 6526f69 (the NCO change), again ended
+``ci: 10 passed, 0 failed``.
