@@ -6,7 +6,13 @@ $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/4_place.odb flow/setup.tcl flow/cts.t
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.sha
 	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(1)/cts.log
 
-$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl constraints/xcor_func.sdc $(KIT_LIBS)
+$(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/global_route.tcl constraints/xcor_func.sdc $(KIT_LIBS)
+	$$(call write_stamp,$(1))
+
+$(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/grt.sha
+	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$(1)/grt.log
+
+$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/6_1_grt.odb flow/setup.tcl flow/route.tcl constraints/xcor_func.sdc $(KIT_LIBS)
 	$$(call write_stamp,$(1))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/route.sha
@@ -26,20 +32,22 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$
 	REVISION=$(1) $(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/final.log
 
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
+grt-$(1): $(BUILD)/$(1)/6_1_grt.odb
 route-$(1): $(BUILD)/$(1)/6_route.odb
 eco-$(1): $(BUILD)/$(1)/6_eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 views-$(1): final-$(1)
 	@ls -l $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/views
 
-.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call backend_rules,$(revision))))
 
 cts: $(foreach revision,$(REVISION),cts-$(revision))
+grt: $(foreach revision,$(REVISION),grt-$(revision))
 route: $(foreach revision,$(REVISION),route-$(revision))
 eco: $(foreach revision,$(REVISION),eco-$(revision))
 final: $(foreach revision,$(REVISION),final-$(revision))
 views: $(foreach revision,$(REVISION),views-$(revision))
 
-.PHONY: cts route eco final views
+.PHONY: cts grt route eco final views

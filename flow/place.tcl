@@ -53,19 +53,14 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # global placement
 # The CI run stops after this step and leaves out the timing-driven passes, which take most of
 # the stage's time and change nothing that its checks look at.
+# Routability-driven placement is off. It inflated the cells of the middle region and raised the
+# target density to 0.79 there to make room for them, and detailed routing then failed on met1
+# in those bins (r08). A plain target just above the uniform density spreads the middle's logic
+# into the channels and edge rows instead.
 set stop_after_global [expr {[info exists ::env(XCOR_STOP_AFTER)] && $::env(XCOR_STOP_AFTER) eq "global"}]
-set placement_mode [expr {$stop_after_global ? {-routability_driven} : {-timing_driven -routability_driven}}]
+set placement_mode [expr {$stop_after_global ? {} : {-timing_driven}}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement {*}$placement_mode -density 0.60
-
-# The half-density screens over the central channels guide global placement only. The detailed
-# placer takes any hard blockage as full and would push the capture flops out of the channels, so
-# the screens become soft here.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    $blockage setSoft
-  }
-}
+global_placement {*}$placement_mode -density 0.58
 
 # checks on the constraints
 # An endpoint that no constraint reaches would pass every later report unnoticed.

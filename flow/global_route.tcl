@@ -1,0 +1,63 @@
+# Global routing, repair on its parasitics, and antenna repair
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $work/5_cts.odb
+set block [ord::get_db_block]
+read_corners
+set ::clock_tree_built 1
+read_constraints constraints/xcor_func.sdc
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
+file mkdir $work/reports
+
+proc report_routed_timing {stage} {
+  global work
+  puts "$stage, setup at the slow corner:"
+  report_checks -path_delay max -scenes slow -format end -group_path_count 1
+  report_tns -max -digits 3
+  puts "$stage, hold at the fast corner:"
+  report_checks -path_delay min -scenes fast -format end -group_path_count 1
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $work/reports/$stage.setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $work/reports/$stage.hold.rpt
+}
+
+# routing layers
+# Signals stay on met1 to met4; met5 carries only the grid. The layer adjustments are set here
+# rather than before placement, since the placer reads them too and would inflate the cells.
+# met1 and met2 carry the cells' pins and rails, so the global router is held well below their
+# track counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed
+# routing then ended with tens of thousands of met1 shorts (r08).
+set_routing_layers -signal met1-met4 -clock met3-met4
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# Any overflow stops the stage here, with the congested database kept for inspection.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $work/reports/congestion.rpt -verbose} message]} {
+  write_db $work/6_1_global_failed.odb
+  error "global routing overflowed: $message"
+}
+estimate_parasitics -global_routing
+report_routed_timing global_route
+
+# repair on global-route parasitics
+# This is a no-op while the tree stage's margins hold.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $work/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_routed_timing global_route_repaired
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+write_guides $work/route.guide
+report_design_area
+write_db $work/6_1_grt.odb
+
