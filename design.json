@@ -72,7 +72,7 @@
       "+test=stall +seed=6",
       "+test=stall_edge +seed=7",
       "+test=clamp +seed=8",
-      "+test=records +seed=9",
+      "+test=records +seed=9 +then=clip",
       "+test=commit +seed=10",
       "+test=ring +seed=11",
       "+test=reset +seed=12 +verilator+rand+reset+2"

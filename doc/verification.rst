@@ -16,7 +16,8 @@ Model and cases
 ``model/gen_cases.py`` builds the cases under ``tests/cases/`` from fixed
 seeds and checks what each one promises before it writes anything (the
 pull-in converges within 20 updates, the stall drops exactly sub-integrations
-16 to 20, both clamps are reached, every interpolator phase is used).
+16 to 20, both clamps are reached, every interpolator phase is used, every
+out-of-range record of ``clip`` is clipped where it is applied).
 Rerunning it rebuilds the folder identically. The model has a self-test of
 the plan's worked examples (``python3 model/xcor_model.py --selftest``).
 
@@ -26,7 +27,9 @@ Testbench runs
 Each run is one entry of ``design.json``, run by ``signoff`` on Verilator.
 The bench checks every east pair and its six-cycle latency, every packet word
 by sequence number, the AXI4-Stream rules, and the status registers read over
-the ring at the end.
+the ring at the end. Sign-off takes at most twelve runs, so a short case can
+follow another in the same run (``+then=NAME``), after a fresh power-up of
+both domains.
 
 ===============  ===========================================================
 run              what it covers
@@ -53,6 +56,13 @@ run              what it covers
                  (DR-11, R-5, R-6)
 ``commit``       changes of N, window and gains at stated boundaries, one
                  landing while a tracker update runs (DR-13)
+``clip``         records whose delay lies below DMIN, exactly at DMAX,
+                 between 4,080 and 4,081 samples or above DMAX, and whose
+                 rate lies outside -2^30 to 2^30, with ``LOAD`` set and
+                 clear. The headers, the pairs and ``DELAY`` must show the
+                 clipped values, and a ``LOAD`` = 0 record must leave the
+                 delay alone. It runs in the ``records`` run, after that
+                 case
 ``ring``         every register, refusals (N = 0, illegal windows), busy
                  commits, status clear, hop counts, replies, cut and long
                  frames, record-port timing, readout stalls that meet the
@@ -67,27 +77,31 @@ run              what it covers
 Results
 -------
 
-These figures come from ``signoff run signoff/xcor.toml --only
-lock,design,bench,coverage,mutants`` on the RTL at 24 lags, after the delay
-load was moved one edge ahead (commit 6526f69).
+These figures come from ``signoff run signoff/xcor.toml`` with ``--only
+design,bench``, ``--only coverage`` and ``--only mutants``, on the RTL at 24
+lags, at the commit that adds the ``clip`` case. The lock check was not part
+of these runs.
 
 =============================  ===========  ==========
 check                          result       bar
 =============================  ===========  ==========
 bench runs                     12 of 12     all
-lines covered                  98.8%        90%
-branches covered               98.0%        90%
+lines covered                  99.3%        90%
+branches covered               98.6%        90%
 mutants caught                 30 of 30     26 of 30
-control mutants caught         16 of 20     14 of 20
+control mutants caught         17 of 20     14 of 20
 =============================  ===========  ==========
 
-Four control mutants survive. One is a gap in the tests: a mutant of the
-model port's clipping of a loaded delay (``int_at_max``) changes only a
-record whose delay lies between 4,080 and 4,081 samples, and no case sends
-one, so a case with an out-of-range record is still to be added. The other
-three leave the behaviour that the specification defines at the ports
-unchanged, which was worked through for each, so no port-level test can
-catch them:
+The ``clip`` case closed a gap in the tests. A mutant of the model port's
+clipping of a loaded delay (``int_at_max``) changes only a record whose delay
+lies between 4,080 and 4,081 samples, and before that case no run sent one.
+It is now caught by the ``records`` run, which carries ``clip``. The draw of
+mutants did not change and no other verdict moved. Control mutants rose from
+16 to 17 of 20, and line and branch coverage from 98.8% and 98.0%.
+
+Three control mutants survive. They leave the behaviour that the
+specification defines at the ports unchanged, which was worked through for
+each, so no port-level test can catch them:
 
 * ``fifo_count`` of the readout without its reset. A legal reset holds
   ``ro_tvalid`` low for at least six edges, which drains the four-word FIFO
@@ -126,6 +140,7 @@ Each of them is shown to fail on a planted fault by
 
 Gate-level simulation of the synthesized netlist (``signoff run --only
 size,gatesim``) passed all twelve runs from three random starts and from all
-ones, and the size check counted 50,746 cells. The same check on the final
-netlists, equivalence, the crossing check and everything after placement are
-run by ``make signoff`` and recorded in ``runs/``.
+ones, and the size check counted 50,746 cells. That was before the ``clip``
+case was added, and it has not been repeated since. The same check on the
+final netlists, equivalence, the crossing check and everything after
+placement are run by ``make signoff`` and recorded in ``runs/``.

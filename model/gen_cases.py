@@ -399,8 +399,102 @@ def case_commit():
                          f"0.25; 10: 1, 1..{LAGS - 2}, 0.25")
 
 
+def unclipped_pairs(a, sub, delay):
+    """A' over one sub-integration if a loaded delay had not been clipped."""
+    samples = [xm.unpack_sample(x) for x in a]
+    step = sub.rate
+    out = []
+    for n in range(sub.first_pair, sub.last_pair + 1):
+        sample, _ = xm.delayed_sample(samples, n, delay)
+        out.append(xm.pack_sample(*sample))
+        if not (step > 0 and delay >= xm.DMAX) and not (step < 0 and delay <= xm.DMIN):
+            delay += step
+    return out
+
+
+def case_clip():
+    total = 23 * 256 + 100
+    offsets = np.full(total, 100.0)
+    a, b = station_streams(1111, offsets)
+    limit = xm.RATE_LIMIT
+    records = [
+        (None, xm.Record(0, fixed(3.25), (1 << 31) - 1)),
+        (2, xm.Record(1, fixed(7.75), -limit - 1)),
+        (4, xm.Record(0, fixed(4095.5), limit + 1)),
+        (6, xm.Record(0, fixed(0.5), -(1 << 31))),
+        (7, xm.Record(1, fixed(8.0), -limit)),
+        (10, xm.Record(0, fixed(4080.5), limit)),
+        (16, xm.Record(1, fixed(4080.0), limit + 1)),
+        (17, xm.Record(0, fixed(2.5), -limit - 1)),
+        (18, xm.Record(1, fixed(4080.75), -(1 << 31))),
+        (19, xm.Record(1, fixed(4095.5), (1 << 31) - 1)),
+        (20, xm.Record(0, fixed(0.25), -(1 << 31))),
+        (21, xm.Record(1, xm.DMAX + 1, -limit - 1)),
+        (22, xm.Record(1, 0, -limit - 1)),
+    ]
+    result = xm.run(a, b, records)
+    subs = result.subs
+    sent = dict(records)
+
+    # Gains are 0, so every header rate is the record's clipped rate.
+    require(all(u[4] == 0 for u in result.updates), "clip: the loop moved")
+
+    for sigma, record in records:
+        sub = subs[sigma or 0]
+        rate = xm.clip(record.rate, -limit, limit)
+        delay = xm.clip(record.delay, xm.DMIN, xm.DMAX)
+        require(sub.rate == rate, f"clip: rate of sub-integration {sub.sequence}")
+        if sigma is None:
+            require(sub.load and sub.delay == delay, "clip: first record")
+            continue
+
+        # delay that the block would carry into this sub-integration without a load
+        last = result.delays[sub.first_pair - 1]
+        step = subs[sigma - 1].rate
+        held = (step > 0 and last >= xm.DMAX) or (step < 0 and last <= xm.DMIN)
+        kept = last if held else last + step
+
+        if record.load:
+            require(sub.load and sub.delay == delay, f"clip: delay of sub-integration {sigma}")
+            require(delay != kept, f"clip: load at {sigma} not visible")
+        else:
+            require(not sub.load and sub.delay == kept, f"clip: LOAD 0 moved the delay at {sigma}")
+            require(kept not in (record.delay, delay), f"clip: LOAD 0 record at {sigma} looks loaded")
+
+    clipped_delays = [s for s, r in records if (s is None or r.load) and not xm.DMIN <= r.delay <= xm.DMAX]
+    clipped_rates = [s for s, r in records if abs(r.rate) > limit]
+    require(len(clipped_delays) == 6 and len(clipped_rates) == 11, "clip: records inside their limits")
+    require([s.sequence for s in subs if s.held_high] == [16, 19], "clip: upper limit")
+    require([s.sequence for s in subs if s.held_low][:2] == [2, 3] and subs[22].held_low, "clip: lower limit")
+
+    # Pairs from 4,096 on are all driven, so both loads between 4,080 and 4,081 show on the east pins.
+    require(all(result.filled[result.starts[16]:]), "clip: pairs not FILLED after the buffer filled")
+    require(all(s.valid for s in result.finished[17:]), "clip: sub-integrations not VALID")
+    for sigma in (18, 21):
+        sub = subs[sigma]
+        raw = sent[sigma].delay
+        shown = unclipped_pairs(a, sub, raw)
+        differ = sum(x != result.out_a[n] for n, x in zip(range(sub.first_pair, sub.last_pair + 1), shown))
+        require(differ > 0, f"clip: pairs of sub-integration {sigma} do not show the clip")
+        print(f"  clip: sub-integration {sigma} header delay {sub.header(LAGS)[1]:08x}, unclipped "
+              f"{(raw >> 12) & xm.WORD_MASK:08x}, {differ} pairs differ")
+    require((subs[18].delay >> 12) != (sent[18].delay >> 12), "clip: header word 1 hides the clip")
+
+    return dict(name="clip", a=a, b=b, records=records, commits=[], result=result,
+                summary="delay-model records outside the delay and rate limits, with LOAD set and "
+                        "clear: loaded delays below DMIN, exactly at DMAX, between 4080 and 4081 and "
+                        "above DMAX are clipped, delays of later LOAD 0 records are ignored, and every rate "
+                        "beyond 2^-2 sample per pair is clipped to it; the loop is off",
+                scenario=f"seed 1111, {total} pairs, true delay 100.0; records (sub-integration: LOAD, "
+                         f"delay, rate) first: 0, 3.25, 2^-1 - 2^-32; 2: 1, 7.75, -2^-2 - 2^-32; "
+                         f"4: 0, 4095.5, 2^-2 + 2^-32; 6: 0, 0.5, -2^-1; 7: 1, 8.0, -2^-2; "
+                         f"10: 0, 4080.5, 2^-2; 16: 1, 4080.0, 2^-2 + 2^-32; 17: 0, 2.5, -2^-2 - 2^-32; "
+                         f"18: 1, 4080.75, -2^-1; 19: 1, 4095.5, 2^-1 - 2^-32; 20: 0, 0.25, -2^-1; "
+                         f"21: 1, 4080 + 2^-32, -2^-2 - 2^-32; 22: 1, 0.0, -2^-2 - 2^-32; N = 1, gains 0")
+
+
 CASES = [case_workload, case_gaps, case_centre, case_pullin, case_fraction, case_stall,
-         case_stall_edge, case_clamp, case_records, case_commit]
+         case_stall_edge, case_clamp, case_records, case_commit, case_clip]
 
 
 # Files

@@ -1410,6 +1410,9 @@ module xcor_tb;
     int last_expected;
     int missing;
     int expected_count;
+    traffic_done = 1'b0;
+    ring_case_done = 1'b0;
+    errors_injected = 0;
     load_case(test_name);
     check_model_sums();
     gaps_on = case_meta[7] != 0;
@@ -2253,7 +2256,12 @@ module xcor_tb;
     case (test_name)
       "ring": run_ring();
       "reset": run_reset();
-      default: run_case();
+      default: begin
+        run_case();
+        // Sign-off takes twelve runs at most, so a short case can follow another one after a fresh power-up.
+        if ($value$plusargs("then=%s", test_name))
+          run_case();
+      end
     endcase
     finish_bench();
   end
