@@ -206,19 +206,25 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 15
 
 # channel blockages
 # The column channels carry the side pins of the macros and their wiring, so global placement
-# keeps out of them (soft blockages); legalization and repair may still use them. The central
-# channels carry no blockage, so that global placement can spread the middle region's logic
-# into them at the same density as elsewhere.
+# keeps out of them (soft blockages); legalization and repair may still use them. The delay
+# channel and the rows between the delay macros and the core edges are held to half density,
+# so that they keep the capture flops, address drivers and write path. Without these screens
+# global placement spread the tracker and lag cells into them, and their nets overflowed the
+# narrow routes past the delay macros (r10). The bank channel has no screen and takes its share
+# of the middle region's logic.
 create_blockage -soft -region [list [expr {$delay_x0 + $delay_width}] $south_y $delay_x1 $channel_bottom]
 create_blockage -soft -region [list [expr {$delay_x0 + $delay_width}] $channel_top $delay_x1 [expr {$delay_north_y + $delay_height}]]
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_south_y $bank_x1 [expr {$bank_south_y + $bank_height}]]
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_y $bank_x1 [expr {$bank_north_y + $bank_height}]]
+set delay_right [expr {$delay_x1 + $delay_width}]
+create_blockage -max_density 50 -region [list [expr {$delay_x0 - $halo}] $channel_bottom [expr {$delay_right + $halo}] $channel_top]
+create_blockage -max_density 50 -region [list $core_x0 $core_y0 [expr {$delay_right + $halo}] $south_y]
+create_blockage -max_density 50 -region [list $core_x0 [expr {$delay_north_y + $delay_height}] [expr {$delay_right + $halo}] $core_y1]
 
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # figures for the later stages and the floorplan check
-set delay_right [expr {$delay_x1 + $delay_width}]
 foreach {name value} [list \
   xcor_strip $strip xcor_halo $halo \
   xcor_channel_bottom [expr {$channel_bottom + $strip - $shift}] xcor_channel_top $channel_top \

@@ -62,6 +62,15 @@ set placement_mode [expr {$stop_after_global ? {} : {-timing_driven}}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement {*}$placement_mode -density 0.58
 
+# The half-density screen over the delay channel guides global placement only. The detailed
+# placer takes any hard blockage as full and would push the capture flops out of the channel, so
+# the screen becomes soft here.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setSoft
+  }
+}
+
 # checks on the constraints
 # An endpoint that no constraint reaches would pass every later report unnoticed.
 with_output_to_variable said {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
