@@ -206,20 +206,28 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 15
 
 # channel blockages
 # The column channels carry the side pins of the macros and their wiring, so global placement
-# keeps out of them (soft blockages); legalization and repair may still use them. The delay
-# channel and the rows between the delay macros and the core edges are held to half density,
-# so that they keep the capture flops, address drivers and write path. Without these screens
-# global placement spread the tracker and lag cells into them, and their nets overflowed the
-# narrow routes past the delay macros (r10). The bank channel has no screen and takes its share
-# of the middle region's logic.
+# keeps out of them (soft blockages); legalization and repair may still use them.
 create_blockage -soft -region [list [expr {$delay_x0 + $delay_width}] $south_y $delay_x1 $channel_bottom]
 create_blockage -soft -region [list [expr {$delay_x0 + $delay_width}] $channel_top $delay_x1 [expr {$delay_north_y + $delay_height}]]
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_south_y $bank_x1 [expr {$bank_south_y + $bank_height}]]
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_y $bank_x1 [expr {$bank_north_y + $bank_height}]]
+
+# density screens
+# Every net from the rows around a cluster to the middle region runs along these narrow rows,
+# since the macros block met1 to met4. Global placement spread the tracker, lag and model-port
+# cells into them, and global routing overflowed there while the middle region, with no macro
+# in its way, routed without overflow at 60 to 70% (r10). So the delay cluster's channel and
+# edge rows are held to a fifth of their area, enough for the capture flops, address drivers
+# and write path, and the bank cluster's to half, for the engines and the far-side capture flops.
 set delay_right [expr {$delay_x1 + $delay_width}]
-create_blockage -max_density 50 -region [list [expr {$delay_x0 - $halo}] $channel_bottom [expr {$delay_right + $halo}] $channel_top]
-create_blockage -max_density 50 -region [list $core_x0 $core_y0 [expr {$delay_right + $halo}] $south_y]
-create_blockage -max_density 50 -region [list $core_x0 [expr {$delay_north_y + $delay_height}] [expr {$delay_right + $halo}] $core_y1]
+set middle_left [expr {$delay_right + $halo}]
+set middle_right [expr {$bank_x0 - $halo}]
+create_blockage -max_density 20 -region [list $core_x0 $channel_bottom $middle_left $channel_top]
+create_blockage -max_density 20 -region [list $core_x0 $core_y0 $middle_left $south_y]
+create_blockage -max_density 20 -region [list $core_x0 [expr {$delay_north_y + $delay_height}] $middle_left $core_y1]
+create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height}] $core_x1 $bank_north_y]
+create_blockage -max_density 50 -region [list $middle_right $core_y0 $core_x1 $bank_south_y]
+create_blockage -max_density 50 -region [list $middle_right [expr {$bank_north_y + $bank_height}] $core_x1 $core_y1]
 
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -230,7 +238,7 @@ foreach {name value} [list \
   xcor_channel_bottom [expr {$channel_bottom + $strip - $shift}] xcor_channel_top $channel_top \
   xcor_bank_channel_bottom [expr {$bank_south_y + $bank_height + $strip - $shift}] \
   xcor_bank_channel_top $bank_north_y \
-  xcor_middle_left [expr {$delay_right + $halo}] xcor_middle_right [expr {$bank_x0 - $halo}]] {
+  xcor_middle_left $middle_left xcor_middle_right $middle_right] {
   odb::dbDoubleProperty_create $block $name $value
 }
 

@@ -62,9 +62,8 @@ set placement_mode [expr {$stop_after_global ? {} : {-timing_driven}}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement {*}$placement_mode -density 0.58
 
-# The half-density screen over the delay channel guides global placement only. The detailed
-# placer takes any hard blockage as full and would push the capture flops out of the channel, so
-# the screen becomes soft here.
+# The density screens guide global placement only. The detailed placer takes any hard blockage
+# as full and would push the capture flops out of the channels, so the screens become soft here.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     $blockage setSoft
