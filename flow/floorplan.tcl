@@ -212,22 +212,30 @@ create_blockage -soft -region [list [expr {$delay_x0 + $delay_width}] $channel_t
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_south_y $bank_x1 [expr {$bank_south_y + $bank_height}]]
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_y $bank_x1 [expr {$bank_north_y + $bank_height}]]
 
-# density screens
-# Every net from the rows around a cluster to the middle region runs along these narrow rows,
-# since the macros block met1 to met4. Global placement spread the tracker, lag and model-port
-# cells into them, and global routing overflowed there while the middle region, with no macro
-# in its way, routed without overflow at 60 to 70% (r10). So the delay cluster's channel and
-# edge rows are held to a fifth of their area, enough for the capture flops, address drivers
-# and write path, and the bank cluster's to half, for the engines and the far-side capture flops.
+# density screen
+# Every net from the rows around the delay cluster to the middle region runs along those rows or
+# the side gap, since the macros block met1 to met4. Global placement spread the tracker, the
+# interpolator and lag and model-port cells into them, and global routing overflowed there while
+# the middle region routed without overflow at 60 to 70% (r10, r12). So every row west of the
+# middle region is held to a fifth of its area, enough for the input registers, write path,
+# capture flops and address drivers. The screens cover rows only, since global placement would
+# count their area twice where they overlap a macro or its halo. The bank cluster has no screen,
+# since its rows routed in r10.
 set delay_right [expr {$delay_x1 + $delay_width}]
 set middle_left [expr {$delay_right + $halo}]
 set middle_right [expr {$bank_x0 - $halo}]
-create_blockage -max_density 20 -region [list $core_x0 $channel_bottom $middle_left $channel_top]
-create_blockage -max_density 20 -region [list $core_x0 $core_y0 $middle_left $south_y]
-create_blockage -max_density 20 -region [list $core_x0 [expr {$delay_north_y + $delay_height}] $middle_left $core_y1]
-create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height}] $core_x1 $bank_north_y]
-create_blockage -max_density 50 -region [list $middle_right $core_y0 $core_x1 $bank_south_y]
-create_blockage -max_density 50 -region [list $middle_right [expr {$bank_north_y + $bank_height}] $core_x1 $core_y1]
+set side_right [expr {$delay_x0 - $halo}]
+set south_rows [expr {$south_y - $halo}]
+set north_rows [expr {$delay_north_y + $delay_height + $halo}]
+set screens [list \
+  [list $core_x0 $core_y0 $middle_left $south_rows] \
+  [list $core_x0 $north_rows $middle_left $core_y1] \
+  [list $core_x0 [expr {$channel_bottom + $halo}] $middle_left [expr {$channel_top - $halo}]] \
+  [list $core_x0 $south_rows $side_right [expr {$channel_bottom + $halo}]] \
+  [list $core_x0 [expr {$channel_top - $halo}] $side_right $north_rows]]
+foreach screen $screens {
+  create_blockage -max_density 20 -region $screen
+}
 
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
