@@ -28,9 +28,11 @@ proc report_routed_timing {stage} {
 # rather than before placement, since the placer reads them too and would inflate the cells.
 # met1 and met2 carry the cells' pins and rails, so the global router is held well below their
 # track counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed
-# routing then ended with tens of thousands of met1 shorts (r08).
+# routing then ended with tens of thousands of met1 shorts (r08). At 0.45 and 0.35 the base of
+# r14 kept 412 overflows, at most two tracks on an edge, all in the bank cluster's column channel
+# and east side gap, so met1 and met2 take 0.4 and 0.3.
 set_routing_layers -signal met1-met4 -clock met3-met4
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+foreach {layer adjustment} {met1 0.4 met2 0.3 met3 0.1 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
