@@ -219,8 +219,8 @@ create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_
 # the middle region routed without overflow at 60 to 70% (r10, r12). So every row west of the
 # middle region is held to a fifth of its area, enough for the input registers, write path,
 # capture flops and address drivers. The screens cover rows only, since global placement would
-# count their area twice where they overlap a macro or its halo. The bank cluster has no screen,
-# since its rows routed in r10.
+# count their area twice where they overlap a macro or its halo. The base's bank cluster has no
+# screen, since its rows routed in r10.
 set delay_right [expr {$delay_x1 + $delay_width}]
 set middle_left [expr {$delay_right + $halo}]
 set middle_right [expr {$bank_x0 - $halo}]
@@ -235,6 +235,14 @@ set screens [list \
   [list $core_x0 [expr {$channel_top - $halo}] $side_right $north_rows]]
 foreach screen $screens {
   create_blockage -max_density 20 -region $screen
+}
+
+# The cut's bank channel is 35 um narrower than the base's, and with no screen the placer filled
+# it to 60 to 69% with lag, tracker and readout cells, whose nets overflowed the bank cluster by
+# 5,422 (r14). There its rows are held to half, for the engines and the far-side capture flops.
+if {$revision eq "cut"} {
+  create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height + $halo}] \
+    $core_x1 [expr {$bank_north_y - $halo}]]
 }
 
 # taps
