@@ -58,14 +58,18 @@ estimate_parasitics -global_routing
 report_routed_timing global_route
 
 # repair on global-route parasitics
-# This is a no-op while the tree stage's margins hold.
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $work/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_routed_timing global_route_repaired
+# With congested edges left, every incremental reroute runs the maze router, and this repair
+# spent 25 minutes in r15 without finishing a net. It then waits for the ECO stage, which works
+# on extracted parasitics.
+if {$congested == 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $work/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_routed_timing global_route_repaired
+}
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

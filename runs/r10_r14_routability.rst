@@ -106,3 +106,23 @@ bank channel    45.4%        42.8%
 middle region   58.3%        63.4%
 setup WNS       +0.180 ns    +1.017 ns
 ==============  ===========  ===========
+
+Global routing of r14 left 412 overflows in the base, none of them in the
+middle region or the delay cluster: they sat at the mouth of the bank
+cluster's column channel and in the east side gap, at most two tracks on an
+edge. With met1 and met2 at 0.4 and 0.3 (d5496cd) the base kept 19
+congested edges, 83 tracks in all and one on each edge, at the column
+channel's mouth, where the readout's nets meet the banks' read data. The
+stage now leaves up to 50 such edges to the detailed router (05b454e).
+
+The cut overflowed by 5,422, all of it around the bank cluster: its bank
+channel, 35 um narrower than the base's, had filled to 60 to 69% with lag,
+tracker and readout cells.
+
+r15: the cut's bank channel screened
+------------------------------------
+
+r15 (79a2344) holds the cut's bank channel rows to half. The uniform density
+rose to 0.76, and after detailed placement (+0.190 ns) the bank channel was
+at 23.0% and the middle region at 67.1%, about where the base's middle region
+routed without overflow in r12.
