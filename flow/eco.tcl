@@ -95,7 +95,7 @@ dict for {name net} $changed {
   }
 }
 puts "ECO: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $eco/congestion.rpt
 
 # routing
 detailed_route \
