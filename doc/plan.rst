@@ -343,14 +343,15 @@ That gives an aspect of 2.32 rather than 2.5, and the width then follows from
 the area.
 
 Utilization is the synthesized cell area over the core less the macros and
-their 20 um halos. With 360,067 um2 of cells (r03), macros of 1,575,943 um2
-and halos of 297,446 um2:
+their 20 um halos. The synthesized netlist of the RTL at 6526f69 has 50,367
+cells of 359,542 um2 (50,754 and 360,067 um2 before the NCO's record load
+moved one edge ahead). With macros of 1,575,943 um2 and halos of 297,446 um2:
 
 * base: free area 2,713,978 - 1,575,943 - 297,446 = 840,588 um2, so
-  360,067 / 840,588 = 42.84% (at most 43.0%),
+  359,542 / 840,588 = 42.77% (at most 43.0%),
 * cut: the strip must remove at least 84,059 um2, a tenth of the base free
   area. At 2,507 um wide that is 12.3 rows, so the strip is 13 rows
-  (35.36 um, 88,648 um2) and the cut has 751,941 um2 free, or 47.88% (at
+  (35.36 um, 88,648 um2) and the cut has 751,941 um2 free, or 47.82% (at
   most 48.0%).
 
 The delay macros stand as a 2x2 cluster at the west end (x = 46.00 and
@@ -362,16 +363,23 @@ sub-integration table and the ring node. The cut keeps the base's
 coordinate frame, rows, tracks and met5 straps, and its south macros move up
 with the edge.
 
-The channels carry only what must sit beside the macros. Their placed
-density (cell area over channel area, r06) stays low in both revisions,
-while the middle region carries most of the logic:
+The channels carry only what must sit beside the macros. The macros block
+met1 to met4 almost entirely, so every net from a cell in a channel, an edge
+row or a side gap to the middle region has to run along those narrow rows.
+Global placement therefore works under density screens. Every row west of
+the middle region is held to a fifth of its area, which leaves room for the
+input registers, write path, capture flops and address drivers, and in the
+cut, whose bank channel is 35 um narrower, the bank channel's rows are held
+to half. The middle region, with no macro in the way, routes at about 65%
+(runs r10 to r15). Placed densities (cell area over region area) of r14
+(base) and r15 (cut):
 
 ==============  =================  ============  =============  ============
 region          size (base)        base          cut (height)   cut
 ==============  =================  ============  =============  ============
-delay channel   971.0 x 100.3 um   14.3%         64.9 um        8.0%
-bank channel    1,019.8 x 143.8    20.9%         108.4 um       19.0%
-middle region   433.4 x 1,082.6    62.5%         1,047.2 um     65.6%
+delay channel   971.0 x 100.3 um   8.2%          64.9 um        6.8%
+bank channel    1,019.8 x 143.8    45.4%         108.4 um       23.0%
+middle region   433.4 x 1,082.6    58.3%         1,047.2 um     67.1%
 ==============  =================  ============  =============  ============
 
 ``scripts/channel_density.tcl`` measures these on a placed database.
