@@ -73,7 +73,12 @@ if {$congested == 0} {
 }
 
 # antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antenna repair reroutes each net that gets a diode, and with congested edges left that again
+# runs the maze router (over 12 minutes on one iteration in r15). It then waits for the detailed
+# route, which repairs on its own wires.
+if {$congested == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 write_guides $work/route.guide
 report_design_area

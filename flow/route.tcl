@@ -17,11 +17,12 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# A diode added after detailed routing needs another detailed route, so we allow two more rounds.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# A diode added after detailed routing needs another detailed route. Where global routing left
+# congested edges, every antenna is repaired here, so we allow three rounds.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route \
-      -output_drc $work/reports/route_drc.rpt \
+    -output_drc $work/reports/route_drc.rpt \
     -output_maze $work/reports/maze.log \
     -verbose 1
 }
