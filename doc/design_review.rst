@@ -79,20 +79,20 @@ limit or after a reset.
      - serious
      - Only input registers, write path, capture flops and address drivers
        stay in that channel. Each channel has a cell-area budget.
-     - ``scripts/channel_density.tcl`` on both placed revisions (delay channel 14.3% base, 8.0% cut; plan, Floorplan)
+     - ``scripts/channel_density.tcl`` on both placed revisions (delay channel 8.2% base in r14, 6.8% cut in r15; plan, Floorplan), held there by the density screens of global placement
    * - DR-9
      - A cut of 32.2 um is not a whole row, and straps offset from the cut's
        core edge move every supply pin.
      - serious
      - The cut is a whole number of rows and keeps the base's coordinate
        frame, rows, tracks and straps.
-     - ``scripts/compare_edges.tcl``, which still fails on two base supply pins inside the strip (open)
+     - ``scripts/compare_edges.tcl``, which passes 6 of 6 on the power-grid databases since the grid fix (r09); the final databases are still open
    * - DR-10
      - A round outline gives 43.3% in the base and 48.3% after the cut.
      - moderate
      - The base outline is sized from the measured area to at most 43.0%,
        and the cut must stay at or below 48.0%.
-     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.84% and 47.88%)
+     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.77% and 47.82% for the netlist of 6526f69)
    * - DR-11
      - The first record waits a whole sub-integration, the taps read
        unwritten words, and X enters the NCO for good.
