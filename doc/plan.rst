@@ -75,7 +75,18 @@ address must move on the very pair it delays. A record's delay is loaded into
 D on the edge before the pair that first uses it (from the edge after the last
 pair of a sub-integration, or as soon as the first record is complete), so
 the address always comes straight from the D register and the load decision
-stays off that path. The path from the edge 5
+stays off that path.
+
+The step r that the add uses is registered as well. On every edge the NCO
+forms the step of the next pair from the values that the record, R and Y
+will hold after that edge: R + c when that pair would open a sub-integration
+or take the first record, and the held r otherwise. The tracker hands over
+its next Y for this, so a correction written on the edge just before a first
+pair still counts for that pair. The add D + r, the limit test and the clamp
+flags then start from registers, and the apply decision only steers the step
+register for the following pair.
+
+The path from the edge 5
 register to the east output register crosses the middle region and the bank
 cluster, about 1.6 mm, and has a whole cycle for it. A pair that is presented
 in cycle c is therefore on the east pins in cycle c + 6.

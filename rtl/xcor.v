@@ -77,6 +77,7 @@ module xcor #(
   wire [31:0] st_delay;
   wire [15:0] st_sequence;
   wire [31:0] loop_y;
+  wire [31:0] loop_y_next;
   wire [5:0] peak_cell;
   wire [15:0] peak_error;
   wire [31:0] st_peak = {peak_error, 10'd0, peak_cell};
@@ -130,6 +131,9 @@ module xcor #(
   wire record_at_high;
   wire record_at_low;
   wire [31:0] record_rate;
+  wire [31:0] record_rate_next;
+  wire record_next;
+  wire record_load;
   wire model;
   wire loop_clear;
   wire delay_preload;
@@ -149,6 +153,9 @@ module xcor #(
     .record_at_high(record_at_high),
     .record_at_low(record_at_low),
     .record_rate(record_rate),
+    .record_rate_next(record_rate_next),
+    .record_next(record_next),
+    .record_load(record_load),
     .model(model),
     .loop_clear(loop_clear),
     .delay_preload(delay_preload)
@@ -174,17 +181,20 @@ module xcor #(
     .rst_n(core_rst_n),
     .pair(pair_1),
     .subint_start(subint_start),
+    .subint_next(subint_next),
     .pair_index(pair_index),
     .pair_wrapped(pair_wrapped),
     .apply(apply),
-    .apply_load(apply_load),
     .record_delay(record_delay),
     .record_at_high(record_at_high),
     .record_at_low(record_at_low),
     .record_rate(record_rate),
+    .record_rate_next(record_rate_next),
+    .record_next(record_next),
+    .record_load(record_load),
     .model(model),
     .delay_preload(delay_preload),
-    .loop_y(loop_y),
+    .loop_y_next(loop_y_next),
     .status_clear(status_clear),
     .tap_rows(tap_rows),
     .tap_base(tap_base),
@@ -446,6 +456,7 @@ module xcor #(
     .trk_done_slot(trk_done_slot),
     .trk_done_drop(trk_done_drop),
     .loop_y(loop_y),
+    .loop_y_next(loop_y_next),
     .peak_cell(peak_cell),
     .peak_error(peak_error)
   );

@@ -1,20 +1,20 @@
 // The delay NCO holds the delay D (12 integer and 32 fraction bits), reads the buffer
 // for each pair at p = n - D and then steps D by the rate of the sub-integration,
-// r = R + c, which is fixed at its first pair. The step is one add in one cycle and is
-// not pipelined, because the address must move on the very pair it delays. A loaded
-// delay is written into D on the edge before its first pair, so the address and the
-// clamp always look only at the registered D.
+// r = R + c, which is fixed at its first pair. The step D + r is one add in one cycle,
+// because the address must move on the very pair it delays. We form the step of the
+// next pair one edge ahead, and a loaded delay is written into D on the edge before its
+// first pair, so the address, the add and the clamp start only from registers.
 module xcor_delay_nco (
   input clk,
   input rst_n,
 
   input pair,
   input subint_start,
+  input subint_next,
   input [11:0] pair_index,
   input pair_wrapped,
 
   input apply,
-  input apply_load,
   input [43:0] record_delay,
   // the limit flags of a loaded delay are read back from D
   /* verilator lint_off UNUSEDSIGNAL */
@@ -22,10 +22,13 @@ module xcor_delay_nco (
   input record_at_low,
   /* verilator lint_on UNUSEDSIGNAL */
   input [31:0] record_rate,
+  input [31:0] record_rate_next,
+  input record_next,
+  input record_load,
   input model,
   input delay_preload,
 
-  input [31:0] loop_y,
+  input [31:0] loop_y_next,
   input status_clear,
 
   output [39:0] tap_rows,
@@ -57,34 +60,42 @@ module xcor_delay_nco (
   wire at_high = (delay_q[43:36] == 8'hFF);
   wire at_low = (delay_q[43:35] == 9'd0) | ((delay_q[43:32] == 12'd8) & (delay_q[31:0] == 32'd0));
 
-  // rate of this pair: R + c at the first pair, else the held r
-  wire rate_update = subint_start | apply;
-  wire [31:0] model_rate = apply ? record_rate : model_rate_q;
-  wire [31:0] correction = apply_load ? 32'd0 : loop_y;
-  wire [31:0] step_main = rate_update ? model_rate : rate_q;
-  wire [31:0] step_extra = rate_update ? correction : 32'd0;
-  wire [31:0] step = step_main + step_extra;
+  // step of this pair, registered
+  reg [31:0] step_q;
+  reg rate_update_q;
 
-  wire step_up = ~step[31] & (step != 32'd0);
-  wire step_down = step[31];
+  wire step_up = ~step_q[31] & (step_q != 32'd0);
+  wire step_down = step_q[31];
   wire hold_high = step_up & at_high;
   wire hold_low = step_down & at_low;
 
-  // D + R + c in carry-save form, so that the first pair of a sub-integration costs
-  // no more than one adder
-  wire [43:0] add_b = {{12{step_main[31]}}, step_main};
-  wire [43:0] add_c = {{12{step_extra[31]}}, step_extra};
-  wire [43:0] save_sum = delay_q ^ add_b ^ add_c;
-  wire [42:0] carry_ab = delay_q[42:0] & add_b[42:0];
-  wire [42:0] carry_ac = delay_q[42:0] & add_c[42:0];
-  wire [42:0] carry_bc = add_b[42:0] & add_c[42:0];
-  wire [42:0] save_carry = carry_ab | carry_ac | carry_bc;
-  wire [43:0] stepped = save_sum + {save_carry, 1'b0};
-
   // A zero step leaves D where it is whether held or not, so the hold select skips
   // the zero test and only the flags use it.
-  wire hold = step[31] ? at_low : at_high;
+  wire hold = step_q[31] ? at_low : at_high;
+  wire [43:0] stepped = delay_q + {{12{step_q[31]}}, step_q};
   wire [43:0] delay_next = hold ? delay_q : stepped;
+
+  // Step of the next pair, R + c at the first pair of a sub-integration, else the held r.
+  // R and Y are taken at their values after this edge. The record's LOAD bit never
+  // changes while a record is complete, so its current value serves.
+  wire first_record_next = record_next & ~model & ~apply;
+  wire rate_update_next = subint_next | first_record_next;
+  wire [31:0] model_rate_next = record_next ? record_rate_next : model_rate_q;
+  wire with_correction = apply | ~record_next | (model & ~record_load);
+  wire [31:0] corrected = model_rate_next + loop_y_next;
+  wire [31:0] first_step = with_correction ? corrected : model_rate_next;
+  wire [31:0] rate_next = (pair & rate_update_q) ? step_q : rate_q;
+  wire [31:0] step_next = rate_update_next ? first_step : rate_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q <= 32'd0;
+      rate_update_q <= 1'b1;
+    end else begin
+      step_q <= step_next;
+      rate_update_q <= rate_update_next;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,8 +114,8 @@ module xcor_delay_nco (
     end else if (pair) begin
       if (apply)
         model_rate_q <= record_rate;
-      if (rate_update)
-        rate_q <= step;
+      if (rate_update_q)
+        rate_q <= step_q;
     end
   end
 

@@ -21,6 +21,9 @@ module xcor_model_port (
   output record_at_high,
   output record_at_low,
   output [31:0] record_rate,
+  output [31:0] record_rate_next,
+  output record_next,
+  output record_load,
   output model,
   output loop_clear,
   output delay_preload
@@ -126,21 +129,31 @@ module xcor_model_port (
 
   // word 2: rate, clipped to +-2^30
   reg [31:0] rate_q;
+  reg [31:0] rate_clipped;
+
+  always @(*) begin
+    if (~word[31] & word[30] & (word[29:0] != 30'd0))
+      rate_clipped = 32'h4000_0000;
+    else if (word[31] & ~word[30])
+      rate_clipped = 32'hC000_0000;
+    else
+      rate_clipped = word;
+  end
+
+  wire [31:0] rate_next = last_word ? rate_clipped : rate_q;
 
   always @(posedge clk) begin
-    if (last_word) begin
-      if (~word[31] & word[30] & (word[29:0] != 30'd0))
-        rate_q <= 32'h4000_0000;
-      else if (word[31] & ~word[30])
-        rate_q <= 32'hC000_0000;
-      else
-        rate_q <= word;
-    end
+    rate_q <= rate_next;
   end
 
   assign record_delay = delay_q;
   assign record_at_high = at_high_q;
   assign record_at_low = at_low_q;
   assign record_rate = rate_q;
+
+  // the record as it stands after this edge, for the NCO's step
+  assign record_rate_next = rate_next;
+  assign record_next = pending | last_word;
+  assign record_load = load_bit;
 
 endmodule

@@ -28,6 +28,7 @@ module xcor_tracker #(
   output [3:0] trk_done_slot,
   output trk_done_drop,
   output [31:0] loop_y,
+  output [31:0] loop_y_next,
   output [5:0] peak_cell,
   output [15:0] peak_error
 );
@@ -263,6 +264,12 @@ module xcor_tracker #(
   wire signed [25:0] y_clamped = (y_sum > Y_MAX_WIDE) ? Y_MAX
                                : (y_sum < Y_MIN_WIDE) ? Y_MIN
                                : y_sum[25:0];
+
+  // Y after this edge, which the NCO also takes for its next step. A clear that
+  // arrives during an update voids that update, because its sum was formed from
+  // the loop state that the clear removed.
+  wire loop_write = (state == ST_WRITE) & ~clear_seen;
+  wire signed [25:0] y_next = loop_clear ? 26'sd0 : loop_write ? y_clamped : y;
 
   // MAC operands
   wire loop_issue = (state == ST_LOOP);
@@ -616,13 +623,10 @@ module xcor_tracker #(
         end
       end
 
-      // A clear that arrives during an update voids that update, because its
-      // sum was formed from the loop state that the clear removed.
+      y <= y_next;
       if (loop_clear) begin
-        y <= 26'sd0;
         error_last <= 16'd0;
-      end else if ((state == ST_WRITE) & ~clear_seen) begin
-        y <= y_clamped;
+      end else if (loop_write) begin
         error_last <= error;
       end
 
@@ -645,6 +649,7 @@ module xcor_tracker #(
   assign trk_done_slot = done_slot;
   assign trk_done_drop = done_drop;
   assign loop_y = {{6{y[25]}}, y};
+  assign loop_y_next = {{6{y_next[25]}}, y_next};
   assign peak_cell = peak_cell_reg;
   assign peak_error = peak_error_reg;
 
