@@ -80,7 +80,8 @@ Results
 These figures come from ``signoff run signoff/xcor.toml`` with ``--only
 design,bench``, ``--only coverage`` and ``--only mutants``, on the RTL at 24
 lags, at the commit that adds the ``clip`` case. The lock check was not part
-of these runs.
+of these runs. The same runs on the RTL with the NCO's registered step
+(0b1ca52) gave the same figures.
 
 =============================  ===========  ==========
 check                          result       bar

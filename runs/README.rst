@@ -27,7 +27,33 @@ r08  6a83b17  global route, cut            -         -         -          286   
 r08  6a83b17  detailed route pass 2, base  -         -         -          0         32,519  360,067
 r08  249c6e9  detailed route pass 0, cut   -         -         -          0         71,069  360,067
 r09  5d1d790  power grid, both (edges)     -         -         -          -         -       360,067
+r10  64039a6  detailed placement, base     +0.649    0.000     -          -         -       359,542
+r10  64039a6  detailed placement, cut      +0.447    0.000     -          -         -       359,542
+r10  64039a6  clock tree, base             +0.300    0.000     +0.10      -         -       359,542
+r10  64039a6  global route, base           -         -         -          3,399     -       359,542
+r10  64039a6  global route, cut            -         -         -          14,341    -       359,542
+r11  5e9d21e  global placement, base       -         -         -          -         -       359,542
+r12  4bb25bb  detailed placement, base     +1.269    0.000     -          -         -       359,542
+r12  4bb25bb  global route, base           -         -         -          2,822     -       359,542
+r13  trial    detailed placement, cut      -0.066    -0.114    -          -         -       359,542
+r13  trial    global route, cut            -         -         -          5,998     -       359,542
+r14  624097b  detailed placement, base     +0.180    0.000     -          -         -       359,542
+r14  624097b  detailed placement, cut      +1.017    0.000     -          -         -       359,542
+r14  624097b  clock tree, base             +0.200    0.000     +0.10      -         -       359,542
+r14  624097b  global route, base           -1.148    -3.797    -          412       -       359,542
+r14  d5496cd  global route, base           -         -         -          83        -       359,542
+r14  624097b  global route, cut            -         -         -          5,422     -       359,542
+r15  79a2344  detailed placement, cut      +0.190    0.000     -          -         -       359,542
+r15  79a2344  clock tree, cut              +0.230    0.000     +0.10      -         -       359,542
+r15  877c871  global route, cut            -         -         -          850       -       359,542
 ===  =======  ===========================  ========  ========  =========  ========  ======  ==========
+
+r13 was a trial of the cut from 4bb25bb with the bank cluster's screens
+taken out, in a scratch copy that was not committed. r14's base routing at
+d5496cd and r15's cut routing at 877c871 reused the placements and trees of
+r14 and r15, since only the global-route settings had changed. Setup at the
+clock tree is the repaired figure at placement parasitics; at global route
+it is estimated from the global routes.
 
 r09 (5d1d790) reran only the power grid of both revisions with the
 corrected grid script and compared their pins: 6 of 6 checks pass. It did not

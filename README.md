@@ -13,7 +13,8 @@ loses a strip along the south edge.
 ![base revision layout](runs/layout_base.png)
 
 *Base revision, delay macros west and banks east, from a trial GDS stream
-of an unrouted database of the r07 trial.*
+of an unrouted database of the r07 trial. The routed picture of each
+revision follows with the first routed databases.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -24,40 +25,46 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**. The RTL, specification, model and testbench
-are complete, and the flow scripts run from synthesis to GDS for both
-revisions, but no routed database has been completed yet. Every run and its
-figures are listed in [runs/README.rst](runs/README.rst).
+are complete, both revisions are placed and globally routed on the designed
+floorplan, and detailed routing of both is under way but has not finished,
+so no routed database, GDS or sign-off report exists yet. RTL freeze is not
+declared. Every run and its figures are listed in [runs/README.rst](runs/README.rst),
+with the routability work of this stage in
+[runs/r10_r14_routability.rst](runs/r10_r14_routability.rst).
 
 Closed:
 
 - every unit of the plan at full size, with LAGS = 24 set from the first
-  synthesis count (50,754 cells; no legal lag count reaches the planned
-  36,000, see the plan's Sizes section);
-- the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
-  coverage (98.8% and 98.0%), mutants (30 of 30, and 16 of 20 in control
-  logic) and gate-level simulation of the synthesized netlist (12 runs from
-  random and all-ones starts);
-- both revisions placed on the designed floorplan within the pre-route
-  timing target, utilization 42.84% (base) and 47.88% (cut);
+  synthesis count (no legal lag count reaches the planned 36,000, see the
+  plan's Sizes section);
+- the testbench on the RTL under `signoff` (12 of 12 runs, the records run
+  followed by the clipping case), line and branch coverage (99.3% and 98.6%),
+  mutants (30 of 30, and 17 of 20 in control logic), and gate-level
+  simulation of the synthesized netlist of 6526f69;
+- both revisions placed within the pre-route timing target under density
+  screens that keep the rows around the macro clusters light, utilization
+  42.77% (base) and 47.82% (cut) for the netlist of 6526f69;
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
-  planted fault.
+  planted fault, and a clean-clone `.ci/run` (10 passed, 0 failed at
+  05b454e).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- sign-off of the routed revisions (`make signoff`), which has not yet
-  completed a whole run;
-- the edge comparison on the final databases. It first failed on two base
-  supply pins inside the cut strip; the grid script now gives those straps
-  no pins, and the comparison passes on the power-grid databases, but the
-  routed databases of the corrected flow are not built yet;
-- RTL freeze, which waits for the first whole sign-off run. The last RTL
-  change (6526f69) took the delay load off the worst placed path; the
-  placement and routing figures below predate it;
-- routability: detailed routing of r08 had not converged (32,519 violations
-  after three passes in the base, mostly met1 shorts in the dense middle
-  region);
-- one control mutant (clipping of a loaded delay above 4,080 samples) that
-  no case exercises yet.
+- detailed routing, the ECO round, the GDS and `make signoff` of both
+  revisions. Global routing now leaves 19 congested edges in the base and
+  735 in the cut (r14, r15), against 3,399 and 14,341 in r10. The detailed
+  router's counts at landing are in the runs table;
+- the edge comparison on the final databases (it passes 6 of 6 on the
+  power-grid databases, r09);
+- RTL freeze. The last RTL change (0b1ca52) registers the NCO's step of the
+  next pair, because the global-route timing of r14 showed -1.148 ns on the
+  clamp flag and -1.102 ns on the table's held flag, all from the apply
+  decision through the 32-bit rate add. In a synthesis estimate those paths
+  fell from about 9.2 ns to 3.3 to 6.1 ns. Every layout figure above is of
+  the netlist before that change (6526f69), so the next run starts again
+  from synthesis;
+- three control mutants that no port-level test can catch (reasons in
+  doc/verification.rst).
 
 ## Targets and measured results
 
@@ -65,19 +72,19 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.030 ns, cut -0.070 ns WNS (pre-route target -0.67 ns); routed: open | r06 |
-| hold at ff, 50 ps uncertainty | met | after the tree +0.10 ns (trial) | r07 |
-| register-ring clock | 12.5 MHz, asynchronous | constrained and bounded; routed timing open | r06 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.180 ns, cut +0.190 ns; after the tree +0.200 and +0.230; global-route estimate of the base -1.148 ns (before 0b1ca52); routed: open | r14, r15 |
+| hold at ff, 50 ps uncertainty | met | after the tree +0.10 ns in both revisions | r14, r15 |
+| register-ring clock | 12.5 MHz, asynchronous | constrained and bounded; routed timing open | r14 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of about 798 flops, 1 on ring_clk of 347), shift simulation passes | ci |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
-| outline | about 2.5:1 | 2,507.00 x 1,082.56 um core, 2.32:1 | r06 |
-| utilization, base | 43% at most | 42.84% | r06 |
-| utilization, cut | 48% at most | 47.88%, strip of 13 rows (35.36 um) | r06 |
-| kept edges in the cut | unchanged coordinates | after the grid fix, west, north and east unchanged and south raised in order (power-grid databases); final databases open | r09 |
-| signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r06 |
+| outline | about 2.5:1 | 2,507.00 x 1,082.56 um core, 2.32:1 | r14 |
+| utilization, base | 43% at most | 42.77% | r14 |
+| utilization, cut | 48% at most | 47.82%, strip of 13 rows (35.36 um) | r15 |
+| kept edges in the cut | unchanged coordinates | west, north and east unchanged and south raised in order (power-grid databases); final databases open | r09 |
+| signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r14, r15 |
 | static IR drop per rail, SRAMs at 4 mW | 3% | not yet measured | - |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,754 at 24 lags | r03 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,367 at 24 lags (6526f69) | r10 |
 
 ## Building and testing
 
@@ -90,7 +97,8 @@ sky130A PDK with its SRAM macros under `PDK_ROOT`.
 |---|---|
 | `make ci` | the landing checks and the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, scan and placement of the base revision through global placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan, scan and four-state checks with their bad inputs |
 | `make place` | synthesis, scan, floorplan, power grid and placement of both revisions |
-| `make final` | clock tree, routing, the ECO round and the final views of both revisions |
+| `make grt` | clock tree and global routing of both revisions, where routing ideas are judged |
+| `make final` | clock tree, global and detailed routing, the ECO round and the final views of both revisions |
 | `make signoff` | everything from a clean checkout to GDS for both revisions, then `signoff run` on `xcor` and `xcor_cut` and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
