@@ -140,8 +140,10 @@ Each of them is shown to fail on a planted fault by
 (``tests/cases/floorplan_bad``).
 
 Gate-level simulation of the synthesized netlist (``signoff run --only
-size,gatesim``) passed all twelve runs from three random starts and from all
-ones, and the size check counted 50,746 cells. That was before the ``clip``
-case was added, and it has not been repeated since. The same check on the
+size,gatesim``) of 0b1ca52, the RTL with the NCO's registered step and the
+``clip`` case, passed all twelve runs from three random starts and from all
+ones, and the size check counted 50,840 cells (48,581 without buffers and
+ties, 6,763 registers). The check's item for the final netlist stays open
+until a final netlist exists. The same check on the
 final netlists, equivalence, the crossing check and everything after
 placement are run by ``make signoff`` and recorded in ``runs/``.

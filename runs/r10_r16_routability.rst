@@ -1,4 +1,4 @@
-Runs r10 to r14: routability of the placement
+Runs r10 to r16: routability of the placement
 =============================================
 
 Detailed routing of r08 ended with tens of thousands of met1 shorts. Its

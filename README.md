@@ -30,7 +30,7 @@ floorplan, and detailed routing of both is under way but has not finished,
 so no routed database, GDS or sign-off report exists yet. RTL freeze is not
 declared. Every run and its figures are listed in [runs/README.rst](runs/README.rst),
 with the routability work of this stage in
-[runs/r10_r14_routability.rst](runs/r10_r14_routability.rst).
+[runs/r10_r16_routability.rst](runs/r10_r16_routability.rst).
 
 Closed:
 
