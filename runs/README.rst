@@ -46,7 +46,15 @@ r14  624097b  global route, cut            -         -         -          5,422 
 r15  79a2344  detailed placement, cut      +0.190    0.000     -          -         -       359,542
 r15  79a2344  clock tree, cut              +0.230    0.000     +0.10      -         -       359,542
 r15  877c871  global route, cut            -         -         -          850       -       359,542
+r16  4742abc  detailed route pass 8, base  -         -         -          83        0       359,542
+r16  4742abc  antenna reroute pass 2, base -         -         -          83        8,444   359,542
+r16  4742abc  detailed route pass 20, cut  -         -         -          850       292     359,542
 ===  =======  ===========================  ========  ========  =========  ========  ======  ==========
+
+r16's base, routed clean after pass 8, then had 506 nets over the antenna
+ratio, and the repair's 2,137 diodes brought back 25,532 violations in the
+first pass of the reroute after them. Both r16 runs were stopped at landing with no routed
+database written.
 
 r13 was a trial of the cut from 4bb25bb with the bank cluster's screens
 taken out, in a scratch copy that was not committed. r14's base routing at

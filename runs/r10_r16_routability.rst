@@ -126,3 +126,62 @@ r15 (79a2344) holds the cut's bank channel rows to half. The uniform density
 rose to 0.76, and after detailed placement (+0.190 ns) the bank channel was
 at 23.0% and the middle region at 67.1%, about where the base's middle region
 routed without overflow in r12.
+
+r16: detailed routing
+---------------------
+
+r16 (4742abc) routed the r14 base and the r15 cut in detail, with 7
+threads each. Two changes to the global-route stage came first. With
+congested edges left, every incremental reroute runs FastRoute's maze router:
+the repair on global-route parasitics spent 25 minutes on the base without
+finishing a net, and the antenna repair over 12 minutes on one iteration in
+both revisions. Both now run at global route only when no edge is congested,
+and otherwise the timing waits for the ECO stage and the antennas for the
+detailed router's own repair.
+
+The global-route estimate of the base's setup slack was -1.148 ns, against
++0.200 ns after the tree, on paths from the input stage's ``last_block``
+through the model port's apply decision and the NCO's 32-bit rate add into
+the clamp flag, the table's held flag, ``rate_q`` and ``delay_q``. That is
+the reason for the RTL change 0b1ca52, which registers the step of the next
+pair (synthesis estimate of those paths from about 9.2 ns to 3.3 to 6.1 ns).
+
+The detailed router's violation counts per pass:
+
+======  ============  ============
+pass    base          cut
+======  ============  ============
+0       30,275        37,812
+1       17,399        23,265
+2       16,008        21,072
+3       3,179         6,582
+4       477           1,780
+5       98            704
+6       14            545
+8       0             437
+12      -             362
+16      -             314
+20      -             292
+======  ============  ============
+
+Passes 0 to 2 of the base were mostly met1 shorts and spacing (10,973 and
+3,486 in pass 2), as in r08, but from pass 3 on the router cleared them, and
+the base was routed without a marker after nine passes, in about 65 minutes.
+The check after routing then found 506 nets over the antenna ratio (570
+pins), and the repair placed 2,137 diodes, moving 536 cells. The detailed
+route that followed started again from 25,532 violations (10,137 and 8,444
+in its next two passes), and it had not converged when the session ended, so
+no routed database was written.
+
+The cut came down more slowly and stalled near 300 violations from pass 12
+on (pass 20: 76 met1, 75 met2, 72 met3 and 10 met4 shorts, and 59 spacing
+markers on met2 to met4). The router's report of pass 20 puts all 292 at x =
+1,900 to 2,400 um and y = 800 to 1,093 um, in the rows north of the north
+banks, where global routing had left most of its 735 congested edges. Both
+runs were stopped at landing.
+
+The antenna repair belongs at global route, where the diodes are placed
+before any wire is drawn. That needs a global route with no congested edge,
+both for the repair's speed and for the diodes' room: the base's 19 edges
+lie at one place, the mouth of the bank cluster's column channel, where the
+readout's nets meet the banks' read data.

@@ -52,8 +52,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 
 - detailed routing, the ECO round, the GDS and `make signoff` of both
   revisions. Global routing now leaves 19 congested edges in the base and
-  735 in the cut (r14, r15), against 3,399 and 14,341 in r10. The detailed
-  router's counts at landing are in the runs table;
+  735 in the cut (r14, r15), against 3,399 and 14,341 overflows in r10. In
+  r16 the base routed in detail without a marker after nine passes, but the
+  antenna repair that followed (506 nets, 2,137 diodes) brought back 25,532
+  violations and its reroute had not converged at landing. The cut stalled
+  near 300 violations in the bank cluster's north edge rows. Antenna repair
+  must move to global route, which needs a global route with no congested
+  edge;
 - the edge comparison on the final databases (it passes 6 of 6 on the
   power-grid databases, r09);
 - RTL freeze. The last RTL change (0b1ca52) registers the NCO's step of the
