@@ -47,8 +47,8 @@ r15  79a2344  detailed placement, cut      +0.190    0.000     -          -     
 r15  79a2344  clock tree, cut              +0.230    0.000     +0.10      -         -       359,542
 r15  877c871  global route, cut            -         -         -          850       -       359,542
 r16  4742abc  detailed route pass 8, base  -         -         -          83        0       359,542
-r16  4742abc  antenna reroute pass 2, base -         -         -          83        8,444   359,542
-r16  4742abc  detailed route pass 20, cut  -         -         -          850       292     359,542
+r16  4742abc  antenna reroute pass 6, base -         -         -          83        234     359,542
+r16  4742abc  detailed route pass 49, cut  -         -         -          850       105     359,542
 ===  =======  ===========================  ========  ========  =========  ========  ======  ==========
 
 r16's base, routed clean after pass 8, then had 506 nets over the antenna

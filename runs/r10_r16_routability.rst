@@ -162,6 +162,9 @@ pass    base          cut
 12      -             362
 16      -             314
 20      -             292
+30      -             138
+48      -             54
+49      -             105
 ======  ============  ============
 
 Passes 0 to 2 of the base were mostly met1 shorts and spacing (10,973 and
@@ -169,16 +172,17 @@ Passes 0 to 2 of the base were mostly met1 shorts and spacing (10,973 and
 the base was routed without a marker after nine passes, in about 65 minutes.
 The check after routing then found 506 nets over the antenna ratio (570
 pins), and the repair placed 2,137 diodes, moving 536 cells. The detailed
-route that followed started again from 25,532 violations (10,137 and 8,444
-in its next two passes), and it had not converged when the session ended, so
-no routed database was written.
+route that followed started again from 25,532 violations and was down to
+234 after six passes (10,137, 8,444, 2,372, 729, 355, 234) when the session
+ended, so no routed database was written.
 
-The cut came down more slowly and stalled near 300 violations from pass 12
-on (pass 20: 76 met1, 75 met2, 72 met3 and 10 met4 shorts, and 59 spacing
-markers on met2 to met4). The router's report of pass 20 puts all 292 at x =
-1,900 to 2,400 um and y = 800 to 1,093 um, in the rows north of the north
-banks, where global routing had left most of its 735 congested edges. Both
-runs were stopped at landing.
+The cut came down more slowly, near 300 violations from pass 12 to 20 (pass
+20: 76 met1, 75 met2, 72 met3 and 10 met4 shorts, and 59 spacing markers on
+met2 to met4) and between 54 and 119 from pass 38 to 49. The router's reports
+of passes 20 and 45 put every marker at x = 1,900 to 2,420 um and y = 800 to
+1,093 um, in the rows north of the north banks, where global routing had left
+most of its 735 congested edges. Both runs were stopped at landing, the cut
+after pass 49 with 105 violations.
 
 The antenna repair belongs at global route, where the diodes are placed
 before any wire is drawn. That needs a global route with no congested edge,

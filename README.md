@@ -55,8 +55,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   735 in the cut (r14, r15), against 3,399 and 14,341 overflows in r10. In
   r16 the base routed in detail without a marker after nine passes, but the
   antenna repair that followed (506 nets, 2,137 diodes) brought back 25,532
-  violations and its reroute had not converged at landing. The cut stalled
-  near 300 violations in the bank cluster's north edge rows. Antenna repair
+  violations, and its reroute was at 234 when the runs were stopped at
+  landing. The cut was at 105 after 49 passes, all in the rows north of the
+  north banks. Antenna repair
   must move to global route, which needs a global route with no congested
   edge;
 - the edge comparison on the final databases (it passes 6 of 6 on the
