@@ -78,3 +78,7 @@ floorplan, scan-shift and four-state checks with their bad inputs. An
 earlier clone (6a83b17) ended 8 passed, 2 failed, which commit 249c6e9
 fixed. A third clean clone, of 6526f69 (the NCO change), again ended
 ``ci: 10 passed, 0 failed``.
+Clean clones of 05b454e and of 0b1ca52 (the NCO's registered step, the last
+RTL commit) each ended ``ci: 10 passed, 0 failed``. Gate-level simulation of
+the 0b1ca52 netlist (``signoff run --only size,gatesim`` in that clone)
+passed all twelve runs, with the final netlist's item still open.

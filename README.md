@@ -46,7 +46,7 @@ Closed:
   42.77% (base) and 47.82% (cut) for the netlist of 6526f69;
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
   planted fault, and a clean-clone `.ci/run` (10 passed, 0 failed at
-  05b454e).
+  05b454e and at 0b1ca52, the last RTL commit).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
