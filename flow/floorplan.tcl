@@ -219,8 +219,7 @@ create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_
 # the middle region routed without overflow at 60 to 70% (r10, r12). So every row west of the
 # middle region is held to a fifth of its area, enough for the input registers, write path,
 # capture flops and address drivers. The screens cover rows only, since global placement would
-# count their area twice where they overlap a macro or its halo. The base's bank cluster has no
-# screen, since its rows routed in r10.
+# count their area twice where they overlap a macro or its halo.
 set delay_right [expr {$delay_x1 + $delay_width}]
 set middle_left [expr {$delay_right + $halo}]
 set middle_right [expr {$bank_x0 - $halo}]
@@ -237,12 +236,38 @@ foreach screen $screens {
   create_blockage -max_density 20 -region $screen
 }
 
-# The cut's bank channel is 35 um narrower than the base's, and with no screen the placer filled
-# it to 60 to 69% with lag, tracker and readout cells, whose nets overflowed the bank cluster by
-# 5,422 (r14). There its rows are held to half, for the engines and the far-side capture flops.
-if {$revision eq "cut"} {
-  create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height + $halo}] \
-    $core_x1 [expr {$bank_north_y - $halo}]]
+# Bank cluster screens
+# The bank cluster's edge rows hold each bank's port 0 engine, and the lag groups that dump into
+# it followed them there: the cut's rows above and below the banks came out at 71 to 73% (lag
+# cells three quarters of it) where the base's were at 60 to 61%, and the cut's global route left
+# 600 edges over the north-east bank, whose obstructions leave no capacity (r15). So those rows and
+# the east side gap are held to 60%, the base's figure, in both revisions. Both revisions also
+# overflowed at the mouths of the bank column channel (the base's 19 edges at x 1,980 to 2,015,
+# the cut's at its south end and in its channel): that is where the west banks' port 1 address,
+# the east banks' port 0 address and the east banks' read data cross, so the rows at each mouth
+# are held to a quarter. The cut's bank channel is 35 um narrower than the base's, and with no
+# screen the placer filled it to 60 to 69% with lag, tracker and readout cells, whose nets
+# overflowed the bank cluster by 5,422 (r14); there its rows are held to half.
+set bank_left [expr {$bank_x0 + $bank_width}]
+set bank_right [expr {$bank_x1 + $bank_width}]
+set mouth_x0 [expr {$bank_left - 50.0}]
+set mouth_x1 [expr {$bank_x1 + 40.0}]
+set channel_density [expr {$revision eq "cut" ? 50 : 0}]
+set bands [list \
+  [list $core_y0 [expr {$bank_south_y - $halo}] 60] \
+  [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] $channel_density] \
+  [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 60]]
+foreach band $bands {
+  lassign $band y0 y1 density
+  if {$density} {
+    create_blockage -max_density $density -region [list $middle_right $y0 $mouth_x0 $y1]
+    create_blockage -max_density $density -region [list $mouth_x1 $y0 $core_x1 $y1]
+  }
+  create_blockage -max_density 25 -region [list $mouth_x0 $y0 $mouth_x1 $y1]
+}
+foreach y [list $bank_south_y $bank_north_y] {
+  create_blockage -max_density 60 -region [list [expr {$bank_right + $halo}] [expr {$y - $halo}] \
+    $core_x1 [expr {$y + $bank_height + $halo}]]
 }
 
 # taps
