@@ -73,14 +73,11 @@ if {$congested == 0} {
 }
 
 # antennas
-# Antenna repair reroutes each net that gets a diode, and with many congested edges left that
-# again runs the maze router (over 12 minutes on one iteration with 735 of them in r15). Repaired
-# after detailed routing instead, the base's 506 nets took 2,137 diodes and moved 536 cells, and
-# the reroute began again from 25,532 violations (r16). So the repair runs here unless more than
-# 50 edges are congested, and otherwise waits for the detailed route.
-if {$congested <= 50} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-}
+# Antenna repair reroutes each net that gets a diode, which runs the maze router where edges are
+# congested (over 12 minutes an iteration with 735 of them in r15). Repaired after detailed routing
+# instead, the base's 506 nets took 2,137 diodes and moved 536 cells, and the reroute began again
+# from 25,532 violations (r16). That costs far more, so the repair always runs here.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_guides $work/route.guide
 report_design_area

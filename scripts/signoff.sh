@@ -26,8 +26,11 @@ if ! make -j2 final THREADS="${THREADS:-7}" > build/signoff_runs/build.log 2>&1;
     exit 1
 fi
 
-step xcor signoff run signoff/xcor.toml
-step xcor_cut signoff run signoff/xcor_cut.toml
+# SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, which later runs are held to
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step xcor signoff run signoff/xcor.toml "${record[@]}"
+step xcor_cut signoff run signoff/xcor_cut.toml "${record[@]}"
 step edges make check-edges
 step final_base make check-final-base
 step final_cut make check-final-cut
