@@ -248,15 +248,20 @@ foreach screen $screens {
 # are held to a quarter. The cut's bank channel is 35 um narrower than the base's, and with no
 # screen the placer filled it to 60 to 69% with lag, tracker and readout cells, whose nets
 # overflowed the bank cluster by 5,422 (r14); there its rows are held to half.
+# A screen scales the placer's target inside it, so 60% gave edge rows of 26 to 34% (r17), not 60%.
+# In the cut that pushed lag groups 1 and 3 into the middle region, 900 um from their banks, and
+# their nets crossed the bank cluster over the macros (8,027 congested edges, 7,341 of them with no
+# capacity). The cut's edge rows are therefore held only to 85%, to land near the base's 60% of r15.
 set bank_left [expr {$bank_x0 + $bank_width}]
 set bank_right [expr {$bank_x1 + $bank_width}]
 set mouth_x0 [expr {$bank_left - 50.0}]
 set mouth_x1 [expr {$bank_x1 + 40.0}]
 set channel_density [expr {$revision eq "cut" ? 50 : 0}]
+set edge_density [expr {$revision eq "cut" ? 85 : 60}]
 set bands [list \
-  [list $core_y0 [expr {$bank_south_y - $halo}] 60] \
+  [list $core_y0 [expr {$bank_south_y - $halo}] $edge_density] \
   [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] $channel_density] \
-  [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 60]]
+  [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 $edge_density]]
 foreach band $bands {
   lassign $band y0 y1 density
   if {$density} {
