@@ -74,7 +74,7 @@
       "+test=clamp +seed=8",
       "+test=records +seed=9 +then=clip",
       "+test=commit +seed=10",
-      "+test=ring +seed=11",
+      "+test=ring +seed=11 +verilator+rand+reset+1",
       "+test=reset +seed=12 +verilator+rand+reset+2"
     ]
   },

@@ -79,7 +79,9 @@ module xcor_tb;
   wire [31:0] ro_tdata;
   wire ro_tvalid;
   wire ro_tlast;
-  logic ro_tready = 1'b0;
+  // Ready is high from time 0, so that a readout that powers up with a full FIFO still holds it when the
+  // first reset arrives.
+  logic ro_tready = 1'b1;
   logic [31:0] dm_data = 32'd0;
   logic dm_valid = 1'b0;
   wire dm_ready;
@@ -225,6 +227,8 @@ module xcor_tb;
   int core_rise_edges = 0;
   bit core_quiet = 1'b1;
   bit core_quiet_reported = 1'b0;
+  int pairs_since_reset = 0;
+  bit early_word_reported = 1'b0;
 
   // pairs expected on the east pins, in order
   int queue_pair [QUEUE_SIZE];
@@ -402,6 +406,11 @@ module xcor_tb;
 
   function automatic void check_stream();
     packet_done_now = 1'b0;
+    // The first packet after rst_n needs a whole sub-integration and LAGS/2 + 1 pairs of the next one.
+    if (ro_tvalid === 1'b1 && pairs_since_reset < 256 && !early_word_reported) begin
+      fail($sformatf("ro_tvalid after only %0d pairs since the core reset", pairs_since_reset));
+      early_word_reported = 1'b1;
+    end
     if (stream_hold) begin
       if (ro_tvalid !== 1'b1)
         fail("ro_tvalid fell before its word was taken");
@@ -590,11 +599,15 @@ module xcor_tb;
     if (core_quiet) begin
       if (core_started)
         check_quiet_core();
+      pairs_since_reset = 0;
+      early_word_reported = 1'b0;
     end else begin
       core_quiet_reported = 1'b0;
       check_unknowns();
       check_pairs();
       check_stream();
+      if (sta_a_valid === 1'b1 && sta_b_valid === 1'b1)
+        pairs_since_reset = pairs_since_reset + 1;
     end
     if (dm_valid === 1'b1 && dm_ready === 1'b1) begin
       dm_words_taken = dm_words_taken + 1;
@@ -2235,6 +2248,22 @@ module xcor_tb;
     // the flops on gated clocks, which see no edge while the core is in reset, would keep their start values.
     #0.5;
     setup_done = 1'b1;
+
+    // rst_n alone at its minimum length from power-up
+    // The pin falls once the core synchronizer has passed a 1, after two clk edges, so that this reset acts
+    // on the state the core powered up with. The reset run starts with both resets together instead.
+    if (test_name != "reset") begin
+      repeat (2)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      hold_core_cycles(4);
+      rst_n = 1'b1;
+      wait_core_release();
+      repeat (20)
+        @(posedge clk);
+    end
+
     repeat (3)
       @(posedge ring_clk);
     #(RING_PERIOD * 0.25);
