@@ -31,6 +31,12 @@ the ring at the end. Sign-off takes at most twelve runs, so a short case can
 follow another in the same run (``+then=NAME``), after a fresh power-up of
 both domains.
 
+Every run but ``reset`` begins with ``rst_n`` alone at its minimum length,
+applied to the state that the core powered up with, and the ``ring`` run
+powers up from all ones (``+verilator+rand+reset+1``). In every run a readout
+word within 256 pairs of a core reset is an error, because no sub-integration
+can have finished by then.
+
 ===============  ===========================================================
 run              what it covers
 ===============  ===========================================================
@@ -77,45 +83,58 @@ run              what it covers
 Results
 -------
 
-These figures come from ``signoff run signoff/xcor.toml`` with ``--only
-design,bench``, ``--only coverage`` and ``--only mutants``, on the RTL at 24
-lags, at the commit that adds the ``clip`` case. The lock check was not part
-of these runs. The same runs on the RTL with the NCO's registered step
-(0b1ca52) gave the same figures.
+These figures come from the mutant run of 5185602 (``signoff run
+signoff/xcor.toml --only bench,coverage,mutants``) on the RTL at 24 lags. The
+design check passed on the same commit in a run of its own, and the lock
+check was not run.
 
 =============================  ===========  ==========
 check                          result       bar
 =============================  ===========  ==========
 bench runs                     12 of 12     all
-lines covered                  99.3%        90%
-branches covered               98.6%        90%
+lines covered                  99.7%        90%
+branches covered               98.9%        90%
 mutants caught                 30 of 30     26 of 30
-control mutants caught         17 of 20     14 of 20
+control mutants caught         18 of 20     14 of 20
 =============================  ===========  ==========
 
 The ``clip`` case closed a gap in the tests. A mutant of the model port's
 clipping of a loaded delay (``int_at_max``) changes only a record whose delay
 lies between 4,080 and 4,081 samples, and before that case no run sent one.
-It is now caught by the ``records`` run, which carries ``clip``. The draw of
-mutants did not change and no other verdict moved. Control mutants rose from
-16 to 17 of 20, and line and branch coverage from 98.8% and 98.0%.
+It is now caught by the ``records`` run, which carries ``clip``. Control
+mutants rose from 16 to 17 of 20, and line and branch coverage from 98.8% and
+98.0% to 99.3% and 98.6%.
 
-Three control mutants survive. They leave the behaviour that the
-specification defines at the ports unchanged, which was worked through for
-each, so no port-level test can catch them:
+The reset at power-up closed another. With the reset of the readout's FIFO
+count (``fifo_count``) removed, the count still drains by one on every edge
+of a reset, because ``ro_tvalid`` is low there. The FIFO holds at most four
+words and a minimum ``rst_n`` lasts six edges with the synchronizer, so any
+reset after traffic still clears it. A count of 7, which only a power-up can
+leave, ends at 1, and a word leaves the readout right after the release.
+From an all-ones start every run but ``reset`` now catches this mutant. The
+``ring`` run starts that way in the bench, and the mutant check, which ran
+the ``centre`` run from all ones, caught it there. Control mutants rose from
+17 to 18 of 20, and line and branch coverage to 99.7% and 98.9%.
 
-* ``fifo_count`` of the readout without its reset. A legal reset holds
-  ``ro_tvalid`` low for at least six edges, which drains the four-word FIFO
-  before anything reads the count.
-* The tracker's window register loaded on every cycle instead of at the start
-  of an update. The window changes only at the first pair of a
-  sub-integration, and an update runs inside the sub-integration after the one
-  it measures and ends before the next boundary, so the window never changes
-  under an update.
-* The status snapshot loaded on every cycle but the intended one. Each
-  snapshot is still taken in one cycle, so the copy is only fresher. Whether
-  it is stable while the ring side samples it is a question for the crossing
-  check, not for a zero-delay simulation.
+Two control mutants survive:
+
+* The tracker's lower window bound (``update_lo``) loaded on every cycle
+  instead of at the start of an update. This one is equivalent. The bound is
+  read only while an update runs, and the window in force changes only at the
+  first pair of a sub-integration, which the plan's tracker budget keeps out
+  of every update. At 24 lags, with the widest window (cells 1 to 22) and a
+  pair on every cycle, an update takes 90 cycles and ends 115 cycles before
+  the next sub-integration starts. Between updates the register holds the
+  current window instead of the last one taken, and nothing reads it there.
+* The status snapshot (``status_hold``) loaded on every cycle but the
+  intended one. This one is not equivalent, but no port-level test written
+  from the specification can catch it. The ring side still takes the snapshot
+  from one ``clk`` cycle, so the copy is only a few ring cycles fresher, and
+  the specification allows any age up to about 20 ring cycles. What the
+  mutant breaks is that the data stays stable while the ring side samples it,
+  and a zero-delay simulation does not show that at the ports. An assertion
+  inside the crossing would catch it, but the sign-off rules keep the
+  testbench at the ports, because the same bench runs on the netlists.
 
 Own checks
 ----------
@@ -143,7 +162,9 @@ Gate-level simulation of the synthesized netlist (``signoff run --only
 size,gatesim``) of 0b1ca52, the RTL with the NCO's registered step and the
 ``clip`` case, passed all twelve runs from three random starts and from all
 ones, and the size check counted 50,840 cells (48,581 without buffers and
-ties, 6,763 registers). The check's item for the final netlist stays open
-until a final netlist exists. The same check on the
-final netlists, equivalence, the crossing check and everything after
-placement are run by ``make signoff`` and recorded in ``runs/``.
+ties, 6,763 registers). That was with the bench before the reset at
+power-up, and the bench of 5185602 has not been run on a netlist yet. The
+check's item for the final netlist stays open until a final netlist exists.
+The same check on the final netlists, equivalence, the crossing check and
+everything after placement are run by ``make signoff`` and recorded in
+``runs/``.

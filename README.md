@@ -38,8 +38,8 @@ Closed:
   synthesis count (no legal lag count reaches the planned 36,000, see the
   plan's Sizes section);
 - the testbench on the RTL under `signoff` (12 of 12 runs, the records run
-  followed by the clipping case), line and branch coverage (99.3% and 98.6%),
-  mutants (30 of 30, and 17 of 20 in control logic), and gate-level
+  followed by the clipping case), line and branch coverage (99.7% and 98.9%),
+  mutants (30 of 30, and 18 of 20 in control logic), and gate-level
   simulation of the synthesized netlist of 6526f69;
 - both revisions placed within the pre-route timing target under density
   screens that keep the rows around the macro clusters light, utilization
@@ -69,7 +69,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   fell from about 9.2 ns to 3.3 to 6.1 ns. Every layout figure above is of
   the netlist before that change (6526f69), so the next run starts again
   from synthesis;
-- three control mutants that no port-level test can catch (reasons in
+- two control mutants: the tracker's window bound, which is equivalent, and
+  the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
 
 ## Targets and measured results
