@@ -249,15 +249,17 @@ foreach screen $screens {
 # screen the placer filled it to 60 to 69% with lag, tracker and readout cells, whose nets
 # overflowed the bank cluster by 5,422 (r14); there its rows are held to half.
 # A screen scales the placer's target inside it, so 60% gave edge rows of 26 to 34% (r17), not 60%.
-# In the cut that pushed lag groups 1 and 3 into the middle region, 900 um from their banks, and
-# their nets crossed the bank cluster over the macros (8,027 congested edges, 7,341 of them with no
-# capacity). The cut's edge rows are therefore held only to 85%, to land near the base's 60% of r15.
+# In the cut that spread lag groups 1 and 3 west along the rows and into the middle region, and the
+# horizontal tracks past the west banks (south rows, channel and north rows) overflowed together,
+# with 115 nets taken over the west banks (8,027 congested edges in r17, 5,656 with the cut's rows at
+# 85% in r18). The cut's edge rows are left unscreened, as in r15, where 600 of its 735 edges came
+# from about ten nets over the north-east bank.
 set bank_left [expr {$bank_x0 + $bank_width}]
 set bank_right [expr {$bank_x1 + $bank_width}]
 set mouth_x0 [expr {$bank_left - 50.0}]
 set mouth_x1 [expr {$bank_x1 + 40.0}]
 set channel_density [expr {$revision eq "cut" ? 50 : 0}]
-set edge_density [expr {$revision eq "cut" ? 85 : 60}]
+set edge_density [expr {$revision eq "cut" ? 0 : 60}]
 set bands [list \
   [list $core_y0 [expr {$bank_south_y - $halo}] $edge_density] \
   [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] $channel_density] \
