@@ -237,44 +237,44 @@ foreach screen $screens {
 }
 
 # Bank cluster screens
-# The bank cluster's edge rows hold each bank's port 0 engine, and the lag groups that dump into
-# it followed them there: the cut's rows above and below the banks came out at 71 to 73% (lag
-# cells three quarters of it) where the base's were at 60 to 61%, and the cut's global route left
-# 600 edges over the north-east bank, whose obstructions leave no capacity (r15). So those rows and
-# the east side gap are held to 60%, the base's figure, in both revisions. Both revisions also
-# overflowed at the mouths of the bank column channel (the base's 19 edges at x 1,980 to 2,015,
-# the cut's at its south end and in its channel): that is where the west banks' port 1 address,
-# the east banks' port 0 address and the east banks' read data cross, so the rows at each mouth
-# are held to a quarter. The cut's bank channel is 35 um narrower than the base's, and with no
-# screen the placer filled it to 60 to 69% with lag, tracker and readout cells, whose nets
-# overflowed the bank cluster by 5,422 (r14); there its rows are held to half.
-# A screen scales the placer's target inside it, so 60% gave edge rows of 26 to 34% (r17), not 60%.
-# In the cut that spread lag groups 1 and 3 west along the rows and into the middle region, and the
-# horizontal tracks past the west banks (south rows, channel and north rows) overflowed together,
-# with 115 nets taken over the west banks (8,027 congested edges in r17, 5,656 with the cut's rows at
-# 85% in r18). The cut's edge rows are left unscreened, as in r15, where 600 of its 735 edges came
-# from about ten nets over the north-east bank.
-set bank_left [expr {$bank_x0 + $bank_width}]
-set bank_right [expr {$bank_x1 + $bank_width}]
-set mouth_x0 [expr {$bank_left - 50.0}]
-set mouth_x1 [expr {$bank_x1 + 40.0}]
-set channel_density [expr {$revision eq "cut" ? 50 : 0}]
-set edge_density [expr {$revision eq "cut" ? 0 : 60}]
-set bands [list \
-  [list $core_y0 [expr {$bank_south_y - $halo}] $edge_density] \
-  [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] $channel_density] \
-  [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 $edge_density]]
-foreach band $bands {
-  lassign $band y0 y1 density
-  if {$density} {
-    create_blockage -max_density $density -region [list $middle_right $y0 $mouth_x0 $y1]
-    create_blockage -max_density $density -region [list $mouth_x1 $y0 $core_x1 $y1]
+# The base's global route overflowed at the mouths of the bank column channel (19 edges at x 1,980
+# to 2,015 in r15): that is where the west banks' port 1 address, the east banks' port 0 address
+# and the east banks' read data cross, so the rows at each mouth are held to a quarter. Its bank
+# cluster's edge rows and east side gap are held to 60%, which the placer scales to about 30%.
+if {$revision eq "base"} {
+  set bank_left [expr {$bank_x0 + $bank_width}]
+  set bank_right [expr {$bank_x1 + $bank_width}]
+  set mouth_x0 [expr {$bank_left - 50.0}]
+  set mouth_x1 [expr {$bank_x1 + 40.0}]
+  set bands [list \
+    [list $core_y0 [expr {$bank_south_y - $halo}] 60] \
+    [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] 0] \
+    [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 60]]
+  foreach band $bands {
+    lassign $band y0 y1 density
+    if {$density} {
+      create_blockage -max_density $density -region [list $middle_right $y0 $mouth_x0 $y1]
+      create_blockage -max_density $density -region [list $mouth_x1 $y0 $core_x1 $y1]
+    }
+    create_blockage -max_density 25 -region [list $mouth_x0 $y0 $mouth_x1 $y1]
   }
-  create_blockage -max_density 25 -region [list $mouth_x0 $y0 $mouth_x1 $y1]
+  foreach y [list $bank_south_y $bank_north_y] {
+    create_blockage -max_density 60 -region [list [expr {$bank_right + $halo}] [expr {$y - $halo}] \
+      $core_x1 [expr {$y + $bank_height + $halo}]]
+  }
 }
-foreach y [list $bank_south_y $bank_north_y] {
-  create_blockage -max_density 60 -region [list [expr {$bank_right + $halo}] [expr {$y - $halo}] \
-    $core_x1 [expr {$y + $bank_height + $halo}]]
+
+# The cut's bank cluster keeps r15's single screen. Any screen on its edge rows or mouths spread lag
+# groups 1 and 3 west along the rows, 600 to 900 um from their banks, and the horizontal tracks past
+# the west banks (south rows, channel and north rows) overflowed together, with about a hundred nets
+# taken over the west banks: 8,027 congested edges with edge rows at 60% (r17), 5,656 at 85% (r18)
+# and 4,809 with the mouths alone (r19), against 735 in r15. The cut's bank channel is 35 um
+# narrower than the base's, and with no screen the placer filled it to 60 to 69% with lag, tracker
+# and readout cells, whose nets overflowed the bank cluster by 5,422 (r14), so its rows are held to
+# half.
+if {$revision eq "cut"} {
+  create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height + $halo}] \
+    $core_x1 [expr {$bank_north_y - $halo}]]
 }
 
 # taps
