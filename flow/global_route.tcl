@@ -30,9 +30,12 @@ proc report_routed_timing {stage} {
 # track counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed
 # routing then ended with tens of thousands of met1 shorts (r08). At 0.45 and 0.35 the base of
 # r14 kept 412 overflows, at most two tracks on an edge, all in the bank cluster's column channel
-# and east side gap, so met1 and met2 take 0.4 and 0.3.
+# and east side gap, so met1 and met2 take 0.4 and 0.3. The cut's bank cluster has 35 um less
+# channel, and its best placement (r20) still overflowed the horizontal tracks past the west banks
+# on every layer (met1 802, met3 663), so the cut keeps less of met1 and met2 in reserve.
 set_routing_layers -signal met1-met4 -clock met3-met4
-foreach {layer adjustment} {met1 0.4 met2 0.3 met3 0.1 met4 0.1} {
+set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.1 met4 0.1} : {met1 0.4 met2 0.3 met3 0.1 met4 0.1}}]
+foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -73,11 +76,13 @@ if {$congested == 0} {
 }
 
 # antennas
-# Antenna repair reroutes each net that gets a diode, which runs the maze router where edges are
-# congested (over 12 minutes an iteration with 735 of them in r15). Repaired after detailed routing
-# instead, the base's 506 nets took 2,137 diodes and moved 536 cells, and the reroute began again
-# from 25,532 violations (r16). That costs far more, so the repair always runs here.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antenna repair reroutes each net that gets a diode, and with congested edges left that runs the
+# maze router: over 12 minutes an iteration with 735 of them (r15), and with the base's 95 the
+# reroute of 3,361 nets after 2,316 diodes had not ended after 90 minutes (r18). So the repair runs
+# here only up to 50 congested edges, and otherwise waits for the detailed route.
+if {$congested <= 50} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 write_guides $work/route.guide
 report_design_area
