@@ -77,10 +77,10 @@ if {$congested == 0} {
 
 # antennas
 # Antenna repair reroutes each net that gets a diode, and with congested edges left that runs the
-# maze router: over 12 minutes an iteration with 735 of them (r15), and with the base's 95 the
-# reroute of 3,361 nets after 2,316 diodes had not ended after 90 minutes (r18). So the repair runs
-# here only up to 50 congested edges, and otherwise waits for the detailed route.
-if {$congested <= 50} {
+# maze router on one thread: with the base's 95 the reroute of 3,361 nets after 2,316 diodes had not
+# ended after 90 minutes (r18), and with the cut's 34 that of 4,243 nets after 15 (r21). So the
+# repair runs here only on a global route without congestion, and otherwise after detailed routing.
+if {$congested == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 }
 check_placement -verbose
