@@ -79,7 +79,7 @@ limit or after a reset.
      - serious
      - Only input registers, write path, capture flops and address drivers
        stay in that channel. Each channel has a cell-area budget.
-     - ``scripts/channel_density.tcl`` on both placed revisions (delay channel 8.2% base in r14, 6.8% cut in r15; plan, Floorplan), held there by the density screens of global placement
+     - ``scripts/channel_density.tcl`` on both placed revisions (delay channel 8.8% in the base of r17 and 6.8% in the cut of r20; plan, Floorplan), held there by the density screens of global placement
    * - DR-9
      - A cut of 32.2 um is not a whole row, and straps offset from the cut's
        core edge move every supply pin.
@@ -92,7 +92,7 @@ limit or after a reset.
      - moderate
      - The base outline is sized from the measured area to at most 43.0%,
        and the cut must stay at or below 48.0%.
-     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.77% and 47.82% for the netlist of 6526f69)
+     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.91% and 47.99% for the netlist of 0b1ca52, r17 and r20)
    * - DR-11
      - The first record waits a whole sub-integration, the taps read
        unwritten words, and X enters the NCO for good.

@@ -163,8 +163,9 @@ size,gatesim``) of 0b1ca52, the RTL with the NCO's registered step and the
 ``clip`` case, passed all twelve runs from three random starts and from all
 ones, and the size check counted 50,840 cells (48,581 without buffers and
 ties, 6,763 registers). That was with the bench before the reset at
-power-up, and the bench of 5185602 has not been run on a netlist yet. The
-check's item for the final netlist stays open until a final netlist exists.
+power-up. With that reset (fae4970), ``signoff run --only gatesim`` again
+passed all twelve runs on the synthesized netlist of 0b1ca52. The check's
+item for the final netlist stays open until a final netlist exists.
 The same check on the final netlists, equivalence, the crossing check and
 everything after placement are run by ``make signoff`` and recorded in
 ``runs/``.

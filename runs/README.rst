@@ -49,6 +49,17 @@ r15  877c871  global route, cut            -         -         -          850   
 r16  4742abc  detailed route pass 8, base  -         -         -          83        0       359,542
 r16  4742abc  antenna reroute pass 6, base -         -         -          83        234     359,542
 r16  4742abc  detailed route pass 49, cut  -         -         -          850       105     359,542
+r17  053eaca  detailed placement, base     +0.234    0.000     -          -         -       358,523
+r17  053eaca  detailed placement, cut      +0.485    0.000     -          -         -       358,523
+r17  053eaca  global route, base           -0.86     -120.5    -          193       -       358,523
+r17  053eaca  global route, cut            -         -         -          8,795     -       358,523
+r18  3e555ff  antenna repair at GRT, base  -         -         -          193       -       358,523
+r18  c2f955d  global route, cut            -         -         -          6,220     -       358,523
+r19  d5fded8  detailed route pass 14, base -         -         -          193       0       358,523
+r19  d5fded8  global route, cut            -         -         -          5,219     -       358,523
+r20  8a3da23  detailed placement, cut      +1.074    0.000     -          -         -       358,523
+r20  8a3da23  global route, cut            -         -         -          2,213     -       358,523
+r21  c3d8557  global route, cut            -0.10     -20.3     -          128       -       358,523
 ===  =======  ===========================  ========  ========  =========  ========  ======  ==========
 
 r16's base, routed clean after pass 8, then had 506 nets over the antenna
