@@ -24,13 +24,17 @@ keeps the review findings and what covers them, and
 
 ## Status
 
-The block is **not signed off**. The RTL, specification, model and testbench
-are complete, both revisions are placed and globally routed on the designed
-floorplan, and detailed routing of both is under way but has not finished,
-so no routed database, GDS or sign-off report exists yet. RTL freeze is not
-declared. Every run and its figures are listed in [runs/README.rst](runs/README.rst),
-with the routability work of this stage in
-[runs/r10_r16_routability.rst](runs/r10_r16_routability.rst).
+The block is **not signed off**, and no sign-off run has been made on a
+routed database yet. The RTL, specification, model and testbench are
+complete, and RTL freeze is declared at 0b1ca52 (below). The netlist of
+0b1ca52 has been taken from an empty build folder through scan, both
+floorplans, placement, the clock trees and global routing of both
+revisions, and both revisions have been routed in detail without a marker
+(the base in r19, the cut in r22). The antenna repair after detailed routing
+and its reroutes, the ECO round, the GDS and `make signoff` had not finished
+when the runs were stopped at landing. Every run and its figures are listed
+in [runs/README.rst](runs/README.rst), with this pass in
+[runs/r17_r21_first_pass.rst](runs/r17_r21_first_pass.rst).
 
 Closed:
 
@@ -40,38 +44,45 @@ Closed:
 - the testbench on the RTL under `signoff` (12 of 12 runs, the records run
   followed by the clipping case), line and branch coverage (99.7% and 98.9%),
   mutants (30 of 30, and 18 of 20 in control logic), and gate-level
-  simulation of the synthesized netlist of 6526f69;
-- both revisions placed within the pre-route timing target under density
-  screens that keep the rows around the macro clusters light, utilization
-  42.77% (base) and 47.82% (cut) for the netlist of 6526f69;
+  simulation of the synthesized netlist of 0b1ca52 (12 of 12 runs from three
+  random starts and from all ones);
+- both revisions placed within the pre-route timing target, utilization
+  42.91% (base) and 47.99% (cut), with the scan, floorplan and kept-edge
+  checks passing on the placed databases (r17, r20);
+- detailed routing of both revisions to zero violations before the antenna
+  repair: the base after 14 passes, the cut after 16;
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
-  planted fault, and a clean-clone `.ci/run` (10 passed, 0 failed at
-  05b454e and at 0b1ca52, the last RTL commit).
+  planted fault, and a clean-clone `.ci/run` with an empty home folder
+  (10 passed, 0 failed at c3d8557).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- detailed routing, the ECO round, the GDS and `make signoff` of both
-  revisions. Global routing now leaves 19 congested edges in the base and
-  735 in the cut (r14, r15), against 3,399 and 14,341 overflows in r10. In
-  r16 the base routed in detail without a marker after nine passes, but the
-  antenna repair that followed (506 nets, 2,137 diodes) brought back 25,532
-  violations, and its reroute was at 234 when the runs were stopped at
-  landing. The cut was at 105 after 49 passes, all in the rows north of the
-  north banks. Antenna repair
-  must move to global route, which needs a global route with no congested
-  edge;
-- the edge comparison on the final databases (it passes 6 of 6 on the
-  power-grid databases, r09);
-- RTL freeze. The last RTL change (0b1ca52) registers the NCO's step of the
-  next pair, because the global-route timing of r14 showed -1.148 ns on the
-  clamp flag and -1.102 ns on the table's held flag, all from the apply
-  decision through the 32-bit rate add. In a synthesis estimate those paths
-  fell from about 9.2 ns to 3.3 to 6.1 ns. Every layout figure above is of
-  the netlist before that change (6526f69), so the next run starts again
-  from synthesis;
+- global routing without overflow. The base leaves 95 congested edges
+  (r17), and the cut 34 (r21), after four cut placements had left 8,027 to
+  2,054 (r17 to r20). Both were routed in detail from there;
+- the antenna repair after detailed routing. With congested edges left, the
+  repair at global route reroutes on one thread and did not finish in 90
+  minutes (r18), so it runs after detailed routing, where each round places
+  about 2,000 diodes and the reroute starts again from about 40,000
+  violations. The base's first round (651 nets) rerouted clean in 22 passes
+  and its second (59 nets, 483 diodes) was at 78 violations when the runs
+  were stopped; the cut's first round (548 nets, 2,163 diodes) was at 17,935;
+- the ECO round, the final views and GDS of both revisions, and a
+  `signoff run` of both levels on them. Setup at global route was estimated
+  at -0.86 ns in the base and -0.10 ns in the cut, before any repair on
+  routed parasitics;
+- the edge comparison on the final databases (it passes on the placed cut,
+  300 pins, and 6 of 6 on the power-grid databases, r09);
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
+
+RTL freeze is declared at 0b1ca52, the commit that registers the NCO's step
+of the next pair. No report of this pass calls for another RTL change: the
+only setup misses are estimates on global routes, before the ECO round's
+repair. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, recorded with the change, and coverage stays in
+the landing checks.
 
 ## Targets and measured results
 
@@ -79,19 +90,19 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.180 ns, cut +0.190 ns; after the tree +0.200 and +0.230; global-route estimate of the base -1.148 ns (before 0b1ca52); routed: open | r14, r15 |
-| hold at ff, 50 ps uncertainty | met | after the tree +0.10 ns in both revisions | r14, r15 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.234 ns, cut +1.074 ns; global-route estimate before repair: base -0.86 ns (TNS -120.5), cut -0.10 ns (TNS -20.3); routed: open | r17, r20, r21 |
+| hold at ff, 50 ps uncertainty | met | after the tree +0.10 ns in both revisions (netlist of 6526f69); routed: open | r14, r15 |
 | register-ring clock | 12.5 MHz, asynchronous | constrained and bounded; routed timing open | r14 |
-| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of about 798 flops, 1 on ring_clk of 347), shift simulation passes | ci |
+| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347), shift simulation passes | ci, r17 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
-| outline | about 2.5:1 | 2,507.00 x 1,082.56 um core, 2.32:1 | r14 |
-| utilization, base | 43% at most | 42.77% | r14 |
-| utilization, cut | 48% at most | 47.82%, strip of 13 rows (35.36 um) | r15 |
-| kept edges in the cut | unchanged coordinates | west, north and east unchanged and south raised in order (power-grid databases); final databases open | r09 |
-| signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r14, r15 |
+| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r17 |
+| utilization, base | 43% at most | 42.91% | r17 |
+| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r20 |
+| kept edges in the cut | unchanged coordinates | 300 pins match the base on the placed cut; west, north and east unchanged and south raised in order on the power-grid databases; final databases open | r20, r09 |
+| signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r17, r20 |
 | static IR drop per rail, SRAMs at 4 mW | 3% | not yet measured | - |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,367 at 24 lags (6526f69) | r10 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52) | r17 |
 
 ## Building and testing
 
