@@ -8,59 +8,71 @@ violation count. Area is the synthesized standard-cell area. A dash means
 the stage was not reached or the figure was not measured. The records
 beside this file give causes and fixes.
 
-===  =======  ===========================  ========  ========  =========  ========  ======  ==========
-run  commit   stage reached                WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)
-===  =======  ===========================  ========  ========  =========  ========  ======  ==========
-r01  99a6c30  synthesis, 32 lags           -         -         -          -         -       416,343
-r02  99a6c30  global placement, base       -0.675    -3.34     -          -         -       416,343
-r03  75585ff  synthesis, 24 lags           -         -         -          -         -       360,067
-r04  75585ff  detailed placement, base     -0.011    -0.011    -          -         -       360,067
-r04  75585ff  detailed placement, cut      -0.073    -0.073    -          -         -       360,067
-r05  856d708  detailed placement, base     -0.115    -0.199    -          -         -       360,067
-r05  856d708  detailed placement, cut      -1.334    -9.533    -          -         -       360,067
-r06  016b34a  detailed placement, base     +0.030    0.000     -          -         -       360,067
-r06  016b34a  detailed placement, cut      -0.070    -0.113    -          -         -       360,067
-r07  016b34a  global route, base (trial)   +0.07     0.000     +0.07      0         -       360,067
-r07  016b34a  global route, cut (trial)    +0.11     0.000     +0.07      0         -       360,067
-r08  6a83b17  global route, base           -         0.000     -          0         -       360,067
-r08  6a83b17  global route, cut            -         -         -          286       -       360,067
-r08  6a83b17  detailed route pass 2, base  -         -         -          0         32,519  360,067
-r08  249c6e9  detailed route pass 0, cut   -         -         -          0         71,069  360,067
-r09  5d1d790  power grid, both (edges)     -         -         -          -         -       360,067
-r10  64039a6  detailed placement, base     +0.649    0.000     -          -         -       359,542
-r10  64039a6  detailed placement, cut      +0.447    0.000     -          -         -       359,542
-r10  64039a6  clock tree, base             +0.300    0.000     +0.10      -         -       359,542
-r10  64039a6  global route, base           -         -         -          3,399     -       359,542
-r10  64039a6  global route, cut            -         -         -          14,341    -       359,542
-r11  5e9d21e  global placement, base       -         -         -          -         -       359,542
-r12  4bb25bb  detailed placement, base     +1.269    0.000     -          -         -       359,542
-r12  4bb25bb  global route, base           -         -         -          2,822     -       359,542
-r13  trial    detailed placement, cut      -0.066    -0.114    -          -         -       359,542
-r13  trial    global route, cut            -         -         -          5,998     -       359,542
-r14  624097b  detailed placement, base     +0.180    0.000     -          -         -       359,542
-r14  624097b  detailed placement, cut      +1.017    0.000     -          -         -       359,542
-r14  624097b  clock tree, base             +0.200    0.000     +0.10      -         -       359,542
-r14  624097b  global route, base           -1.148    -3.797    -          412       -       359,542
-r14  d5496cd  global route, base           -         -         -          83        -       359,542
-r14  624097b  global route, cut            -         -         -          5,422     -       359,542
-r15  79a2344  detailed placement, cut      +0.190    0.000     -          -         -       359,542
-r15  79a2344  clock tree, cut              +0.230    0.000     +0.10      -         -       359,542
-r15  877c871  global route, cut            -         -         -          850       -       359,542
-r16  4742abc  detailed route pass 8, base  -         -         -          83        0       359,542
-r16  4742abc  antenna reroute pass 6, base -         -         -          83        234     359,542
-r16  4742abc  detailed route pass 49, cut  -         -         -          850       105     359,542
-r17  053eaca  detailed placement, base     +0.234    0.000     -          -         -       358,523
-r17  053eaca  detailed placement, cut      +0.485    0.000     -          -         -       358,523
-r17  053eaca  global route, base           -0.86     -120.5    -          193       -       358,523
-r17  053eaca  global route, cut            -         -         -          8,795     -       358,523
-r18  3e555ff  antenna repair at GRT, base  -         -         -          193       -       358,523
-r18  c2f955d  global route, cut            -         -         -          6,220     -       358,523
-r19  d5fded8  detailed route pass 14, base -         -         -          193       0       358,523
-r19  d5fded8  global route, cut            -         -         -          5,219     -       358,523
-r20  8a3da23  detailed placement, cut      +1.074    0.000     -          -         -       358,523
-r20  8a3da23  global route, cut            -         -         -          2,213     -       358,523
-r21  c3d8557  global route, cut            -0.10     -20.3     -          128       -       358,523
-===  =======  ===========================  ========  ========  =========  ========  ======  ==========
+===  =======  =============================  ========  ========  =========  ========  ======  ==========
+run  commit   stage reached                  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)
+===  =======  =============================  ========  ========  =========  ========  ======  ==========
+r01  99a6c30  synthesis, 32 lags             -         -         -          -         -       416,343
+r02  99a6c30  global placement, base         -0.675    -3.34     -          -         -       416,343
+r03  75585ff  synthesis, 24 lags             -         -         -          -         -       360,067
+r04  75585ff  detailed placement, base       -0.011    -0.011    -          -         -       360,067
+r04  75585ff  detailed placement, cut        -0.073    -0.073    -          -         -       360,067
+r05  856d708  detailed placement, base       -0.115    -0.199    -          -         -       360,067
+r05  856d708  detailed placement, cut        -1.334    -9.533    -          -         -       360,067
+r06  016b34a  detailed placement, base       +0.030    0.000     -          -         -       360,067
+r06  016b34a  detailed placement, cut        -0.070    -0.113    -          -         -       360,067
+r07  016b34a  global route, base (trial)     +0.07     0.000     +0.07      0         -       360,067
+r07  016b34a  global route, cut (trial)      +0.11     0.000     +0.07      0         -       360,067
+r08  6a83b17  global route, base             -         0.000     -          0         -       360,067
+r08  6a83b17  global route, cut              -         -         -          286       -       360,067
+r08  6a83b17  detailed route pass 2, base    -         -         -          0         32,519  360,067
+r08  249c6e9  detailed route pass 0, cut     -         -         -          0         71,069  360,067
+r09  5d1d790  power grid, both (edges)       -         -         -          -         -       360,067
+r10  64039a6  detailed placement, base       +0.649    0.000     -          -         -       359,542
+r10  64039a6  detailed placement, cut        +0.447    0.000     -          -         -       359,542
+r10  64039a6  clock tree, base               +0.300    0.000     +0.10      -         -       359,542
+r10  64039a6  global route, base             -         -         -          3,399     -       359,542
+r10  64039a6  global route, cut              -         -         -          14,341    -       359,542
+r11  5e9d21e  global placement, base         -         -         -          -         -       359,542
+r12  4bb25bb  detailed placement, base       +1.269    0.000     -          -         -       359,542
+r12  4bb25bb  global route, base             -         -         -          2,822     -       359,542
+r13  trial    detailed placement, cut        -0.066    -0.114    -          -         -       359,542
+r13  trial    global route, cut              -         -         -          5,998     -       359,542
+r14  624097b  detailed placement, base       +0.180    0.000     -          -         -       359,542
+r14  624097b  detailed placement, cut        +1.017    0.000     -          -         -       359,542
+r14  624097b  clock tree, base               +0.200    0.000     +0.10      -         -       359,542
+r14  624097b  global route, base             -1.148    -3.797    -          412       -       359,542
+r14  d5496cd  global route, base             -         -         -          83        -       359,542
+r14  624097b  global route, cut              -         -         -          5,422     -       359,542
+r15  79a2344  detailed placement, cut        +0.190    0.000     -          -         -       359,542
+r15  79a2344  clock tree, cut                +0.230    0.000     +0.10      -         -       359,542
+r15  877c871  global route, cut              -         -         -          850       -       359,542
+r16  4742abc  detailed route pass 8, base    -         -         -          83        0       359,542
+r16  4742abc  antenna reroute pass 6, base   -         -         -          83        234     359,542
+r16  4742abc  detailed route pass 49, cut    -         -         -          850       105     359,542
+r17  053eaca  detailed placement, base       +0.234    0.000     -          -         -       358,523
+r17  053eaca  detailed placement, cut        +0.485    0.000     -          -         -       358,523
+r17  053eaca  global route, base             -0.86     -120.5    -          193       -       358,523
+r17  053eaca  global route, cut              -         -         -          8,795     -       358,523
+r18  3e555ff  antenna repair at GRT, base    -         -         -          193       -       358,523
+r18  c2f955d  global route, cut              -         -         -          6,220     -       358,523
+r19  d5fded8  detailed route pass 14, base   -         -         -          193       0       358,523
+r19  d5fded8  global route, cut              -         -         -          5,219     -       358,523
+r19  d5fded8  antenna round 3 pass 15, base  -0.758    -         -0.020     193       0       358,523
+r19  d5fded8  ECO route pass 8, base         +0.042    -         +0.056     193       205     358,523
+r20  8a3da23  detailed placement, cut        +1.074    0.000     -          -         -       358,523
+r20  8a3da23  global route, cut              -         -         -          2,213     -       358,523
+r21  c3d8557  global route, cut              -0.10     -20.3     -          128       -       358,523
+r22  d8f5315  detailed route pass 16, cut    -         -         -          128       0       358,523
+r22  d8f5315  antenna round 1 pass 30, cut   -         -         -          128       0       358,523
+===  =======  =============================  ========  ========  =========  ========  ======  ==========
+
+r19's figures on its last antenna row are those of the routed base,
+measured by the ECO round on parasitics extracted at both corners, and its
+ECO row gives the repair's own estimate before the reroute, which had not
+finished at landing. The base of r19 ran at d5fded8 with the global-route
+script of 053eaca, which gives the same database as the committed one.
+Neither revision reached a GDS in r17 to r22 (see the record of those
+runs).
 
 r16's base, routed clean after pass 8, then had 506 nets over the antenna
 ratio, and the repair's 2,137 diodes brought back 25,532 violations in the
@@ -93,3 +105,5 @@ Clean clones of 05b454e and of 0b1ca52 (the NCO's registered step, the last
 RTL commit) each ended ``ci: 10 passed, 0 failed``. Gate-level simulation of
 the 0b1ca52 netlist (``signoff run --only size,gatesim`` in that clone)
 passed all twelve runs, with the final netlist's item still open.
+A clean clone of c3d8557 (the first-pass flow with the bench's power-up
+reset) again ended ``ci: 10 passed, 0 failed``, in about six minutes.

@@ -1,4 +1,4 @@
-Runs r17 to r21: first pass of the 0b1ca52 netlist
+Runs r17 to r22: first pass of the 0b1ca52 netlist
 ===================================================
 
 These runs took the netlist with the NCO's registered step (0b1ca52) from an
@@ -93,7 +93,43 @@ pass    violations
 Its first passes took about seven minutes each, and the base was routed
 clean in about 45 minutes. The antenna check then found 651 nets and 747
 pins over the ratio, the repair placed 2,552 diodes, and the reroute that
-followed began again from 36,439 violations.
+followed began again from 36,439 violations. The stage allows three rounds
+of repair and reroute:
+
+=====  ==================  ======  ===================================
+round  antenna check       diodes  reroute, violations per pass
+=====  ==================  ======  ===================================
+1      651 nets, 747 pins  2,552   36,439, 16,208, ... 54, 22, 10, 0
+                                   (22 passes, about 75 minutes)
+2      59 nets, 69 pins    483     12,725, 4,931, ... 78, 5, 1, 0
+                                   (17 passes, about 20 minutes)
+3      13 nets, 15 pins    88      2,602, 804, 594, ... 34, 1, 1, 0
+                                   (16 passes, about 40 minutes)
+=====  ==================  ======  ===================================
+
+::
+
+  [INFO ANT-0002] Found 2 net violations.
+  [INFO ANT-0001] Found 2 pin violations.
+  router violations: 0
+
+So the base's routed database has no router violation and two nets over
+the antenna ratio, after about two hours of antenna reroutes. Each round
+repairs to a margin of 30% under the ratio, yet finds about a tenth of the
+previous round's nets again, because the reroute moves wires of nets that
+had passed. The last tiles of each reroute ran on one thread.
+
+The ECO round extracted both corners and measured, before any change::
+
+  setup -0.758 ns, hold -0.020 ns, 1587 slew and 39 capacitance misses
+
+repair_design resized 239 cells and added 45 buffers (308 slew and 41
+capacitance misses by its own count), repair_timing resized 52 and cloned
+9, reaching +0.042 ns with 10 endpoints inside its 0.05 ns margin (the worst
+at ``u_config_cdc/status_copy[117]``), and the hold repair added 35 buffers
+(+0.056 ns). The round then rerouted 883 nets, whose detailed route went from
+8,527 violations to 205 in nine passes (1,712, 1,396, 476, 302, 273, 244,
+225) and had not finished when the runs were stopped at landing.
 
 d5fded8 left the cut's edge rows unscreened and kept the mouth and east-gap
 screens. The rows came out at 49.7% and 31.2%, the groups at 1,682 and
@@ -126,3 +162,50 @@ r21         c3d8557  as r20, less reserve    53.8%, 33.4%  1,845, 1,843  34
 
 Edge rows are the north and south rows of the bank cluster, and groups 1, 3
 the median x of lag groups 1 and 3 in um.
+
+r22: the cut in detail
+----------------------
+
+d8f5315 runs the antenna repair at global route only where no edge is
+congested, after the cut's repair of r21 (1,993 diodes) was still rerouting
+4,243 nets on one thread 15 minutes later. The cut's global route was the
+same (34 congested edges), and the detailed router took it to zero:
+
+=====  ==========
+pass   violations
+=====  ==========
+0      43,961
+1      29,681
+2      26,810
+3      8,935
+4      2,953
+6      835
+8      346
+10     76
+11     10
+16     0
+=====  ==========
+
+So the lower met1 and met2 reserve cost the detailed router nothing here: it
+converged in 17 passes against the base's 15. The antenna check then found
+548 nets and 609 pins, the repair placed 2,163 diodes, and the reroute began
+again from 41,347 violations. That reroute came to zero at its 31st pass,
+in about 85 minutes. The second round found 65 nets and 77 pins and placed
+381 diodes, and its reroute had just begun when the runs were stopped at
+landing, so the cut has no routed database on disk.
+
+What was not run
+----------------
+
+Neither revision reached the ECO round, the final views or a GDS, so no
+``signoff run`` of either level, no edge comparison on final databases and
+no check of a final netlist ran in this pass. No timing on routed
+parasitics exists yet: every slack figure above is from placement or an
+estimate on global routes. ``make signoff`` was not run from a clean
+checkout; the stages ran from an empty build folder with ``make final``
+for each revision, and the base's global route with 053eaca's script, which
+gives the same database as the committed one.
+
+The next pass has one clear target. A global route without congestion would
+let the antenna repair place its diodes before any wire is drawn, and save
+the three rounds of reroute that cost the base over two hours here.

@@ -10,11 +10,11 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![base revision layout](runs/layout_base.png)
+![base revision, routed](runs/layout_base_routed.png)
 
-*Base revision, delay macros west and banks east, from a trial GDS stream
-of an unrouted database of the r07 trial. The routed picture of each
-revision follows with the first routed databases.*
+*Base revision after detailed routing and three rounds of antenna repair
+(r19), drawn from its routed DEF with the cell and SRAM LEFs: delay macros
+west, banks east. The cut has no routed database on disk yet.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -30,11 +30,16 @@ complete, and RTL freeze is declared at 0b1ca52 (below). The netlist of
 0b1ca52 has been taken from an empty build folder through scan, both
 floorplans, placement, the clock trees and global routing of both
 revisions, and both revisions have been routed in detail without a marker
-(the base in r19, the cut in r22). The antenna repair after detailed routing
-and its reroutes, the ECO round, the GDS and `make signoff` had not finished
-when the runs were stopped at landing. Every run and its figures are listed
+(the base in r19, the cut in r22). The base's routed database, after three
+rounds of antenna repair, has no router violation and two nets over the
+antenna ratio. Its ECO round, the final views and GDS of both revisions,
+the cut's second antenna round and `make signoff` had not finished when the
+runs were stopped at landing. The figures below come from commits 053eaca
+to d8f5315 and the runs r17 to r22; the base of r19 ran at d5fded8 with the
+global-route script of 053eaca, which gives the same database as the
+committed one. Every run and its figures are listed
 in [runs/README.rst](runs/README.rst), with this pass in
-[runs/r17_r21_first_pass.rst](runs/r17_r21_first_pass.rst).
+[runs/r17_r22_first_pass.rst](runs/r17_r22_first_pass.rst).
 
 Closed:
 
@@ -50,7 +55,8 @@ Closed:
   42.91% (base) and 47.99% (cut), with the scan, floorplan and kept-edge
   checks passing on the placed databases (r17, r20);
 - detailed routing of both revisions to zero violations before the antenna
-  repair: the base after 14 passes, the cut after 16;
+  repair (the base at pass 14, the cut at pass 16), and the base's routed
+  database after three antenna rounds, with no router violation (r19);
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
   planted fault, and a clean-clone `.ci/run` with an empty home folder
   (10 passed, 0 failed at c3d8557).
@@ -60,17 +66,23 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - global routing without overflow. The base leaves 95 congested edges
   (r17), and the cut 34 (r21), after four cut placements had left 8,027 to
   2,054 (r17 to r20). Both were routed in detail from there;
-- the antenna repair after detailed routing. With congested edges left, the
-  repair at global route reroutes on one thread and did not finish in 90
-  minutes (r18), so it runs after detailed routing, where each round places
-  about 2,000 diodes and the reroute starts again from about 40,000
-  violations. The base's first round (651 nets) rerouted clean in 22 passes
-  and its second (59 nets, 483 diodes) was at 78 violations when the runs
-  were stopped; the cut's first round (548 nets, 2,163 diodes) was at 17,935;
-- the ECO round, the final views and GDS of both revisions, and a
-  `signoff run` of both levels on them. Setup at global route was estimated
-  at -0.86 ns in the base and -0.10 ns in the cut, before any repair on
-  routed parasitics;
+- antennas. With congested edges left, the repair at global route reroutes
+  on one thread and did not finish in 90 minutes (r18), so it runs after
+  detailed routing, where the first round places over 2,000 diodes and the
+  reroute starts again from about 40,000 violations. The base took three
+  rounds (651, 59 and 13 nets) and about two hours, and two nets are still
+  over the ratio. The cut's first round (548 nets, 2,163 diodes) rerouted
+  clean in 31 passes, and its second (65 nets, 381 diodes) had just begun
+  at landing;
+- timing. On the base's routed parasitics, before the ECO round, setup was
+  -0.758 ns and hold -0.020 ns, with 1,587 slew and 39 capacitance misses
+  counted by OpenSTA. The ECO round's repair reached +0.042 ns of setup and
+  +0.056 ns of hold on its estimate (239 cells resized, 45 buffers and 35
+  hold buffers added, 883 nets rerouted), but its detailed route was at 205
+  violations after nine passes at landing, so no routed figure is final. The cut's setup at
+  global route was estimated at -0.10 ns;
+- the final views and GDS of both revisions, and a `signoff run` of both
+  levels on them;
 - the edge comparison on the final databases (it passes on the placed cut,
   300 pins, and 6 of 6 on the power-grid databases, r09);
 - two control mutants: the tracker's window bound, which is equivalent, and
@@ -79,10 +91,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 
 RTL freeze is declared at 0b1ca52, the commit that registers the NCO's step
 of the next pair. No report of this pass calls for another RTL change: the
-only setup misses are estimates on global routes, before the ECO round's
-repair. From here on an RTL change needs a reason from a report, a review
-finding or a failing test, recorded with the change, and coverage stays in
-the landing checks.
+routed setup miss of -0.758 ns is one that the ECO round's resizing
+already closes on its own estimate. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, recorded with the
+change, and coverage stays in the landing checks.
 
 ## Targets and measured results
 
@@ -90,8 +102,8 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.234 ns, cut +1.074 ns; global-route estimate before repair: base -0.86 ns (TNS -120.5), cut -0.10 ns (TNS -20.3); routed: open | r17, r20, r21 |
-| hold at ff, 50 ps uncertainty | met | after the tree +0.10 ns in both revisions (netlist of 6526f69); routed: open | r14, r15 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.234 ns, cut +1.074 ns; global-route estimate: base -0.86 ns, cut -0.10 ns; routed base before the ECO round -0.758 ns, ECO estimate +0.042 ns; final: open | r17, r20, r21, r19 |
+| hold at ff, 50 ps uncertainty | met | routed base before the ECO round -0.020 ns, ECO estimate +0.056 ns; final: open | r19 |
 | register-ring clock | 12.5 MHz, asynchronous | constrained and bounded; routed timing open | r14 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347), shift simulation passes | ci, r17 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
