@@ -13,8 +13,9 @@ loses a strip along the south edge.
 ![base revision, routed](runs/layout_base_routed.png)
 
 *Base revision after detailed routing and three rounds of antenna repair
-(r19), drawn from its routed DEF with the cell and SRAM LEFs: delay macros
-west, banks east. The cut has no routed database on disk yet.*
+(r19), drawn by scripts/layout_picture.py from its routed DEF with the cell
+and SRAM LEFs: delay macros west, banks east. The cut has no routed database
+on disk yet.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
