@@ -105,5 +105,6 @@ Clean clones of 05b454e and of 0b1ca52 (the NCO's registered step, the last
 RTL commit) each ended ``ci: 10 passed, 0 failed``. Gate-level simulation of
 the 0b1ca52 netlist (``signoff run --only size,gatesim`` in that clone)
 passed all twelve runs, with the final netlist's item still open.
-A clean clone of c3d8557 (the first-pass flow with the bench's power-up
-reset) again ended ``ci: 10 passed, 0 failed``, in about six minutes.
+Clean clones of c3d8557 (the first-pass flow with the bench's power-up
+reset) and of 0a6d78a (the landing of r17 to r22) each ended ``ci: 10
+passed, 0 failed``, in about six minutes.

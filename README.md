@@ -60,7 +60,7 @@ Closed:
   database after three antenna rounds, with no router violation (r19);
 - the scan-shift, four-state and floorplan checks, each shown to fail on a
   planted fault, and a clean-clone `.ci/run` with an empty home folder
-  (10 passed, 0 failed at c3d8557).
+  (10 passed, 0 failed at c3d8557 and at 0a6d78a).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
