@@ -35,7 +35,9 @@ Every run but ``reset`` begins with ``rst_n`` alone at its minimum length,
 applied to the state that the core powered up with, and the ``ring`` run
 powers up from all ones (``+verilator+rand+reset+1``). In every run a readout
 word within 256 pairs of a core reset is an error, because no sub-integration
-can have finished by then.
+can have finished by then. That bound holds for the sub-integration lengths
+the runs configure, not for every legal N (down to 1), so a run with a short
+N after a reset would need a lower one.
 
 ===============  ===========================================================
 run              what it covers
