@@ -26,24 +26,26 @@ proc report_routed_timing {stage} {
 # routing layers
 # Signals stay on met1 to met4; met5 carries only the grid. The layer adjustments are set here
 # rather than before placement, since the placer reads them too and would inflate the cells.
-# met1 and met2 carry the cells' pins and rails, so the global router is held well below their
-# track counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed
-# routing then ended with tens of thousands of met1 shorts (r08). At 0.45 and 0.35 the base of
-# r14 kept 412 overflows, at most two tracks on an edge, all in the bank cluster's column channel
-# and east side gap, so met1 and met2 take 0.4 and 0.3. The cut's bank cluster has 35 um less
-# channel, and its best placement (r20) still overflowed the horizontal tracks past the west banks
-# on every layer (met1 802, met3 663), so the cut keeps less of met1 and met2 in reserve.
+# met1 and met2 carry the cells' pins and rails, so the global router is held below their track
+# counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed routing
+# then ended with tens of thousands of met1 shorts (r08). The cut routed in detail without a marker
+# with 30% of met1 and 25% of met2 in reserve (r22), so both revisions keep that. met3 and met4
+# carry no pins and had 10% in reserve: the base's remaining congested edges (95 in r17, one with
+# met3 and met4 still at 0.1) are horizontal and vertical edges over the bank cluster's channel
+# and east side gap, and the cut's (34 in r21) horizontal edges in its bank channel, so met3
+# gives up its reserve in both, and met4 in the base. With these the global route of both
+# revisions has no congested edge (r23).
 set_routing_layers -signal met1-met4 -clock met3-met4
-set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.1 met4 0.1} : {met1 0.4 met2 0.3 met3 0.1 met4 0.1}}]
+set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.0 met4 0.1} : {met1 0.3 met2 0.25 met3 0.0 met4 0.0}}]
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # global route
-# Congested edges are left to the detailed router, since each is one or two tracks over while the
-# met1 and met2 adjustments keep 40% and 30% of their tracks in reserve; the router's count is
-# the judge. More than 1,000, where the placement itself is at fault (r10's cut had 13,123),
-# stop the stage, with the database kept for inspection.
+# The global route is meant to leave no congested edge, and the count is printed and kept in the
+# report. Up to 1,000 congested edges the stage still goes on, without the repairs below, so that
+# detailed routing can judge them; more, where the placement itself is at fault (r10's cut had
+# 13,123), stop the stage, with the database kept for inspection.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $work/reports/congestion.rpt
 global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $work/reports/congestion.rpt -verbose
@@ -64,7 +66,8 @@ report_routed_timing global_route
 # repair on global-route parasitics
 # With congested edges left, every incremental reroute runs the maze router, and this repair
 # spent 25 minutes in r15 without finishing a net. It then waits for the ECO stage, which works
-# on extracted parasitics.
+# on extracted parasitics. Without congestion it took the base from -0.740 to +0.074 ns in
+# about two minutes (r23).
 if {$congested == 0} {
   global_route -start_incremental
   repair_design
@@ -80,6 +83,8 @@ if {$congested == 0} {
 # maze router on one thread: with the base's 95 the reroute of 3,361 nets after 2,316 diodes had not
 # ended after 90 minutes (r18), and with the cut's 34 that of 4,243 nets after 15 (r21). So the
 # repair runs here only on a global route without congestion, and otherwise after detailed routing.
+# Without congestion its five rounds placed about 3,000 diodes in each revision in about three
+# minutes and left 4 (base) and 8 (cut) violations for the router's stage (r23).
 if {$congested == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 }

@@ -16,9 +16,12 @@ detailed_route \
   -output_maze $work/reports/maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
+# The routed database is kept before any antenna round, so that a later round can start from it.
+write_db $work/6_route_drt.odb
 
 # A diode added after detailed routing needs another detailed route. Where global routing left
-# congested edges, every antenna is repaired here, so we allow three rounds.
+# congested edges, every antenna is repaired here, so three rounds are allowed; otherwise the
+# repair at global route leaves only a few nets for them.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route \
