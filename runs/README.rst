@@ -64,7 +64,18 @@ r20  8a3da23  global route, cut              -         -         -          2,21
 r21  c3d8557  global route, cut              -0.10     -20.3     -          128       -       358,523
 r22  d8f5315  detailed route pass 16, cut    -         -         -          128       0       358,523
 r22  d8f5315  antenna round 1 pass 30, cut   -         -         -          128       0       358,523
+r23  trial    global route, base (met3 0.1)  -0.79     -22.1     -          43        -       358,523
+r23  e8a220e  global route, base             -0.740    -23.9     -          0         -       358,523
+r23  e8a220e  GRT repair and antennas, base  +0.074    0.000     +0.05      0         -       358,523
+r23  e8a220e  global route, cut              -0.49     -24.6     -          0         -       358,523
+r23  e8a220e  GRT repair and antennas, cut   +0.06     0.000     +0.08      0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
+
+r23 ran the global-route stage alone on the clock-tree databases of r17
+(base) and r20 (cut) with four layer adjustments, in scratch folders with
+two threads; e8a220e commits the two settings that left no congested edge
+(record: r23_global_route_reserve.rst). Its setup figures are estimates on
+the global routes.
 
 r19's figures on its last antenna row are those of the routed base,
 measured by the ECO round on parasitics extracted at both corners, and its
