@@ -14,6 +14,33 @@ if {[info exists ::env(XCOR_CORNER)]} {
   write_spef $eco/6_route_$::env(XCOR_CORNER).spef
   exit
 }
+
+# antenna rounds, fill and checks, in a session of their own
+# A diode's global reroute in the session that repaired timing marks the guides of congested nets,
+# and the detailed router then refuses to start (DRT-0352, r24). Read back from the database, as
+# in the routing stage, the guides carry no such mark.
+if {[info exists ::env(XCOR_ECO_STEP)]} {
+  read_db $eco/6_eco_route.odb
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  remove_fillers
+  # Rerouted long nets can break the antenna rules again.
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route \
+      -output_drc $eco/route_drc.rpt \
+      -verbose 1
+  }
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  check_placement
+  global_connect
+  check_supplies
+  check_antennas -report_file $eco/antennas.rpt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+  }
+  write_db $work/6_eco.odb
+  exit
+}
 foreach corner {slow fast} {
   exec env XCOR_CORNER=$corner openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
 }
@@ -39,9 +66,16 @@ proc misses {} {
   return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0}]
 }
 
-# Nothing to mend: the routed database goes on unchanged.
+# Nothing to mend: the routed database goes on unchanged. Antennas alone go to the last step.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set antenna_nets [check_antennas]
 if {![misses]} {
-  write_db $work/6_eco.odb
+  if {$antenna_nets == 0} {
+    write_db $work/6_eco.odb
+    exit
+  }
+  write_db $eco/6_eco_route.odb
+  exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
   exit
 }
 
@@ -101,22 +135,5 @@ global_route -end_incremental -allow_congestion -congestion_report_file $eco/con
 detailed_route \
   -output_drc $eco/route_drc.rpt \
   -verbose 1
-# Rerouted long nets can break the antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route \
-      -output_drc $eco/route_drc.rpt \
-    -verbose 1
-}
-
-# fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement
-global_connect
-check_supplies
-check_antennas -report_file $eco/antennas.rpt
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-
-write_db $work/6_eco.odb
+write_db $eco/6_eco_route.odb
+exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
