@@ -69,6 +69,8 @@ r23  e8a220e  global route, base             -0.740    -23.9     -          0   
 r23  e8a220e  GRT repair and antennas, base  +0.074    0.000     +0.05      0         -       358,523
 r23  e8a220e  global route, cut              -0.49     -24.6     -          0         -       358,523
 r23  e8a220e  GRT repair and antennas, cut   +0.06     0.000     +0.08      0         -       358,523
+r24  b70dccd  ECO round, base of r19          +0.042    -         +0.056     193       0       358,523
+r24  b70dccd  sign-off, base of r19          +0.101    0.000     +0.046     193       0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
@@ -76,6 +78,12 @@ r23 ran the global-route stage alone on the clock-tree databases of r17
 two threads; e8a220e commits the two settings that left no congested edge
 (record: r23_global_route_reserve.rst). Its setup figures are estimates on
 the global routes.
+
+r24 took the routed base of r19 through the ECO round, the final views and
+``signoff run`` in a work tree of 893fcc4 with b70dccd's ECO script; its
+first ECO attempt stopped at DRT-0352, which b70dccd fixed (record:
+r24_base_eco_signoff.rst). Its ECO row gives the repair's own estimate and
+its sign-off row the sign-off's figures on the final base.
 
 r19's figures on its last antenna row are those of the routed base,
 measured by the ECO round on parasitics extracted at both corners, and its
