@@ -15,11 +15,59 @@ if {[info exists ::env(XCOR_CORNER)]} {
   exit
 }
 
+# detailed route of the changed nets, in a session of its own
+# The router can stop on a pin of an untouched net that finds no access point beside the new and
+# moved cells (DRT-1231, the cut of r25). The round then runs again with the wires of that
+# instance's nets, and of its neighbours within 10 um, taken away as well.
+if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
+  read_db $eco/6_eco_placed.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set names {}
+  if {[file exists $eco/access.txt]} {
+    set file [open $eco/access.txt]
+    set names [split [string trim [read $file]] \n]
+    close $file
+  }
+  set reach [dbu 10.0]
+  set cleared 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $name"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+    }
+  }
+  puts "ECO route: [llength $names] instances without pin access so far, $cleared more nets cleared"
+  detailed_route \
+    -output_drc $eco/route_drc.rpt \
+    -verbose 1
+  write_db $eco/6_eco_route.odb
+  exit
+}
+
 # antenna rounds, fill and checks, in a session of their own
 # A diode's global reroute in the session that repaired timing marks the guides of congested nets,
 # and the detailed router then refuses to start (DRT-0352, r24). Read back from the database, as
 # in the routing stage, the guides carry no such mark.
-if {[info exists ::env(XCOR_ECO_STEP)]} {
+if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   read_db $eco/6_eco_route.odb
   set_routing_layers -signal met1-met4 -clock met3-met4
   remove_fillers
@@ -131,9 +179,26 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco/congestion.rpt
 
-# routing
-detailed_route \
-  -output_drc $eco/route_drc.rpt \
-  -verbose 1
-write_db $eco/6_eco_route.odb
+# routing, with up to five attempts
+write_db $eco/6_eco_placed.odb
+file delete -force $eco/access.txt
+set access {}
+for {set attempt 1} {1} {incr attempt} {
+  set log $eco/route_attempt_$attempt.log
+  if {![catch {exec env XCOR_ECO_STEP=route openroad -no_init -threads $threads -exit [info script] \
+      |& tee $log >@ stdout}]} {
+    break
+  }
+  set file [open $log]
+  set said [read $file]
+  close $file
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> pin]} {
+    error "the ECO's detailed route failed (attempt $attempt, $log)"
+  }
+  lappend access [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set file [open $eco/access.txt w]
+  puts $file [join $access \n]
+  close $file
+  puts "ECO route attempt $attempt: no access point at $pin, again with its neighbours' nets cleared"
+}
 exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
