@@ -84,7 +84,7 @@ if {$congested == 0} {
 # ended after 90 minutes (r18), and with the cut's 34 that of 4,243 nets after 15 (r21). So the
 # repair runs here only on a global route without congestion, and otherwise after detailed routing.
 # Without congestion its five rounds placed about 3,000 diodes in each revision in about three
-# minutes, the last round finding 5 (base) and 8 (cut) violations (r23).
+# minutes and left 4 (base) and 8 (cut) violations for the router's stage (r23).
 if {$congested == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 }
