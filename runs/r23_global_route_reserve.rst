@@ -71,7 +71,10 @@ cut       872, 151, 39, 24, 8                         1,930, 512, 168, 95, 39
 
 Each round's global reroute took seconds, where r18's, with 95 congested
 edges, had not ended after 90 minutes. The stage does not count what its
-last round left; the antenna check after detailed routing does.
+last round left; the antenna check after detailed routing does. (The
+stage's own comment says that the last round left 4 (base) and 8 (cut)
+violations; those are the counts that its last round found after its
+jumpers and before its diodes.)
 
 What follows
 ------------

@@ -55,7 +55,28 @@ the wrong side of a bank. repair_clock_nets (E, F) puts signal buffers
 What follows
 ------------
 
-H is on the branch ``cts-far-sinks`` (e447772), whose full run began at
-02:00 beside the release run in a build folder of its own. It changes the
-clock arrivals, so the port skew and hold after the tree must be read again
-there. The release run (r25) keeps the tree without it.
+H is on the branch ``cts-far-sinks`` (e447772). Its full run, in a build
+folder of its own beside the release run, gave after the clock tree and its
+repair (slow corner, registers on ``clk``):
+
+========  ======================  ======================
+revision  r25 (no far buffers)    branch (far buffers)
+========  ======================  ======================
+base      3.154 to 4.633 ns       3.926 to 5.947 ns
+cut       3.494 to 4.558 ns       4.075 to 5.718 ns
+========  ======================  ======================
+
+with 265 and 216 far-sink buffers, setup TNS 0 after repair in both, and a
+global route without congested edges. The buffers widen the spread of
+clock arrival from 1.48 to 2.02 ns in the base, so the port skew must be
+read again on a routed database before H joins the main line.
+
+The branch's next commit (846561e) lets repair_design at global route split
+nets over 600 um and keep 30% slew and capacitance margins, since the
+release's routed databases had up to 40 antenna diodes on single long nets
+and 1,184 (base) and 1,247 (cut) pins over the slew limit (r25). On the
+base it found 1,628 slew and 97 capacitance violations and added 708
+buffers; the antenna repair that followed found 822 violations and placed
+1,684, 277, 57 and 29 diodes in its first four rounds, against 937
+violations and 2,232, 598, 186 and 51 diodes in r25. That run was stopped
+at its detailed route, to leave the cores to the release run.
