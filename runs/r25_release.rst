@@ -73,3 +73,33 @@ a pin of a net that the round had not touched. 9c19ecb routes in a session
 of its own and, on this error, clears the wires of every net on that
 instance and on its neighbours within 10 um and routes again (81 nets on
 the first retry).
+
+The ECO rounds, each on its revision's own extraction at both corners:
+
+========================  ===========================  ===========================
+                          base                         cut
+========================  ===========================  ===========================
+routed, before the round  setup -0.180 ns, hold        setup +0.149 ns, hold
+                          +0.019 ns, 1,184 slew and    +0.097 ns, 1,247 slew and
+                          21 capacitance misses        34 capacitance misses
+repair_design             194 slew, 30 capacitance     214 slew, 36 capacitance
+                          nets; 139 resized, 29        nets; 173 resized, 34
+                          buffers                      buffers
+repair_timing             +0.050 ns; 30 hold buffers   nothing to do
+nets rerouted             525                          587
+DRT-1231 retries          2 (77 and 200 nets cleared)  1 (81 nets cleared)
+ECO route                 15 passes, to 0              63 passes, ended at 20
+antenna rounds            24 nets (197 diodes), 3      24 nets (96 diodes), then
+                          (21), then none              1, 1, 1 (10, 11 diodes)
+left                      0 router violations,         8 router violations, 1 net
+                          0 antenna nets               over the antenna ratio
+========================  ===========================  ===========================
+
+The cut's 8 router violations are all on one net,
+``u_lag_array/g_group[1].u_group/g_cell[2].u_cell/net5853``, which the router
+took over the north-east bank on met2 (shorts with the macro between x
+1,986 and 2,065 um and y 939 and 1,014 um): it enters at the bank's west
+edge and runs to a pin on its north edge. r21's global route of the cut had
+likewise put a lag group 1 net across the same corner of that bank
+(``...g_cell[2].u_cell/net9196``, edges of no capacity), before e8a220e
+removed its congestion.
