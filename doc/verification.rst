@@ -166,8 +166,9 @@ size,gatesim``) of 0b1ca52, the RTL with the NCO's registered step and the
 ones, and the size check counted 50,840 cells (48,581 without buffers and
 ties, 6,763 registers). That was with the bench before the reset at
 power-up. With that reset (fae4970), ``signoff run --only gatesim`` again
-passed all twelve runs on the synthesized netlist of 0b1ca52. The check's
-item for the final netlist stays open until a final netlist exists.
-The same check on the final netlists, equivalence, the crossing check and
-everything after placement are run by ``make signoff`` and recorded in
-``runs/``.
+passed all twelve runs on the synthesized netlist of 0b1ca52. In the
+release run r25, ``make signoff`` ran the same check on both final
+netlists, and it passed there (24 of 24 items on each level), as did
+equivalence with the synthesized netlist (61 of 61 outputs and 6,771 of
+6,771 register next states), the crossing check and the scan-shift and
+four-state checks on each final netlist (runs/r25_release.rst).

@@ -71,6 +71,16 @@ r23  e8a220e  global route, cut              -0.49     -24.6     -          0   
 r23  e8a220e  GRT repair and antennas, cut   +0.06     0.000     +0.08      0         -       358,523
 r24  b70dccd  ECO round, base of r19          +0.042    -         +0.056     193       0       358,523
 r24  b70dccd  sign-off, base of r19          +0.101    0.000     +0.046     193       0       358,523
+r25  e8a220e  GRT repair and antennas, base  +0.074    0.000     +0.05      0         -       358,523
+r25  e8a220e  GRT repair and antennas, cut   +0.06     0.000     +0.08      0         -       358,523
+r25  b70dccd  antenna round 3, base          -0.180    -         +0.019     0         0       358,523
+r25  b70dccd  antenna round 3, cut           +0.149    -         +0.097     0         0       358,523
+r25  9c19ecb  ECO round, base                +0.050    -         -          0         0       358,523
+r25  9c19ecb  ECO round, cut                 -         -         -          0         8       358,523
+r25  6b90a15  sign-off, base                 -4.700    -266.1    +0.049     0         0       358,523
+r25  6b90a15  sign-off, cut                  +0.179    0.000     +0.094     0         8       358,523
+r26  trial    clock tree, base (far sinks)   -         -         -          -         -       358,523
+r26  846561e  GRT repair and antennas, base  -         0.000     -          0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
@@ -78,6 +88,13 @@ r23 ran the global-route stage alone on the clock-tree databases of r17
 two threads; e8a220e commits the two settings that left no congested edge
 (record: r23_global_route_reserve.rst). Its setup figures are estimates on
 the global routes.
+
+r25 is the release run, ``make signoff`` from an empty build folder (record:
+r25_release.rst). Its antenna-round rows give the routed database measured
+by the ECO round on its own extraction, its ECO rows the repair's own
+estimate and the router's count after the round, and its sign-off rows the
+sign-off's figures on the final databases. r26's rows are trials on the
+branch ``cts-far-sinks`` (record: r26_clock_slew.rst).
 
 r24 took the routed base of r19 through the ECO round, the final views and
 ``signoff run`` in a work tree of 893fcc4 with b70dccd's ECO script; its

@@ -10,12 +10,13 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![base revision, routed](runs/layout_base_routed.png)
+![base revision, final GDS](runs/layout_base_final.png)
 
-*Base revision after detailed routing and three rounds of antenna repair
-(r19), drawn by scripts/layout_picture.py from its routed DEF with the cell
-and SRAM LEFs: delay macros west, banks east. The cut has no routed database
-on disk yet.*
+![cut revision, final GDS](runs/layout_cut_final.png)
+
+*Base (top) and cut revision (bottom) of the release run r25, drawn by
+scripts/layout_picture.py from their final GDS: delay macros west, banks
+east. The cut's outline loses 13 rows along the south edge.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -25,22 +26,15 @@ keeps the review findings and what covers them, and
 
 ## Status
 
-The block is **not signed off**, and no sign-off run has been made on a
-routed database yet. The RTL, specification, model and testbench are
-complete, and RTL freeze is declared at 0b1ca52 (below). The netlist of
-0b1ca52 has been taken from an empty build folder through scan, both
-floorplans, placement, the clock trees and global routing of both
-revisions, and both revisions have been routed in detail without a marker
-(the base in r19, the cut in r22). The base's routed database, after three
-rounds of antenna repair, has no router violation and two nets over the
-antenna ratio. Its ECO round, the final views and GDS of both revisions,
-the cut's second antenna round and `make signoff` had not finished when the
-runs were stopped at landing. The figures below come from commits 053eaca
-to d8f5315 and the runs r17 to r22; the base of r19 ran at d5fded8 with the
-global-route script of 053eaca, which gives the same database as the
-committed one. Every run and its figures are listed
-in [runs/README.rst](runs/README.rst), with this pass in
-[runs/r17_r22_first_pass.rst](runs/r17_r22_first_pass.rst).
+The block is **not signed off**. Both revisions have a routed database, a
+final GDS and a full sign-off report from the release run r25: `make
+signoff` in a fresh clone with an empty build folder, begun at e8a220e and
+moved forward to 6b90a15, and for the pending list to 34e2132, while it ran (how and why:
+[runs/r25_release.rst](runs/r25_release.rst)). The flow scripts of the
+current commit are those of that run. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical); the same second run for `xcor_cut` had not ended when this was written (see the runs table); every
+miss stands in `signoff/pending` with its figure. RTL freeze is declared at
+0b1ca52 (below). Every run and its figures are listed in
+[runs/README.rst](runs/README.rst).
 
 Closed:
 
@@ -48,54 +42,57 @@ Closed:
   synthesis count (no legal lag count reaches the planned 36,000, see the
   plan's Sizes section);
 - the testbench on the RTL under `signoff` (12 of 12 runs, the records run
-  followed by the clipping case), line and branch coverage (99.7% and 98.9%),
-  mutants (30 of 30, and 18 of 20 in control logic), and gate-level
-  simulation of the synthesized netlist of 0b1ca52 (12 of 12 runs from three
-  random starts and from all ones);
-- both revisions placed within the pre-route timing target, utilization
-  42.91% (base) and 47.99% (cut), with the scan, floorplan and kept-edge
-  checks passing on the placed databases (r17, r20);
-- detailed routing of both revisions to zero violations before the antenna
-  repair (the base at pass 14, the cut at pass 16), and the base's routed
-  database after three antenna rounds, with no router violation (r19);
-- the scan-shift, four-state and floorplan checks, each shown to fail on a
-  planted fault, and a clean-clone `.ci/run` with an empty home folder
-  (10 passed, 0 failed at c3d8557 and at 0a6d78a).
+  followed by the clipping case), line and branch coverage (99.7% and
+  98.9%), mutants (30 of 30, and 18 of 20 in control logic);
+- global routing without a congested edge in both revisions (r23, r25),
+  with the repair on global-route parasitics and the antenna repair at
+  global route;
+- both revisions routed, antenna-repaired, through the ECO round and
+  streamed to GDS in the release run (r25), with DRC (236 rules), LVS, routing, IR drop, power, gate-level simulation, equivalence, the RTL-to-netlist comparison, crossings, the frozen netlist, placement, macros, the grid, constraints and exceptions passing on both levels, setup and hold on the cut (+0.179 and +0.094 ns), hold on the base (+0.049 ns) and antenna on the base;
+- the project's own checks in `make signoff` (r25): the kept-edge comparison between the final databases (6 of 6), the scan-shift and four-state checks on both final netlists, and the floorplan check on the base (42.91%);
+- a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
+  c3d8557 and at 0a6d78a).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- global routing without overflow. The base leaves 95 congested edges
-  (r17), and the cut 34 (r21), after four cut placements had left 8,027 to
-  2,054 (r17 to r20). Both were routed in detail from there;
-- antennas. With congested edges left, the repair at global route reroutes
-  on one thread and did not finish in 90 minutes (r18), so it runs after
-  detailed routing, where the first round places over 2,000 diodes and the
-  reroute starts again from about 40,000 violations. The base took three
-  rounds (651, 59 and 13 nets) and about two hours, and two nets are still
-  over the ratio. The cut's first round (548 nets, 2,163 diodes) rerouted
-  clean in 31 passes, and its second (65 nets, 381 diodes) had just begun
-  at landing;
-- timing. On the base's routed parasitics, before the ECO round, setup was
-  -0.758 ns and hold -0.020 ns, with 1,587 slew and 39 capacitance misses
-  counted by OpenSTA. The ECO round's repair reached +0.042 ns of setup and
-  +0.056 ns of hold on its estimate (239 cells resized, 45 buffers and 35
-  hold buffers added, 883 nets rerouted), but its detailed route was at 205
-  violations after nine passes at landing, so no routed figure is final. The cut's setup at
-  global route was estimated at -0.10 ns;
-- the final views and GDS of both revisions, and a `signoff run` of both
-  levels on them;
-- the edge comparison on the final databases (it passes on the placed cut,
-  300 pins, and 6 of 6 on the power-grid databases, r09);
+- setup on the base: -4.700 ns at ss at 68 endpoints. The routed base was
+  at -0.180 ns before the ECO round; the round's repair_design judges the
+  nets it rebuffers without routed parasitics (`EST-0027`) and put
+  clkbuf_1 buffers on long nets (one drives 583.5 fF against 81 fF), so a
+  reader of the tracker sees 10.96 ns of slew. The ECO round must judge
+  with routed or global-route parasitics before it can help;
+- slew and capacitance (electrical) on both levels: 616 and 525 pins over
+  the 0.75 ns slew limit at ss, 46 and 45 over their capacitance limit, on
+  long nets round the banks, many carrying antenna diodes, and on those
+  ECO buffers;
+- clocks: at tt, 95 clock pins of the base over 150 ps (worst 633.67 ps),
+  where the tree builder legalised branch buffers on the far side of a
+  bank (r26); port skew at ss of the cut 0.556 ns against 0.5;
+- the floorplan check on the cut's final database: 5 scan flops take their
+  scan enable through a hold-repair delay cell (dlygate4sd3_1), where the
+  check's rule accepts only buffers; the same netlist shifts all nine
+  chains in simulation;
+- one antenna net in the cut, at the north-east bank's addr0[5] (ratio
+  5,568 against 5,038.64);
+- the cut's routed database keeps 8 router markers on one net that the
+  ECO round's reroute took over the north-east bank on met2; sign-off's
+  routing, DRC and LVS checks pass on it, since the bank's GDS has no
+  metal there;
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
 
+Next, on the branch `cts-far-sinks` (r26): a clock buffer for each group of
+sinks far from their net's driver (on placement parasitics the clock pins
+over 150 ps at tt fell from 80 to 1), and repair at global route that splits
+nets over 600 um and keeps 30% slew and capacitance margins (a third fewer
+antenna diodes). Neither has been through routing yet.
+
 RTL freeze is declared at 0b1ca52, the commit that registers the NCO's step
-of the next pair. No report of this pass calls for another RTL change: the
-routed setup miss of -0.758 ns is one that the ECO round's resizing
-already closes on its own estimate. From here on an RTL change needs a
-reason from a report, a review finding or a failing test, recorded with the
-change, and coverage stays in the landing checks.
+of the next pair. No report of these runs calls for an RTL change: the
+misses are in the clock tree and in the repair of long nets. From here on
+an RTL change needs a reason from a report, a review finding or a failing
+test, recorded with the change, and coverage stays in the landing checks.
 
 ## Targets and measured results
 
@@ -103,19 +100,23 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | placed: base +0.234 ns, cut +1.074 ns; global-route estimate: base -0.86 ns, cut -0.10 ns; routed base before the ECO round -0.758 ns, ECO estimate +0.042 ns; final: open | r17, r20, r21, r19 |
-| hold at ff, 50 ps uncertainty | met | routed base before the ECO round -0.020 ns, ECO estimate +0.056 ns; final: open | r19 |
-| register-ring clock | 12.5 MHz, asynchronous | constrained and bounded; routed timing open | r14 |
-| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347), shift simulation passes | ci, r17 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base -4.700 ns (68 endpoints, after the ECO round's buffers), cut +0.179 ns; routed before the ECO round: base -0.180 ns, cut +0.149 ns; global route after repair: base +0.074 ns, cut +0.06 ns | r25 |
+| hold at ff, 50 ps uncertainty | met | sign-off: base +0.049 ns, cut +0.094 ns | r25 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r25 |
+| clock slew at tt | 150 ps | base 633.67 ps, 95 of 6,763 pins over; cut 148.2 ps, none over; port skew at ss: base 0.491 ns, cut 0.556 ns against 0.5 | r25 |
+| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r25 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
-| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r17 |
-| utilization, base | 43% at most | 42.91% | r17 |
-| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r20 |
-| kept edges in the cut | unchanged coordinates | 300 pins match the base on the placed cut; west, north and east unchanged and south raised in order on the power-grid databases; final databases open | r20, r09 |
-| signal layers | met1 to met4 | met1 to met4 (checked on the placed design) | r17, r20 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | not yet measured | - |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52) | r17 |
+| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r25 |
+| utilization, base | 43% at most | 42.91% | r25 |
+| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r25 |
+| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r25 |
+| signal layers | met1 to met4 | met1 to met4 | r25 |
+| global route | no overflow | 0 congested edges in both revisions | r23, r25 |
+| DRC, LVS, antenna | clean | base: 0 DRC markers (236 rules), LVS matches (0 opens, 0 shorts), 0 antenna nets; cut 0 DRC markers, LVS matches, 1 net over the antenna ratio (5,568 against 5,038.64); the router keeps 8 markers over a bank on one net (see Open) | r25 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.346% (6.23 mV); cut 0.374% (6.73 mV) | r25 |
+| power, workload at tt | - | base 92.73 mW | r25 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 60,030 placed in the final base with taps, diodes, tree and repair | r25 |
 
 ## Building and testing
 
