@@ -125,6 +125,7 @@ to this run's misses (dbf465a, 34e2132), ``signoff run`` with its own
 output folder on the same final databases gave::
 
   SIGNOFF OPEN xcor (not signed off): 27 passed; open: slack, clocks, electrical
+  SIGNOFF OPEN xcor_cut (not signed off): 27 passed; open: antenna, clocks, electrical
 
 ======================  =========================  =========================
 check                   base                       cut

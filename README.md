@@ -31,7 +31,7 @@ final GDS and a full sign-off report from the release run r25: `make
 signoff` in a fresh clone with an empty build folder, begun at e8a220e and
 moved forward to 6b90a15, and for the pending list to 34e2132, while it ran (how and why:
 [runs/r25_release.rst](runs/r25_release.rst)). The flow scripts of the
-current commit are those of that run. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical); the same second run for `xcor_cut` had not ended when this was written (see the runs table); every
+current commit are those of that run. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
 miss stands in `signoff/pending` with its figure. RTL freeze is declared at
 0b1ca52 (below). Every run and its figures are listed in
 [runs/README.rst](runs/README.rst).
@@ -76,8 +76,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   5,568 against 5,038.64);
 - the cut's routed database keeps 8 router markers on one net that the
   ECO round's reroute took over the north-east bank on met2; sign-off's
-  routing, DRC and LVS checks pass on it, since the bank's GDS has no
-  metal there;
+  routing, DRC and LVS checks pass on the GDS; the markers are shorts
+  with the bank's abstract obstruction;
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
