@@ -130,21 +130,25 @@ ci-place: $(BUILD)/base/3_pdn.odb
 	REVISION=base XCOR_PLACED_DB=$(BUILD)/base/4_1_global.odb XCOR_CHECK_STAGE=global $(STAGE_ENV) \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-# The floorplan check must reject a placed design that breaks one of its rules. CI runs it on
-# the globally placed database (FLOORPLAN_BAD_FROM=4_1_global).
+# The floorplan check must reject a placed design that breaks one of its rules: a flipped macro
+# (orientation) and a scan enable through an inverter (scan). Each bad case must give its own miss
+# and no other. CI runs it on the globally placed database (FLOORPLAN_BAD_FROM=4_1_global).
 FLOORPLAN_BAD_FROM ?= 4_place
+FLOORPLAN_BAD_CASES := flip_macro:orientation enable_inverter:scan
 check-floorplan-bad: $(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb
-	@mkdir -p $(BUILD)/bad
-	XCOR_GOOD_DB=$(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb XCOR_BAD_DB=$(BUILD)/bad/4_place.odb \
-		$(OPENROAD) tests/cases/floorplan_bad/flip_macro.tcl
-	@if REVISION=base XCOR_PLACED_DB=$(BUILD)/bad/4_place.odb $(STAGE_ENV) \
-		XCOR_CHECK_STAGE=$(if $(filter 4_1_global,$(FLOORPLAN_BAD_FROM)),global,detailed) \
-		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
-		echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@grep '^MISS' $(BUILD)/bad/check.log
-	@if grep '^MISS' $(BUILD)/bad/check.log | grep -v '^MISS orientation:'; then \
-		echo "check_floorplan missed more than the flipped macro"; exit 1; fi
-	@echo "check_floorplan rejected the bad floorplan as expected"
+	@set -e; for case in $(FLOORPLAN_BAD_CASES); do \
+		name=$${case%%:*}; rule=$${case##*:}; bad=$(BUILD)/bad/$$name; mkdir -p $$bad; \
+		XCOR_GOOD_DB=$(BUILD)/base/$(FLOORPLAN_BAD_FROM).odb XCOR_BAD_DB=$$bad/4_place.odb \
+			$(OPENROAD) tests/cases/floorplan_bad/$$name.tcl; \
+		if REVISION=base XCOR_PLACED_DB=$$bad/4_place.odb $(STAGE_ENV) \
+			XCOR_CHECK_STAGE=$(if $(filter 4_1_global,$(FLOORPLAN_BAD_FROM)),global,detailed) \
+			$(OPENROAD) scripts/check_floorplan.tcl > $$bad/check.log 2>&1; then \
+			echo "check_floorplan passed the bad case $$name"; exit 1; fi; \
+		grep "^MISS $$rule:" $$bad/check.log; \
+		if grep '^MISS' $$bad/check.log | grep -v "^MISS $$rule:"; then \
+			echo "check_floorplan missed more than the $$rule rule in $$name"; exit 1; fi; \
+		echo "check_floorplan rejected the bad case $$name as expected"; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

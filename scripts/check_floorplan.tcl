@@ -309,7 +309,9 @@ foreach net [$block getNets] {
 
 # scan
 # Every flop is a scan flop on a chain, whose enable comes from scan_en through buffers only;
-# the clock gates are the kit's sdlclkp.
+# the clock gates are the kit's sdlclkp. The buffers are the kit's buf and clkbuf cells and its
+# delay buffers (dlygate, dlymetal, clkdlybuf), whose output follows their one input A: hold repair
+# put a dlygate4sd3_1 into the cut's enable tree in r25.
 set scan_enable [[$block findBTerm scan_en] getNet]
 proc from_port {net port_net} {
   global traced
@@ -323,7 +325,8 @@ proc from_port {net port_net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$driver getMaster] getName]]} {
+      if {[regexp {^sky130_fd_sc_hd__((clk)?buf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} \
+          [[$driver getMaster] getName]]} {
         set input [[$driver findITerm A] getNet]
         set traced($net) [expr {$input ne "NULL" && [from_port $input $port_net]}]
       }
