@@ -137,8 +137,24 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+# New and changed nets have no extracted parasitics. Without an estimate the resizer took them at
+# their pin load alone: in r25 it hung long base nets on clkbuf_1 wire buffers (wire12778 drove
+# 583.5 fF against its 81.49 limit) and setup fell from -0.180 to -4.700 ns at sign-off. The
+# placement estimate, read first and then overwritten by the extracted parasitics, gives the
+# resizer Steiner-tree wires for every net it changes and keeps the extracted ones for the rest.
+# The global-route estimate fails here, since the routed database's guides don't give it a tree
+# for every net (RSZ-0074). Steiner estimates fell well short of extraction on the routed
+# databases of r25 (10 against 1,184 slew misses in the base), so repair_design keeps margins.
+# On r25's routed databases this left 43 (base) and 18 (cut) slew misses on the mixed parasitics,
+# setup +0.059 and +0.378 ns (r27).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco/6_route_$corner.spef
+}
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+puts -nonewline "after repair, on extracted and estimated parasitics: "
+misses
 
 # placement of new and resized cells only
 set locked {}
