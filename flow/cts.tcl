@@ -94,6 +94,58 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# leaf buffers beside their sinks
+# The builder legalises some leaf buffers on the far side of a bank from their sinks: in r25 the
+# base's bank 3 engine-clock leaves stood north of the bank at y 500 um with their flops south of
+# it at y 44 to 125 um, and 73 of the 80 clock pins over 150 ps at the typical corner (on
+# placement parasitics) hung on them. Each leaf buffer whose sinks' centre lies over 100 um from it
+# moves to the sink nearest that centre; the long wire then runs from its parent to its one input
+# pin instead of to its sinks, and the detailed placement below legalises it there. On r25's placed
+# databases this moved 22 (base) and 17 (cut) leaves, and the base's clock pins over 150 ps at the
+# typical corner fell from 80 to 10 on placement parasitics, with the port registers' spread
+# unchanged (r28). The far-sink buffers tried before (r26) added a tree level to a third of the
+# sinks and took the base's port registers to 1.21 ns from the mean.
+proc is_clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [$inst isFixed]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[is_clock_buffer $sink] || [[$sink getMaster] isBlock] || [[$iterm getMTerm] getName] ni {CLK CLK_N}} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y]
+  }
+  if {!$leaf || [llength $sinks] == 0} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  lassign [$output getAvgXY] found x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= [dbu 100.0]} continue
+  set best ""
+  set nearest 1e30
+  foreach sink $sinks {
+    set distance [expr {abs([lindex $sink 0] - $centre_x) + abs([lindex $sink 1] - $centre_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $sink
+    }
+  }
+  lassign $best x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  incr moved
+}
+puts "leaf clock buffers moved to their sinks: $moved"
+
 # clock roots
 # The clock pins sit on the core's edge and the tree's root lands near its middle, so the port's
 # own driver would carry the trunk (1.5 ns of slew at the slow corner). A strong buffer next to each
@@ -126,6 +178,107 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_register_latency
 report_timing_corners cts
+
+# port registers near the mean arrival
+# Sign-off holds each register on a port path within 0.5 ns of its clock's mean arrival at every
+# corner. The cut of r25 missed it at ss by 0.556 ns: all eight sinks of one east leaf net (the
+# aligned-pair output registers) came 0.55 ns late at the tree stage, while leaf nets of the same
+# tree within 100 um came within 0.06 ns of the mean. A port register more than 0.3 ns from the
+# mean moves to the leaf net of the same tree (no gate between it and the root) within 150 um
+# whose registers come nearest the mean, where that gains over 0.1 ns. On r25's placed databases
+# the cut's worst port register went from 0.553 to 0.442 ns at ss and the base's from 0.612 to
+# 0.521 ns on placement parasitics (r28): the base's west input registers have no leaf nearer the
+# mean within reach, and r25's base passed at sign-off with 0.491 ns where this estimate gave 0.615.
+proc tree_source {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_clock_buffer $driver]} {
+    return [$net getName]
+  }
+  return [tree_source [[$driver findITerm A] getNet]]
+}
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+proc port_registers {} {
+  set registers {}
+  set inputs [get_ports -quiet {sta_* ro_* dm_* ring_in_*} -filter "direction==input"]
+  set outputs [get_ports -quiet {pair_* ro_* dm_* ring_out_*} -filter "direction==output"]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$pin ne "NULL"} {
+      dict set registers [[$pin getInst] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+    set pin [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$pin ne "NULL"} {
+      dict set registers [[$pin getInst] getName] 1
+    }
+  }
+  return $registers
+}
+set ports [port_registers]
+set rehung 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set leaf_times {}
+  set values {}
+  dict for {pin corners} $pins {
+    set time [dict get $corners slow]
+    lappend values $time
+    dict lappend leaf_times [[[sta::sta_to_db_pin $pin] getNet] getName] $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set leaves {}
+  dict for {name times} $leaf_times {
+    set net [$block findNet $name]
+    dict set leaves $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] \
+      [tree_source $net] [net_driver_xy $net]]
+  }
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![dict exists $ports [$inst getName]]} continue
+    set offset [expr {[dict get $corners slow] - $mean}]
+    if {abs($offset) <= 0.3e-9} continue
+    set net [$iterm getNet]
+    set source [lindex [dict get $leaves [$net getName]] 1]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_offset $offset
+    dict for {name leaf} $leaves {
+      lassign $leaf leaf_offset leaf_source xy
+      if {$leaf_source ne $source || [llength $xy] != 2} continue
+      if {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y) > [dbu 150.0]} continue
+      if {abs($leaf_offset) < abs($best_offset) - 0.1e-9} {
+        set best $name
+        set best_offset $leaf_offset
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port register %s: %+.3f ns from the mean, no nearer leaf" [$inst getName] [expr {$offset * 1e9}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    incr rehung
+    puts [format "port register %s: %+.3f ns from the mean, from %s to %s (%+.3f ns)" [$inst getName] \
+      [expr {$offset * 1e9}] [$net getName] $best [expr {$best_offset * 1e9}]]
+  }
+}
+puts "port registers moved to another leaf: $rehung"
+estimate_parasitics -placement
+report_register_latency
 
 # timing repair
 # Some enable nets into the clock gates leave the tree stage over the slew limit, and
