@@ -70,7 +70,13 @@ report_routed_timing global_route
 # about two minutes (r23).
 if {$congested == 0} {
   global_route -start_incremental
-  repair_design
+  # Long nets are split before the antenna repair, and slew and capacitance keep a margin: the
+  # antenna repair had hung up to 40 diodes on single long nets, whose stubs the estimate did not
+  # see, and 1,184 (base) and 1,247 (cut) pins were over the slew limit on the extracted routed
+  # databases of r25, where the estimate saw 10 and 188. With these settings the first antenna
+  # round placed 1,612 and 1,783 diodes instead of about 2,200 (r28). A margin of 50 had not left
+  # the resizer's first iteration after 15 minutes.
+  repair_design -max_wire_length 600 -slew_margin 30 -cap_margin 30
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $work/reports/congestion_repair.rpt
