@@ -81,7 +81,21 @@ r25  6b90a15  sign-off, base                 -4.700    -266.1    +0.049     0   
 r25  6b90a15  sign-off, cut                  +0.179    0.000     +0.094     0         8       358,523
 r26  trial    clock tree, base (far sinks)   -         -         -          -         -       358,523
 r26  846561e  GRT repair and antennas, base  -         0.000     -          0         -       358,523
+r27  trial    ECO repair on r25, base        +0.059    -         +0.050     0         -       358,523
+r27  trial    ECO repair on r25, cut         +0.378    -         +0.057     0         -       358,523
+r28  trial    clock tree, base (leaves)      +0.30     0.000     +0.10      -         -       358,523
+r28  trial    clock tree, cut (leaves)       +0.18     0.000     +0.10      -         -       358,523
+r28  trial    GRT repair and antennas, base  +0.02     0.000     +0.04      0         -       358,523
+r28  trial    GRT repair and antennas, cut   +0.08     0.000     +0.05      0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
+
+r27 repaired r25's routed databases in a scratch session without routing
+them again: its figures rest on the extracted SPEF for untouched nets and
+on placement estimates for the changed ones (record:
+r27_eco_parasitics.rst). r28 ran the clock-tree stage of 28fb1ec on r25's
+placed databases and the global-route stage of 8781ba2 after it, in scratch
+folders; its global-route figures are estimates on the global routes
+(record: r28_clock_leaves.rst).
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with
