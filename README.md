@@ -30,8 +30,14 @@ The block is **not signed off**. Both revisions have a routed database, a
 final GDS and a full sign-off report from the release run r25: `make
 signoff` in a fresh clone with an empty build folder, begun at e8a220e and
 moved forward to 6b90a15, and for the pending list to 34e2132, while it ran (how and why:
-[runs/r25_release.rst](runs/r25_release.rst)). The flow scripts of the
-current commit are those of that run. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
+[runs/r25_release.rst](runs/r25_release.rst)). The flow scripts have
+changed since (7108a48 to 8781ba2): the ECO round repairs on extracted
+parasitics with estimates for the nets it changes (r27), the clock-tree
+stage moves leaf buffers beside their sinks and far port registers to a
+nearer leaf, the global-route repair splits long nets with margins (r28),
+and the floorplan check counts delay buffers in the scan-enable tree. The
+release run r29 of 8781ba2 is to judge them; until it lands, the figures
+below are r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
 miss stands in `signoff/pending` with its figure. RTL freeze is declared at
 0b1ca52 (below). Every run and its figures are listed in
 [runs/README.rst](runs/README.rst).
@@ -82,11 +88,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
 
-Next, on the branch `cts-far-sinks` (r26): a clock buffer for each group of
-sinks far from their net's driver (on placement parasitics the clock pins
-over 150 ps at tt fell from 80 to 1), and repair at global route that splits
-nets over 600 um and keeps 30% slew and capacitance margins (a third fewer
-antenna diodes). Neither has been through routing yet.
+The branch `cts-far-sinks` (r26) is not taken: its far-sink buffers took
+the base's port registers to 1.21 ns from the mean arrival (r28).
 
 RTL freeze is declared at 0b1ca52, the commit that registers the NCO's step
 of the next pair. No report of these runs calls for an RTL change: the
