@@ -167,7 +167,44 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# With every other cell locked, the legalizer found no room for four resized flops of the cut in
+# the release run r29 (DPL-0036). The cells within 20 um of a new or resized cell are then freed,
+# and after that all of them; cells that move lose their nets' wires below, like the new ones.
+proc free_near {locked reach} {
+  set bins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
+  }
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $reach}]
+    set bin_y [expr {$y / $reach}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} break
+    }
+  }
+  return $freed
+}
+if {[catch {detailed_placement} message]} {
+  puts "ECO placement: $message; cells within 20 um of the changed ones are freed: [free_near $locked [dbu 20.0]]"
+  if {[catch {detailed_placement} message]} {
+    puts "ECO placement: $message; every cell is freed"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
