@@ -36,8 +36,14 @@ parasitics with estimates for the nets it changes (r27), the clock-tree
 stage moves leaf buffers beside their sinks and far port registers to a
 nearer leaf, the global-route repair splits long nets with margins (r28),
 and the floorplan check counts delay buffers in the scan-enable tree. The
-release run r29 of 8781ba2 is to judge them; until it lands, the figures
-below are r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
+release run r29 (`make signoff` of 8781ba2 in a fresh clone with an empty
+build folder) routed both revisions, and its ECO round took the base's
+routed slew misses from r25's 1,184 to 146 before repair; the cut's ECO
+round then stopped in legalisation (DPL-0036), so that `make signoff`
+ended without a final database. 38e6d07 adds a fallback to the round's
+legalisation, and the cut's round was restarted from its routed database
+in the same build folder (runs/r29_release.rst). Until r29's sign-off
+lands, the figures below are r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
 miss stands in `signoff/pending` with its figure. RTL freeze is declared at
 0b1ca52 (below). Every run and its figures are listed in
 [runs/README.rst](runs/README.rst).
