@@ -88,6 +88,6 @@ this fallback) and ``make build/flow/cut/6_eco.odb`` restarted the cut's
 round from its routed database.
 
 The base's round ran on with the script of 8781ba2 and never reached the
-fallback. Its detailed route of the 1,560 changed nets ended at 12 markers
-after 64 iterations, and its first antenna round found 52 nets and placed 243
+fallback. Its detailed route of the 1,560 changed nets took 65 minutes and ended at
+12 markers, and its first antenna round found 52 nets and placed 243
 diodes.
