@@ -87,6 +87,14 @@ r28  trial    clock tree, base (leaves)      +0.30     0.000     +0.10      -   
 r28  trial    clock tree, cut (leaves)       +0.18     0.000     +0.10      -         -       358,523
 r28  trial    GRT repair and antennas, base  +0.02     0.000     +0.04      0         -       358,523
 r28  trial    GRT repair and antennas, cut   +0.08     0.000     +0.05      0         -       358,523
+r29  8781ba2  clock tree, base               +0.23     0.000     +0.10      -         -       358,523
+r29  8781ba2  clock tree, cut                +0.27     0.000     +0.10      -         -       358,523
+r29  8781ba2  GRT repair and antennas, base  +0.06     0.000     +0.05      0         -       358,523
+r29  8781ba2  GRT repair and antennas, cut   +0.13     0.000     +0.07      0         -       358,523
+r29  8781ba2  antenna round 3, base          -0.272    -         -0.630     0         0       358,523
+r29  8781ba2  antenna round 3, cut           -0.362    -         +0.035     0         0       358,523
+r29  8781ba2  ECO repair, base (estimate)    +0.111    -         +0.052     0         12      358,523
+r29  38e6d07  ECO route attempt 3, cut       -         -         -          0         3,479   358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -96,6 +104,13 @@ r27_eco_parasitics.rst). r28 ran the clock-tree stage of 28fb1ec on r25's
 placed databases and the global-route stage of 8781ba2 after it, in scratch
 folders; its global-route figures are estimates on the global routes
 (record: r28_clock_leaves.rst).
+
+r29 is the release run of 8781ba2 (record: r29_release.rst). Its figures
+after antenna round 3 are the ECO round's, on extracted parasitics, before
+its repair. The base's ECO row is the repair's own estimate, with the
+router's markers after rerouting the changed nets. The cut's ECO round
+stopped in legalisation (DPL-0036) and was restarted at 38e6d07. Both runs
+were stopped at landing, before a final database.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

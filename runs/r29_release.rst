@@ -91,3 +91,50 @@ The base's round ran on with the script of 8781ba2 and never reached the
 fallback. Its detailed route of the 1,560 changed nets took 65 minutes and ended at
 12 markers, and its first antenna round found 52 nets and placed 243
 diodes.
+
+The cut's restarted round freed 45,325 cells within 20 um of the changed
+ones, and legalised them. It rerouted 1,883 nets. Its detailed route then
+stopped twice on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_config_cdc/pending_hi\[5\]$_DFFE_PN0P_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_pair_out/b_q\[6\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The first attempt reported both pins, but the round takes only the first
+into ``eco/access.txt`` on each attempt. So the second attempt cleared 78
+nets round ``pending_hi[5]`` and stopped on ``b_q[6]``, and the third cleared
+132 nets round both. ``pending_hi[5]`` also stopped r25's cut round.
+
+State at landing
+----------------
+
+Both runs were stopped at landing, about six hours and 40 minutes into the
+session:
+
+- base: in the ECO round's last step. The first antenna round found 52
+  nets, placed 243 diodes, and its reroute ended at 5 markers. The second
+  found 1 net and placed 15 diodes, and its reroute stood at 13 markers.
+  ``6_eco.odb`` was not written.
+- cut: in the ECO round's third routing attempt, at 3,479 violations after
+  9 iterations.
+
+r29 has no final database, GDS or sign-off report. The last sign-off of
+both levels is still r25's.
+
+What r29 decided
+----------------
+
+- Splitting long nets with margins at global route, together with the
+  antenna repair there, takes the routed slew misses from 1,184 and 1,247
+  (r25) to 146 and 125.
+- The ECO repair on mixed parasitics leaves setup and hold met on its own
+  estimate, with no clkbuf_1 wire buffers. Its routed result is not
+  measured yet.
+- The ECO round's detailed route of 1,500 to 1,900 changed nets takes over
+  an hour, and its antenna rounds take about as long again. That is too
+  long for the release run's budget. The next round should change fewer
+  cells: resize drivers only on nets over their limit, and leave the
+  margin to global route.
+- The leaf moves of the clock-tree stage make skew inside bank 3 that only
+  routed parasitics show (0.65 ns at ff between neighbouring flops).
+- DRT-1231 on ``pending_hi[5]`` recurs; the round should take every pin
+  that the router names on each attempt.

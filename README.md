@@ -37,13 +37,14 @@ stage moves leaf buffers beside their sinks and far port registers to a
 nearer leaf, the global-route repair splits long nets with margins (r28),
 and the floorplan check counts delay buffers in the scan-enable tree. The
 release run r29 (`make signoff` of 8781ba2 in a fresh clone with an empty
-build folder) routed both revisions, and its ECO round took the base's
-routed slew misses from r25's 1,184 to 146 before repair; the cut's ECO
-round then stopped in legalisation (DPL-0036), so that `make signoff`
-ended without a final database. 38e6d07 adds a fallback to the round's
-legalisation, and the cut's round was restarted from its routed database
-in the same build folder (runs/r29_release.rst). Until r29's sign-off
-lands, the figures below are r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
+build folder) routed both revisions. Its ECO round took the routed slew
+misses from r25's 1,184 (base) and 1,247 (cut) to 146 and 125 before the
+repair. The cut's ECO round then stopped in legalisation (DPL-0036), so
+`make signoff` ended without a final database. 38e6d07 adds a fallback,
+and the cut's round was restarted. Both ECO rounds were still routing when
+r29 was stopped at landing, so r29 has no final database and no sign-off
+report (runs/r29_release.rst). The last sign-off of both levels, and every
+figure below, is r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
 miss stands in `signoff/pending` with its figure. RTL freeze is declared at
 0b1ca52 (below). Every run and its figures are listed in
 [runs/README.rst](runs/README.rst).
@@ -80,10 +81,15 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - clocks: at tt, 95 clock pins of the base over 150 ps (worst 633.67 ps),
   where the tree builder legalised branch buffers on the far side of a
   bank (r26); port skew at ss of the cut 0.556 ns against 0.5;
-- the floorplan check on the cut's final database: 5 scan flops take their
-  scan enable through a hold-repair delay cell (dlygate4sd3_1), where the
-  check's rule accepts only buffers; the same netlist shifts all nine
-  chains in simulation;
+- the floorplan check on the cut's final database missed in r25's `make
+  signoff`: 5 scan flops take their scan enable through a hold-repair delay
+  cell (dlygate4sd3_1), which the rule then did not count as a buffer.
+  7108a48 counts the kit's delay buffers, and the check of 7108a48, run by
+  hand on r25's cut final database, passes (47.99%); `make signoff` has not
+  run it since;
+- the ECO round of r29 needs over an hour to route 1,500 to 1,900 changed
+  nets, and as long again for its antenna rounds: too long for a release
+  run, so the round should resize fewer cells;
 - one antenna net in the cut, at the north-east bank's addr0[5] (ratio
   5,568 against 5,038.64);
 - the cut's routed database keeps 8 router markers on one net that the
