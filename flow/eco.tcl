@@ -144,14 +144,17 @@ global_route -start_incremental
 # resizer Steiner-tree wires for every net it changes and keeps the extracted ones for the rest.
 # The global-route estimate fails here, since the routed database's guides don't give it a tree
 # for every net (RSZ-0074). Steiner estimates fell well short of extraction on the routed
-# databases of r25 (10 against 1,184 slew misses in the base), so repair_design keeps margins.
-# On r25's routed databases this left 43 (base) and 18 (cut) slew misses on the mixed parasitics,
-# setup +0.059 and +0.378 ns (r27).
+# databases of r25 (10 against 1,184 slew misses in the base).
+# Every net that the repair has not touched keeps its extracted parasitics, so it needs no margin,
+# and the 30% margins of r27 made the repair resize 446 (base) and 563 (cut) cells of r29 whose
+# extracted nets met their limits; each resized cell's nets were then rerouted, for over an hour.
+# A 10% margin covers the few new nets, and on r29's routed databases resized 22 and 33 cells,
+# with the same setup and hold as the 30% margin (r30 record).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/6_route_$corner.spef
 }
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 puts -nonewline "after repair, on extracted and estimated parasitics: "
 misses
@@ -245,13 +248,21 @@ for {set attempt 1} {1} {incr attempt} {
   set file [open $log]
   set said [read $file]
   close $file
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> pin]} {
+  # The router names every pin without access before it stops (two in the cut of r29), and each
+  # one is taken, so that no attempt is spent on a pin it had already named.
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
+  if {$attempt >= 5 || $pins eq ""} {
     error "the ECO's detailed route failed (attempt $attempt, $log)"
   }
-  lappend access [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  foreach {- pin} $pins {
+    set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {$inst ni $access} {
+      lappend access $inst
+    }
+    puts "ECO route attempt $attempt: no access point at $pin, again with its neighbours' nets cleared"
+  }
   set file [open $eco/access.txt w]
   puts $file [join $access \n]
   close $file
-  puts "ECO route attempt $attempt: no access point at $pin, again with its neighbours' nets cleared"
 }
 exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
