@@ -2,32 +2,32 @@ name,figure,value
 xcor,bench_cycles,13021
 xcor,bench_pair_latency_cycles,6
 xcor,bench_pairs_per_cycle,1
-xcor,cell_area_um2,475276
+xcor,cell_area_um2,485225
 xcor,core_area_um2,2.709e+06
 xcor,die_area_um2,2.74628e+06
-xcor,excepted_endpoints,4158
+xcor,excepted_endpoints,4164
 xcor,exceptions,20
-xcor,hold_slack_ns,0.048696
+xcor,hold_slack_ns,0.044697
 xcor,max_delays_ns,13.333
 xcor,period_ns,13.333
-xcor,power_mw,92.7268
-xcor,setup_slack_ns,-4.70048
+xcor,power_mw,93.2722
+xcor,setup_slack_ns,0.351262
 xcor,synth_cells,50840
-xcor,timed_endpoints,31118
-xcor,wire_length_um,2.48814e+06
+xcor,timed_endpoints,31121
+xcor,wire_length_um,2.46488e+06
 xcor_cut,bench_cycles,13021
 xcor_cut,bench_pair_latency_cycles,6
 xcor_cut,bench_pairs_per_cycle,1
-xcor_cut,cell_area_um2,466660
+xcor_cut,cell_area_um2,475836
 xcor_cut,core_area_um2,2.62051e+06
 xcor_cut,die_area_um2,2.65747e+06
-xcor_cut,excepted_endpoints,4218
+xcor_cut,excepted_endpoints,4074
 xcor_cut,exceptions,20
-xcor_cut,hold_slack_ns,0.093809
+xcor_cut,hold_slack_ns,0.095734
 xcor_cut,max_delays_ns,13.333
 xcor_cut,period_ns,13.333
-xcor_cut,power_mw,92.4164
-xcor_cut,setup_slack_ns,0.179499
+xcor_cut,power_mw,92.7829
+xcor_cut,setup_slack_ns,0.381494
 xcor_cut,synth_cells,50840
-xcor_cut,timed_endpoints,31148
-xcor_cut,wire_length_um,2.32431e+06
+xcor_cut,timed_endpoints,31076
+xcor_cut,wire_length_um,2.31857e+06
