@@ -57,7 +57,7 @@ limit or after a reset.
      - serious
      - In ``test_mode`` each domain's reset follows its pin through a
        multiplexer after the synchronizer.
-     - ``scripts/scan_shift.sh`` through every chain of the stitched netlist (9 passed), and of each final netlist in ``make signoff`` (release run r25)
+     - ``scripts/scan_shift.sh`` through every chain of the stitched netlist (9 passed), and of each final netlist in ``make signoff`` (r25, r30)
    * - DR-6
      - A saturated correction moves the delay from 2,048 to 4,095 in about
        1.8 s, after which port 1 reads the address that port 0 writes.
@@ -86,13 +86,13 @@ limit or after a reset.
      - serious
      - The cut is a whole number of rows and keeps the base's coordinate
        frame, rows, tracks and straps.
-     - ``scripts/compare_edges.tcl``, which passes 6 of 6 on the power-grid databases since the grid fix (r09) and 6 of 6 on the final databases in ``make signoff`` (r25)
+     - ``scripts/compare_edges.tcl``, which passes 6 of 6 on the power-grid databases since the grid fix (r09) and 6 of 6 on the final databases in ``make signoff`` (r25, r30)
    * - DR-10
      - A round outline gives 43.3% in the base and 48.3% after the cut.
      - moderate
      - The base outline is sized from the measured area to at most 43.0%,
        and the cut must stay at or below 48.0%.
-     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.91% and 47.99% for the netlist of 0b1ca52, r17 and r20) and on both final databases in ``make signoff`` (r25)
+     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.91% and 47.99% for the netlist of 0b1ca52, r17 and r20) and on both final databases in ``make signoff`` (r30; in r25 the cut's final database missed only the scan rule, which then did not count the kit's delay buffers)
    * - DR-11
      - The first record waits a whole sub-integration, the taps read
        unwritten words, and X enters the NCO for good.
@@ -117,7 +117,7 @@ limit or after a reset.
      - Stitching scan in each revision's placement gives two netlists.
      - moderate
      - Scan is stitched once and that netlist is frozen for both revisions.
-     - ``[frozen]`` against the stitched netlist in both levels' sign-off: 0 changes on both final databases (r25)
+     - ``[frozen]`` against the stitched netlist in both levels' sign-off: 0 changes on both final databases (r25, r30)
    * - R-1
      - At the delay limit the integrator held its state, so an error of the
        other sign could never free the loop.

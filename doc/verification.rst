@@ -171,4 +171,9 @@ release run r25, ``make signoff`` ran the same check on both final
 netlists, and it passed there (24 of 24 items on each level), as did
 equivalence with the synthesized netlist (61 of 61 outputs and 6,771 of
 6,771 register next states), the crossing check and the scan-shift and
-four-state checks on each final netlist (runs/r25_release.rst).
+four-state checks on each final netlist (runs/r25_release.rst). In r30,
+``make signoff`` of ce3938d over r29's routed databases, the same checks
+passed again on both final netlists: gate-level simulation 24 of 24 items
+on each level, equivalence 61 of 61 outputs and 6,771 of 6,771 register
+next states, crossings, and the scan-shift and four-state checks
+(runs/r30_release_eco.rst).

@@ -95,6 +95,12 @@ r29  8781ba2  antenna round 3, base          -0.272    -         -0.630     0   
 r29  8781ba2  antenna round 3, cut           -0.362    -         +0.035     0         0       358,523
 r29  8781ba2  ECO repair, base (estimate)    +0.111    -         +0.052     0         12      358,523
 r29  38e6d07  ECO route attempt 3, cut       -         -         -          0         3,479   358,523
+r30  trial    ECO repair on r29, base (10%)  +0.111    -         +0.052     0         -       358,523
+r30  trial    ECO repair on r29, cut (10%)   +0.058    -         +0.091     0         -       358,523
+r30  ce3938d  ECO round, base                +0.111    -         +0.052     0         0       358,523
+r30  ce3938d  ECO round, cut                 +0.058    -         +0.091     0         0       358,523
+r30  ce3938d  sign-off, base                 +0.351    0.000     +0.045     0         0       358,523
+r30  ce3938d  sign-off, cut                  +0.381    0.000     +0.096     0         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -111,6 +117,13 @@ its repair. The base's ECO row is the repair's own estimate, with the
 router's markers after rerouting the changed nets. The cut's ECO round
 stopped in legalisation (DPL-0036) and was restarted at 38e6d07. Both runs
 were stopped at landing, before a final database.
+
+r30 is ``make signoff`` of ce3938d in r29's clone, over r29's stages up
+to the routed databases: only the ECO round, the final views and sign-off
+ran (record: r30_release_eco.rst). Its trial rows are the ECO repair with a
+10% margin on r29's routed databases in a scratch session. Its ECO rows
+give the repair's own estimate and the router's markers after the round,
+and its sign-off rows the sign-off's figures on the final databases.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

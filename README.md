@@ -14,7 +14,7 @@ loses a strip along the south edge.
 
 ![cut revision, final GDS](runs/layout_cut_final.png)
 
-*Base (top) and cut revision (bottom) of the release run r25, drawn by
+*Base (top) and cut revision (bottom) of r30, drawn by
 scripts/layout_picture.py from their final GDS: delay macros west, banks
 east. The cut's outline loses 13 rows along the south edge.*
 
@@ -26,27 +26,27 @@ keeps the review findings and what covers them, and
 
 ## Status
 
-The block is **not signed off**. Both revisions have a routed database, a
-final GDS and a full sign-off report from the release run r25: `make
-signoff` in a fresh clone with an empty build folder, begun at e8a220e and
-moved forward to 6b90a15, and for the pending list to 34e2132, while it ran (how and why:
-[runs/r25_release.rst](runs/r25_release.rst)). The flow scripts have
-changed since (7108a48 to 8781ba2): the ECO round repairs on extracted
-parasitics with estimates for the nets it changes (r27), the clock-tree
-stage moves leaf buffers beside their sinks and far port registers to a
-nearer leaf, the global-route repair splits long nets with margins (r28),
-and the floorplan check counts delay buffers in the scan-enable tree. The
-release run r29 (`make signoff` of 8781ba2 in a fresh clone with an empty
-build folder) routed both revisions. Its ECO round took the routed slew
-misses from r25's 1,184 (base) and 1,247 (cut) to 146 and 125 before the
-repair. The cut's ECO round then stopped in legalisation (DPL-0036), so
-`make signoff` ended without a final database. 38e6d07 adds a fallback,
-and the cut's round was restarted. Both ECO rounds were still routing when
-r29 was stopped at landing, so r29 has no final database and no sign-off
-report (runs/r29_release.rst). The last sign-off of both levels, and every
-figure below, is r25's. Sign-off gives SIGNOFF FAIL on both levels in that run, for misses that the pending list did not yet hold (the base's setup, the cut's one antenna net); with the list brought up to the run's misses, `signoff run` on the same final databases gives SIGNOFF OPEN for `xcor` (27 passed; open: slack, clocks, electrical) and for `xcor_cut` (27 passed; open: antenna, clocks, electrical). The cut's floorplan check in `make signoff` misses one rule (below); every
-miss stands in `signoff/pending` with its figure. RTL freeze is declared at
-0b1ca52 (below). Every run and its figures are listed in
+The block is **not signed off**. The latest sign-off of both levels is
+r30: `SIGNOFF_RECORD=1 THREADS=7 make signoff` of ce3938d in the clone of
+the release run r29. r29 began from an empty build folder at 8781ba2 and
+routed both revisions. Its ECO rounds were still running when it was
+stopped at landing. r30 moved the clone forward to ce3938d, whose changes
+since are the ECO script and docs, so only the ECO round, the final views,
+`signoff run` and the project's checks ran again
+([runs/r30_release_eco.rst](runs/r30_release_eco.rst)). So r30 is not a
+run begun empty. The last run begun empty that reached sign-off is r25
+([runs/r25_release.rst](runs/r25_release.rst)).
+
+In r30 `make signoff` ended 7 passed, 2 failed. Both failures were
+`signoff run`, each only on pending rows under which nothing failed any
+more: `xcor` SIGNOFF FAIL (26 passed; failed: slack; open: clocks,
+electrical) and `xcor_cut` SIGNOFF FAIL (26 passed; failed: antenna,
+clocks; open: electrical). f8d1750 removes those rows. With that list,
+`signoff run` on the same final databases gives SIGNOFF OPEN for `xcor`
+(28 passed; open: clocks, electrical) and for `xcor_cut` (29 passed;
+open: electrical).
+Every miss stands in `signoff/pending` with its figure. RTL freeze is
+declared at 0b1ca52 (below). Every run and its figures are listed in
 [runs/README.rst](runs/README.rst).
 
 Closed:
@@ -57,45 +57,50 @@ Closed:
 - the testbench on the RTL under `signoff` (12 of 12 runs, the records run
   followed by the clipping case), line and branch coverage (99.7% and
   98.9%), mutants (30 of 30, and 18 of 20 in control logic);
-- global routing without a congested edge in both revisions (r23, r25),
-  with the repair on global-route parasitics and the antenna repair at
-  global route;
-- both revisions routed, antenna-repaired, through the ECO round and
-  streamed to GDS in the release run (r25), with DRC (236 rules), LVS, routing, IR drop, power, gate-level simulation, equivalence, the RTL-to-netlist comparison, crossings, the frozen netlist, placement, macros, the grid, constraints and exceptions passing on both levels, setup and hold on the cut (+0.179 and +0.094 ns), hold on the base (+0.049 ns) and antenna on the base;
-- the project's own checks in `make signoff` (r25): the kept-edge comparison between the final databases (6 of 6), the scan-shift and four-state checks on both final netlists, and the floorplan check on the base (42.91%);
+- global routing without a congested edge in both revisions (r23, r25,
+  r29), with the repair on global-route parasitics and the antenna repair
+  at global route;
+- setup and hold at sign-off on both levels in r30: base +0.351 and
+  +0.045 ns, cut +0.381 and +0.096 ns;
+- both revisions routed and through the ECO round to GDS in r30, with DRC
+  (236 rules, 0 markers), LVS, antenna (0 nets), routing (0 router
+  markers), IR drop, power, gate-level simulation, equivalence, the
+  RTL-to-netlist comparison, crossings, the frozen netlist, placement,
+  macros, the grid, constraints and exceptions passing on both levels;
+  port skew on both (0.427 and 0.415 ns at ss) and the cut's clock slew at
+  tt (141.31 ps);
+- the project's own checks in `make signoff` (r30): the kept-edge
+  comparison between the final databases (6 of 6), the floorplan check on
+  both final databases, and the scan-shift and four-state checks on both
+  final netlists with their bad inputs;
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  c3d8557 and at 0a6d78a).
+  c3d8557, 0a6d78a and 8abd405).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- setup on the base: -4.700 ns at ss at 68 endpoints. The routed base was
-  at -0.180 ns before the ECO round; the round's repair_design judges the
-  nets it rebuffers without routed parasitics (`EST-0027`) and put
-  clkbuf_1 buffers on long nets (one drives 583.5 fF against 81 fF), so a
-  reader of the tracker sees 10.96 ns of slew. The ECO round must judge
-  with routed or global-route parasitics before it can help;
-- slew and capacitance (electrical) on both levels: 616 and 525 pins over
-  the 0.75 ns slew limit at ss, 46 and 45 over their capacitance limit, on
-  long nets round the banks, many carrying antenna diodes, and on those
-  ECO buffers;
-- clocks: at tt, 95 clock pins of the base over 150 ps (worst 633.67 ps),
-  where the tree builder legalised branch buffers on the far side of a
-  bank (r26); port skew at ss of the cut 0.556 ns against 0.5;
-- the floorplan check on the cut's final database missed in r25's `make
-  signoff`: 5 scan flops take their scan enable through a hold-repair delay
-  cell (dlygate4sd3_1), which the rule then did not count as a buffer.
-  7108a48 counts the kit's delay buffers, and the check of 7108a48, run by
-  hand on r25's cut final database, passes (47.99%); `make signoff` has not
-  run it since;
-- the ECO round of r29 needs over an hour to route 1,500 to 1,900 changed
-  nets, and as long again for its antenna rounds: too long for a release
-  run, so the round should resize fewer cells;
-- one antenna net in the cut, at the north-east bank's addr0[5] (ratio
-  5,568 against 5,038.64);
-- the cut's routed database keeps 8 router markers on one net that the
-  ECO round's reroute took over the north-east bank on met2; sign-off's
-  routing, DRC and LVS checks pass on the GDS; the markers are shorts
-  with the bank's abstract obstruction;
+- clock slew at tt on the base: 19 of 6,763 clock pins over 150 ps, the
+  worst 493.4 ps on a lag group 1 register. Lag group 1's clock gates stand
+  532 and 799 um from their sinks' centre in the placement, so its trees'
+  trunks run far round the banks;
+- slew and capacitance (electrical) on both levels: 54 (base) and 91 (cut)
+  pins over the 0.75 ns slew limit at ss, on 7 and 10 nets, and 3 SRAM
+  read-data outputs over their capacitance limit on each. Most of the
+  base's are clock nets round bank 3, where the engine clock's gate stands
+  800 um from its sinks and a level-2 net carries 0.564 pF round the bank
+  (1.618 ns). `repair_design` leaves clock nets and macro outputs alone.
+  The cut's are mostly data nets with long routes and antenna diodes,
+  which the ECO round rerouted after its repair;
+- the branch `cts-gates` moves clock gates beside their sinks before the
+  tree, buffers macro outputs over their load limit in the ECO round and
+  drops the antenna rounds after detailed routing. Its run r31 is measured
+  in [runs/r31_clock_gates.rst](runs/r31_clock_gates.rst) and is not on
+  main;
+- a whole `make signoff` from an empty build folder takes about 5 h 45 min
+  with this flow (r29's 3 h 43 min to the routed databases, r30's 2 h 3 min
+  after them), so it must start at the start of a session;
+- the cut's ECO round stops once on DRT-1231 at two reset pins
+  (`u_config_cdc/pending_hi[5]`, `u_pair_out/b_q[6]`) and needs a second
+  routing attempt, of about an hour;
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
@@ -115,23 +120,23 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base -4.700 ns (68 endpoints, after the ECO round's buffers), cut +0.179 ns; routed before the ECO round: base -0.180 ns, cut +0.149 ns; global route after repair: base +0.074 ns, cut +0.06 ns | r25 |
-| hold at ff, 50 ps uncertainty | met | sign-off: base +0.049 ns, cut +0.094 ns | r25 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r25 |
-| clock slew at tt | 150 ps | base 633.67 ps, 95 of 6,763 pins over; cut 148.2 ps, none over; port skew at ss: base 0.491 ns, cut 0.556 ns against 0.5 | r25 |
-| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r25 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.351 ns, cut +0.381 ns; routed before the ECO round: base -0.272 ns, cut -0.362 ns | r30 |
+| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.045 ns, cut +0.096 ns | r30 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r30 |
+| clock slew at tt | 150 ps | base 493.4 ps, 19 of 6,763 pins over; cut 141.31 ps, none over; port skew at ss: base 0.427 ns, cut 0.415 ns against 0.5 | r30 |
+| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
-| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r25 |
-| utilization, base | 43% at most | 42.91% | r25 |
-| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r25 |
-| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r25 |
-| signal layers | met1 to met4 | met1 to met4 | r25 |
-| global route | no overflow | 0 congested edges in both revisions | r23, r25 |
-| DRC, LVS, antenna | clean | base: 0 DRC markers (236 rules), LVS matches (0 opens, 0 shorts), 0 antenna nets; cut 0 DRC markers, LVS matches, 1 net over the antenna ratio (5,568 against 5,038.64); the router keeps 8 markers over a bank on one net (see Open) | r25 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.346% (6.23 mV); cut 0.374% (6.73 mV) | r25 |
-| power, workload at tt | - | base 92.73 mW | r25 |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 60,030 placed in the final base with taps, diodes, tree and repair | r25 |
+| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r30 |
+| utilization, base | 43% at most | 42.91% | r30 |
+| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
+| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30 |
+| signal layers | met1 to met4 | met1 to met4 | r30 |
+| global route | no overflow | 0 congested edges in both revisions | r23, r25, r29 |
+| DRC, LVS, antenna | clean | both revisions: 0 DRC markers (236 rules), LVS matches (0 opens, 0 shorts), 0 nets over the antenna ratio, 0 router markers | r30 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.348% (6.26 mV); cut 0.376% (6.77 mV) | r30 |
+| power, workload at tt | - | base 93.27 mW, cut 92.78 mW | r30 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,205 placed in the final base with taps, diodes, tree and repair | r30 |
 
 ## Building and testing
 
