@@ -154,6 +154,36 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/6_route_$corner.spef
 }
+# macro outputs over their load limit
+# repair_design leaves a macro's output pin alone: three read-data pins of the base's bank 3 stayed
+# over their 27.56 fF limit (83.73 fF the worst) through the ECO round of r30. A buffer beside
+# each such pin takes over its net, and the repair below sizes the buffer.
+proc macro_outputs_over_load {file} {
+  report_check_types -max_capacitance -violators > $file
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && $iterm ni $pins} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set index 0
+foreach iterm [macro_outputs_over_load $eco/macro_loads.rpt] {
+  incr index
+  lassign [$iterm getAvgXY] found x y
+  puts "macro output [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its load limit: buffered"
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location [list [microns $x] [microns $y]] -buffer_name eco_macro_buffer_$index -net_name eco_macro_net_$index
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 puts -nonewline "after repair, on extracted and estimated parasitics: "
@@ -237,7 +267,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $eco/con
 
 # routing, with up to five attempts
 write_db $eco/6_eco_placed.odb
-file delete -force $eco/access.txt
+file delete -force $eco/access.txt {*}[glob -nocomplain $eco/route_attempt_*.log]
 set access {}
 for {set attempt 1} {1} {incr attempt} {
   set log $eco/route_attempt_$attempt.log

@@ -16,19 +16,11 @@ detailed_route \
   -output_maze $work/reports/maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
-# The routed database is kept before any antenna round, so that a later round can start from it.
-write_db $work/6_route_drt.odb
 
-# A diode added after detailed routing needs another detailed route. Where global routing left
-# congested edges, every antenna is repaired here, so three rounds are allowed; otherwise the
-# repair at global route leaves only a few nets for them.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route \
-    -output_drc $work/reports/route_drc.rpt \
-    -output_maze $work/reports/maze.log \
-    -verbose 1
-}
+# No antenna round here: the ECO round repairs antennas after its own reroute in any case, and
+# each round here cost a detailed route of 25 to 30 minutes (three rounds, 85 minutes, in the
+# base of r29), while the ECO round's reroute then broke the ratio on other nets again (52 in the
+# base of r29). The antenna check below still reports what is left for the ECO round.
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
