@@ -72,5 +72,43 @@ capacitance misses                     3 / 5                   5 / 6
 macro outputs buffered                 - / 4                   - / 4
 =====================================  ======================  ======================
 
-The rest of the round, the final views and the sign-off of r31 follow below
-as they are measured.
+The cut's round buffered four SRAM read-data outputs, repaired to +0.064 and
++0.050 ns on its own estimate (20 slew misses, 0 capacitance), rerouted 99
+nets, stopped once on DRT-1231 at ``pending_hi[5]`` as in r29 and r30, and
+then repaired the 113 antenna nets in two rounds (330 and 13 diodes) to 0.
+The whole round took 52 minutes. For the cut of r29 and r30, the three
+antenna rounds after detailed routing took 130 minutes and the ECO round 86.
+
+Sign-off of the cut
+-------------------
+
+``signoff run signoff/xcor_cut.toml --out build/signoff_r31/xcor_cut`` in
+the work tree, with main's pending list of 97d0128 merged in:
+``SIGNOFF FAIL xcor_cut (27 passed; failed: clocks, record; open:
+electrical)``.
+
+================================  ===========================  ===========================
+figure                            cut, r30                     cut, r31
+================================  ===========================  ===========================
+setup at ss                       +0.381 ns                    +0.101 ns
+hold                              +0.096 ns                    +0.052 ns
+port skew at ss                   0.415 ns                     0.525 ns, 44 of 166 over
+clock slew at tt                  141.31 ps, 0 over            170.87 ps, 9 over
+slew at ss: pins over             91 (worst 1.817 ns)          55 (worst 1.438 ns)
+capacitance at ss: pins over      3                            0
+antenna nets, DRC, LVS            0, 0, match                  0, 0, match
+================================  ===========================  ===========================
+
+The record check fails on setup (+0.101 against r30's +0.381 ns, beyond its
+tolerance) and on the excepted endpoints (4,078 against 4,074). The port
+skew fails: the mean arrival at ss is 4.168 ns (r30: 4.203), and the
+readout's port registers come at up to 4.693 ns (r30's worst port register:
+4.619). The gates are sinks of the ``clk`` tree, so moving them changes
+that tree too. Neither estimate saw this. On global-route parasitics, from
+a fresh global route of each clock-tree database (scratch, four threads),
+the port registers' worst distance from the mean at ss was 0.383 ns (r29)
+and 0.382 ns (r31), with the mean at 3.922 and 3.924 ns.
+
+So the gate move does not go to main. The buffers at macro outputs took the
+cut's capacitance misses to 0, and the antenna repair inside the ECO round
+left no net over the ratio: those two changes go to main in b06bfb9.

@@ -90,14 +90,21 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   (1.618 ns). `repair_design` leaves clock nets and macro outputs alone.
   The cut's are mostly data nets with long routes and antenna diodes,
   which the ECO round rerouted after its repair;
-- the branch `cts-gates` moves clock gates beside their sinks before the
-  tree, buffers macro outputs over their load limit in the ECO round and
-  drops the antenna rounds after detailed routing. Its run r31 is measured
-  in [runs/r31_clock_gates.rst](runs/r31_clock_gates.rst) and is not on
-  main;
-- a whole `make signoff` from an empty build folder takes about 5 h 45 min
-  with this flow (r29's 3 h 43 min to the routed databases, r30's 2 h 3 min
-  after them), so it must start at the start of a session;
+- the trial r31 of the branch `cts-gates`
+  ([runs/r31_clock_gates.rst](runs/r31_clock_gates.rst)) moved clock gates
+  beside their sinks before the tree. That helped the routed base (hold
+  -0.036 against -0.630 ns before the ECO round) but took the cut's port
+  skew to 0.525 ns and put 9 of its clock pins over 150 ps, so the gate
+  move is not on main. Its other two changes are on main since b06bfb9:
+  antennas are repaired in the ECO round only, not also after detailed
+  routing, and the ECO round buffers macro outputs over their load limit
+  (the cut's capacitance misses went from 3 to 0 in r31). No `make
+  signoff` has run b06bfb9 yet, so the figures above stay r30's;
+- a whole `make signoff` from an empty build folder took about 5 h 45 min
+  with the flow of r30 (r29's 3 h 43 min to the routed databases, r30's
+  2 h 3 min after them). b06bfb9 drops the antenna rounds after detailed
+  routing (85 and 130 minutes in r29), so the next release run should end
+  in about 4 h 30 min, and must start at the start of a session;
 - the cut's ECO round stops once on DRT-1231 at two reset pins
   (`u_config_cdc/pending_hi[5]`, `u_pair_out/b_q[6]`) and needs a second
   routing attempt, of about an hour;
