@@ -109,6 +109,40 @@ a fresh global route of each clock-tree database (scratch, four threads),
 the port registers' worst distance from the mean at ss was 0.383 ns (r29)
 and 0.382 ns (r31), with the mean at 3.922 and 3.924 ns.
 
+Sign-off of the base
+--------------------
+
+The base's round buffered four SRAM read-data outputs, added 15 hold
+buffers (+0.229 and +0.051 ns on its own estimate, 39 slew misses and 1
+capacitance), rerouted 79 nets in one attempt, and repaired the 87 antenna
+nets in three rounds (323, 25 and 20 diodes) to 0. The second round's
+reroute stalled near 110 violations for about 20 iterations before it
+reached 0. The whole round took 94 minutes. ``signoff run
+signoff/xcor.toml --out build/signoff_r31/xcor``: ``SIGNOFF FAIL xcor (27
+passed; failed: record; open: clocks, electrical)``. The record check fails
+only on the excepted endpoints (4,158 against 4,164).
+
+================================  ===========================  ===========================
+figure                            base, r30                    base, r31
+================================  ===========================  ===========================
+setup at ss                       +0.351 ns                    +0.377 ns
+hold                              +0.045 ns                    +0.025 ns
+port skew at ss                   0.427 ns                     0.471 ns
+clock slew at tt                  493.4 ps, 19 over            419.44 ps, 8 over
+slew at ss: pins over             54 (worst 1.618 ns)          48 (worst 2.259 ns)
+capacitance at ss: pins over      3                            1 (a lag group 3 restart
+                                                               flop, 473.3 fF against 365.3)
+antenna nets, DRC, LVS            0, 0, match                  0, 0, match
+================================  ===========================  ===========================
+
+The bank 3 engine clock's net is no longer among the slew misses (a scratch
+STA read of the final database with the sign-off's ss parasitics): 7 nets,
+two of them clock nets (lag group 3's dump and pair clocks), and the worst
+is lag group 3's ``restart`` net (2.259 ns), whose flop is also the one
+capacitance miss. The base's
+clock pins over 150 ps at tt fall from 19 to 8, but the port skew moves
+toward its bar.
+
 So the gate move does not go to main. The buffers at macro outputs took the
 cut's capacitance misses to 0, and the antenna repair inside the ECO round
 left no net over the ratio: those two changes go to main in b06bfb9.
