@@ -101,6 +101,14 @@ r30  ce3938d  ECO round, base                +0.111    -         +0.052     0   
 r30  ce3938d  ECO round, cut                 +0.058    -         +0.091     0         0       358,523
 r30  ce3938d  sign-off, base                 +0.351    0.000     +0.045     0         0       358,523
 r30  ce3938d  sign-off, cut                  +0.381    0.000     +0.096     0         0       358,523
+r31  4992445  ECO round input, base          +0.229    -         -0.036     0         0       358,523
+r31  4992445  ECO round input, cut           -0.219    -         +0.029     0         0       358,523
+r31  4992445  sign-off, base                 +0.377    0.000     +0.025     0         0       358,523
+r31  4992445  sign-off, cut                  +0.101    0.000     +0.052     0         0       358,523
+r32  32e4959  second ECO round, cut          +0.097    -         +0.098     -         0       358,523
+r32  32e4959  second ECO round, base         +0.086    -         +0.057     -         0       358,523
+r32  32e4959  sign-off, base                 +0.351    0.000     +0.045     -         0       358,523
+r32  32e4959  sign-off, cut                  +0.381    0.000     +0.094     -         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -124,6 +132,16 @@ ran (record: r30_release_eco.rst). Its trial rows are the ECO repair with a
 10% margin on r29's routed databases in a scratch session. Its ECO rows
 give the repair's own estimate and the router's markers after the round,
 and its sign-off rows the sign-off's figures on the final databases.
+
+r31 is a trial of the branch ``cts-gates`` (clock gates beside their
+sinks) from r29's placed databases, stage by stage in a work tree of its
+own (record: r31_clock_gates.rst). Its ECO-input rows are the routed
+databases measured by the ECO round before its repair, and its sign-off
+rows the sign-off's figures on its final databases. r32 ran main's ECO
+round of 32e4959 a second time on r30's ECO databases (record:
+r32_second_eco.rst); its ECO row is the repair's own estimate with the
+router's markers after the round. The global route was not redone in r32,
+so its overflow is a dash.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

@@ -89,7 +89,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   800 um from its sinks and a level-2 net carries 0.564 pF round the bank
   (1.618 ns). `repair_design` leaves clock nets and macro outputs alone.
   The cut's are mostly data nets with long routes and antenna diodes,
-  which the ECO round rerouted after its repair;
+  which the ECO round rerouted after its repair. The trial r32
+  ([runs/r32_second_eco.rst](runs/r32_second_eco.rst)) ran main's ECO
+  round a second time on r30's ECO databases. That took the cut's slew
+  pins from 91 to 55 and both levels' capacitance pins from 3 to 0, but
+  the base's slew pins from 54 to 82 (five lag group 1 nets that were not over before).
+  The second round is not on main;
 - the trial r31 of the branch `cts-gates`
   ([runs/r31_clock_gates.rst](runs/r31_clock_gates.rst)) moved clock gates
   beside their sinks before the tree. That helped the routed base (hold
