@@ -74,7 +74,7 @@ Closed:
   both final databases, and the scan-shift and four-state checks on both
   final netlists with their bad inputs;
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  c3d8557, 0a6d78a and 8abd405).
+  c3d8557, 0a6d78a, 8abd405 and 32e4959).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
@@ -87,14 +87,15 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   read-data outputs over their capacitance limit on each. Most of the
   base's are clock nets round bank 3, where the engine clock's gate stands
   800 um from its sinks and a level-2 net carries 0.564 pF round the bank
-  (1.618 ns). `repair_design` leaves clock nets and macro outputs alone.
+  (1.618 ns). `repair_design` leaves clock nets and macro outputs alone;
+  b06bfb9's ECO round buffers the macro outputs itself.
   The cut's are mostly data nets with long routes and antenna diodes,
   which the ECO round rerouted after its repair. The trial r32
   ([runs/r32_second_eco.rst](runs/r32_second_eco.rst)) ran main's ECO
   round a second time on r30's ECO databases. That took the cut's slew
   pins from 91 to 55 and both levels' capacitance pins from 3 to 0, but
-  the base's slew pins from 54 to 82 (five lag group 1 nets that were not over before).
-  The second round is not on main;
+  the base's slew pins from 54 to 82 (five lag group 1 nets that were
+  not over before). The second round is not on main;
 - the trial r31 of the branch `cts-gates`
   ([runs/r31_clock_gates.rst](runs/r31_clock_gates.rst)) moved clock gates
   beside their sinks before the tree. That helped the routed base (hold
