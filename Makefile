@@ -178,6 +178,17 @@ check-edges: $(BUILD)/base/final.odb $(BUILD)/cut/final.odb
 	XCOR_BASE_DB=$(BUILD)/base/final.odb XCOR_CUT_DB=$(BUILD)/cut/final.odb \
 		$(OPENROAD) scripts/compare_edges.tcl
 
+# pin tables of the integration notes
+# RUN names the run that built the final databases, and PIN_TABLE_FROM can point at another
+# build's flow folder (the databases of a run of record kept elsewhere).
+PIN_TABLE_FROM ?= $(BUILD)
+pin-tables: $(foreach revision,$(REVISIONS),$(PIN_TABLE_FROM)/$(revision)/final.odb)
+	@test -n "$(RUN)" || { echo "pin-tables: name the run that built the databases, as RUN=r30"; exit 1; }
+	for revision in $(REVISIONS); do \
+		REVISION=$$revision XCOR_RUN=$(RUN) XCOR_PIN_DB=$(PIN_TABLE_FROM)/$$revision/final.odb \
+			XCOR_PIN_TABLE=doc/pins_$$revision.rst $(OPENROAD) scripts/pin_table.tcl; \
+	done
+
 define final_checks
 check-final-$(1): $(BUILD)/$(1)/final.odb
 	scripts/scan_shift.sh $(BUILD)/$(1)/final.v $(SCAN_CHAINS) $(CHECKS)/scan_shift_$(1)
@@ -187,7 +198,7 @@ check-final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges pin-tables
 
 # landing checks, the project's test command
 ci:
