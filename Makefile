@@ -178,16 +178,23 @@ check-edges: $(BUILD)/base/final.odb $(BUILD)/cut/final.odb
 	XCOR_BASE_DB=$(BUILD)/base/final.odb XCOR_CUT_DB=$(BUILD)/cut/final.odb \
 		$(OPENROAD) scripts/compare_edges.tcl
 
-# pin tables of the integration notes
-# RUN names the run that built the final databases, and PIN_TABLE_FROM can point at another
+# pin tables of the integration notes and the README's placement picture
+# RUN names the run that built the final databases, and FINAL_FROM can point at another
 # build's flow folder (the databases of a run of record kept elsewhere).
-PIN_TABLE_FROM ?= $(BUILD)
-pin-tables: $(foreach revision,$(REVISIONS),$(PIN_TABLE_FROM)/$(revision)/final.odb)
+FINAL_FROM ?= $(BUILD)
+FINAL_DBS := $(foreach revision,$(REVISIONS),$(FINAL_FROM)/$(revision)/final.odb)
+
+pin-tables: $(FINAL_DBS)
 	@test -n "$(RUN)" || { echo "pin-tables: name the run that built the databases, as RUN=r30"; exit 1; }
 	for revision in $(REVISIONS); do \
-		REVISION=$$revision XCOR_RUN=$(RUN) XCOR_PIN_DB=$(PIN_TABLE_FROM)/$$revision/final.odb \
+		REVISION=$$revision XCOR_RUN=$(RUN) XCOR_PIN_DB=$(FINAL_FROM)/$$revision/final.odb \
 			XCOR_PIN_TABLE=doc/pins_$$revision.rst $(OPENROAD) scripts/pin_table.tcl; \
 	done
+
+placement-picture: $(FINAL_DBS)
+	@test -n "$(RUN)" || { echo "placement-picture: name the run that built the databases, as RUN=r30"; exit 1; }
+	XCOR_BASE_DB=$(FINAL_FROM)/base/final.odb XCOR_CUT_DB=$(FINAL_FROM)/cut/final.odb XCOR_RUN=$(RUN) \
+		XCOR_PICTURE=runs/placement_$(RUN).png openroad -python -no_init -threads 2 -exit scripts/placement_picture.py
 
 define final_checks
 check-final-$(1): $(BUILD)/$(1)/final.odb
@@ -198,7 +205,7 @@ check-final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges pin-tables
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges pin-tables placement-picture
 
 # landing checks, the project's test command
 ci:

@@ -10,13 +10,14 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![base revision, final GDS](runs/layout_base_final.png)
+![final placement of the base and cut revisions, r30](runs/placement_r30.png)
 
-![cut revision, final GDS](runs/layout_cut_final.png)
-
-*Base (top) and cut revision (bottom) of r30, drawn by
-scripts/layout_picture.py from their final GDS: delay macros west, banks
-east. The cut's outline loses 13 rows along the south edge.*
+*Final placement of r30, base revision above and cut revision below, drawn
+by scripts/placement_picture.py (`make placement-picture RUN=r30`) from the
+final databases. Cells are coloured by top-level unit. The delay macros
+stand west and the banks east, with the lag array, tracker and
+sub-integration table in the middle region. The cut loses a strip of 13 rows
+(35.36 um) along its south edge.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
