@@ -26,45 +26,217 @@ Both revisions come from the same stitched netlist
 (``build/flow/scan/xcor_scan.v``), and each level's sign-off holds its layout
 to it.
 
-Outline and pins
-----------------
+Revisions
+---------
 
-The base core is 2,507.00 x 1,082.56 um in a die of 2,516.20 x 1,093.44 um.
-The cut revision keeps the base's coordinates and raises its south edge by
-35.36 um (13 rows). West, north and east pins, the supply pins among them,
-have the same coordinates in both revisions. South pins keep their order and
-rise with the edge.
+We deliver two revisions of the block, laid out from the one frozen netlist.
+The base revision fills the full outline. The cut revision is for the
+stepping in which the tone-extraction block south of us takes a strip along
+our whole south edge. Both keep the same coordinate frame, so a point that
+exists in both has the same coordinates in both. The figures below are from
+the final databases of run r30.
 
-======  ===================================================================
-edge    pins
-======  ===================================================================
-west    ``clk``, ``rst_n``, ``sta_*``, on met3, inside the central channel
-east    ``pair_*``, ``ro_*``, on met3, inside the central channel
-north   ``dm_*``, on met2
-south   ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_en``,
-        ``scan_in``, ``scan_out``, on met2
-======  ===================================================================
+========  ========================  ======================  ==========================
+revision  die (um)                  die lower-left (um)     core (um)
+========  ========================  ======================  ==========================
+base      2,511.60 x 1,093.44       (0.00, 0.00)            (4.60, 5.44) to
+                                                            (2,507.00, 1,088.00)
+cut       2,511.60 x 1,058.08       (0.00, 35.36)           (4.60, 40.80) to
+                                                            (2,507.00, 1,088.00)
+========  ========================  ======================  ==========================
+
+In the cut only the south edge moves. It rises by exactly the strip, 35.36 um
+or 13 rows, and its 40 pins rise with it in the same order and at the same x.
+The south macros (delay macros 2 and 3, banks 2 and 3) move up by the
+same amount. Every west, north and east pin, the supply pins among them,
+keeps its exact shape and coordinates. ``make check-edges``
+(``scripts/compare_edges.tcl``) compares the two final databases, and in r30
+it gave::
+
+    PASS west edge: 97 pin shapes in the base, 97 in the cut, 0 changed
+    PASS north edge: 34 pin shapes in the base, 34 in the cut, 0 changed
+    PASS east edge: 129 pin shapes in the base, 129 in the cut, 0 changed
+    PASS outline: cut south edge raised by 35.36 um, other edges kept
+    PASS south edge order: 40 pin shapes, same order in both revisions
+    PASS south edge: every pin raised by exactly the strip depth
+
+Pins
+----
+
+Signal pins are 1.0 um deep and flush with the die edge. They sit on met3 at
+the west and east edges, inside the central channel between the macro rows,
+and on met2 at the north and south edges, over the middle region. The ranges
+below are pin centres in r30 and hold for both revisions, except that the
+cut's south pins are at y = 35.86 um instead of 0.50 um.
+
+=====  ==============================================  =====  =========================  =======
+edge   pins                                            layer  centres (um)               pitch
+=====  ==============================================  =====  =========================  =======
+west   ``sta_a_*``, ``sta_b_*``, ``clk``, ``rst_n``    met3   y = 550.46 to 576.30       1.36 um
+east   ``pair_*``, ``ro_*``                            met3   y = 528.70 to 598.06       1.36 um
+north  ``dm_*``                                        met2   x = 1,200.83 to 1,261.55   1.84 um
+south  ``ring_*``, ``ring_clk``, ``ring_rst_n``,       met2   x = 1,195.31 to 1,267.07   1.84 um
+       ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+=====  ==============================================  =====  =========================  =======
+
+Every pin of each revision, with its direction, layer and centre, is listed
+under Pin tables at the end. ``scripts/pin_table.tcl`` writes those tables
+from the final databases (``make pin-tables RUN=<run>``), so they are
+regenerated with each run of record instead of edited.
+
+Clocks
+------
+
+``clk`` (75 MHz, west edge) clocks the core. ``ring_clk`` (12.5 MHz, south
+edge) clocks the ring node and the ring half of each crossing. The two are
+asynchronous, so the top can take ``ring_clk`` from any source and needs no
+phase or frequency relation to ``clk``. Configuration and status cross by
+four-phase handshakes behind two-flop synchronizers, and the block's SDC
+bounds each crossing path with ``set_max_delay -ignore_clock_latency``
+instead of timing it. The top should treat the two clocks as asynchronous
+as well.
+
+Each clock has its own tree inside the block. The top should take the mean
+arrival at the block's registers as the latency of each clock pin:
+
+========  =============  ===========  ==========
+clock     corner         base (ns)    cut (ns)
+========  =============  ===========  ==========
+clk       ss 100C 1.60V  4.306        4.203
+clk       tt 25C 1.80V   2.432        2.373
+clk       ff -40C 1.95V  1.580        1.545
+ring_clk  ss 100C 1.60V  1.386        1.421
+ring_clk  tt 25C 1.80V   0.785        0.802
+ring_clk  ff -40C 1.95V  0.530        0.540
+========  =============  ===========  ==========
+
+These are r30's sign-off figures, in both modes. Every register on a port
+path lies within 0.427 ns (base) and 0.415 ns (cut) of the mean for
+``clk`` at ss, and within 0.083 ns of it for ``ring_clk``.
+
+The port budgets below are the time that the top may use outside the
+block. They count from the mean clock arrival at the block's registers, not
+from the clock pin. ``constraints/xcor_func.sdc`` sources the sign-off
+helper, which references every input and output delay to the register whose
+arrival is nearest that mean. So an input on the west edge may arrive up to
+5.3 ns after ``clk`` reaches the block's registers, which at ss in the base
+revision is about 4.31 + 5.3 = 9.6 ns after the edge at the ``clk`` pin. The
+minimum is 0 for every port, so hold is met inside the block for any
+external delay from 0 up.
+
+=========================================================  =====  ========  ==========  =======
+ports                                                      edge   clock     direction   budget
+=========================================================  =====  ========  ==========  =======
+``sta_a_*``, ``sta_b_*``                                   west   clk       in          5.3 ns
+``pair_*``, ``ro_tdata``, ``ro_tvalid``, ``ro_tlast``      east   clk       out         6.0 ns
+``ro_tready``                                              east   clk       in          6.0 ns
+``dm_data``, ``dm_valid``                                  north  clk       in          7.3 ns
+``dm_ready``                                               north  clk       out         7.3 ns
+``ring_in_data``, ``ring_in_valid``                        south  ring_clk  in          32.0 ns
+``ring_out_data``, ``ring_out_valid``                      south  ring_clk  out         32.0 ns
+``test_mode``, ``scan_en``, ``scan_in[7:0]``               south  clk       in          5.3 ns
+``scan_out[7:0]``                                          south  clk       out         5.3 ns
+``scan_in[8]``                                             south  ring_clk  in          32.0 ns
+``scan_out[8]``                                            south  ring_clk  out         32.0 ns
+=========================================================  =====  ========  ==========  =======
+
+In scan shift both clocks run at 25 MHz. The scan ports, ``scan_en``,
+``test_mode`` and the ring ports then have 16.0 ns of the 40 ns period, and
+the other ports keep the budgets above (``constraints/xcor_shift.sdc``).
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low, asserted asynchronously and released through a two-flop synchronizer in
+their own domain, so the top needs no reset synchronizer of its own. The
+logic leaves reset on the second rising edge of its own clock after the pin
+rises. Each reset can be used alone, and what each one clears is in the
+interface document. The reset pins have no timing relation to either clock
+and carry no budget. The minimum lengths are:
+
+====================  ====================================
+reset                 minimum length
+====================  ====================================
+``rst_n``             4 ``clk`` cycles (53.3 ns)
+``ring_rst_n``        4 ``ring_clk`` cycles (320 ns)
+both together         4 ``ring_clk`` cycles (320 ns)
+====================  ====================================
+
+The lengths are in cycles of a running clock. In
+``test_mode`` each reset bypasses its synchronizer and follows its pin, so
+both pins must be held high during scan shift.
+
+Scan
+----
+
+Every flop is a scan flop, stitched once into nine chains in the frozen
+netlist. ``flow/scan.tcl`` lists each chain's flops in order in
+``build/flow/scan/xcor_scan.chains``. No chain crosses clocks.
+
+=====  ========  ==========================  ======
+chain  clock     ports                       flops
+=====  ========  ==========================  ======
+0-7    clk       ``scan_in[0]`` to ``[7]``,  802
+                 ``scan_out[0]`` to ``[7]``  each
+8      ring_clk  ``scan_in[8]``,             347
+                 ``scan_out[8]``
+=====  ========  ==========================  ======
+
+That is 6,763 flops. A full load takes 802 shift cycles, about 32 us at
+25 MHz. ``test_mode`` high opens every clock gate and passes each reset pin
+straight to its flops. ``scan_en`` high selects the scan input of every
+flop. Shift needs both high with ``rst_n`` and ``ring_rst_n`` high. In
+functional use the top must hold ``test_mode`` and ``scan_en`` low, and
+``scan_out`` then carries no information.
 
 Power
 -----
 
-Signals use met1 to met4. The grid is met1 rails, met4 straps north to south
-and met5 straps west to east. Every met5 strap above the cut strip ends in a
-supply pin at the west and at the east die edge, where the chip's straps
-continue, and the block expects to be fed there. The base keeps two more
-met5 straps inside the strip, without pins. The supplies are ``VDD`` and
-``VSS``, which also feed the SRAMs' ``vccd1`` and ``vssd1``.
+The supplies are ``VDD`` (1.8 V) and ``VSS``. They also feed the SRAMs'
+``vccd1`` and ``vssd1``, so the block has no other supply pins. Signals use
+met1 to met4. The grid is met1 rails, met4 straps from north to south and
+met5 straps from west to east, 1.6 um wide, VSS and VDD alternating every
+13.6 um. Every met5 strap that both revisions share ends in a supply pin at
+the west and at the east die edge (2.0 x 1.6 um on met5). That gives 39 VSS
+straps from y = 46.24 to 1,079.84 um and 38 VDD straps from y = 59.84 to
+1,066.24 um, at the same coordinates in both revisions. The top's met5
+straps continue them at both edges, and the block is fed only there. The
+base also has a VSS and a VDD strap inside the strip (y = 19.04 and
+32.64 um), which have no pins and need nothing from the top.
 
-Clocks and resets
------------------
+Static IR drop is measured at sign-off at the workload's power (typical
+corner, functional mode) with each SRAM taken at 4 mW, from the supply pins
+to the cells, with every strap fed at both ends. The SRAM figure is an
+assumption, so the drops are estimates.
 
-``clk`` (75 MHz) and ``ring_clk`` (12.5 MHz) are independent. Both resets are
-asynchronous to assert and are synchronized inside, so the top needs no
-reset synchronizer of its own. Port budgets count from the mean clock
-arrival at the block's registers, which the sign-off SDC computes after the
-tree. In scan shift both clocks run at 25 MHz with ``test_mode`` and
-``scan_en`` high, and ``scan_in[8]`` and ``scan_out[8]`` belong to the
-``ring_clk`` chain.
+========  ===================  ===================  =====================
+revision  VDD                  VSS                  share of the 3% budget
+========  ===================  ===================  =====================
+base      0.348% (6.26 mV)     0.345% (6.20 mV)     11.6%
+cut       0.376% (6.77 mV)     0.364% (6.56 mV)     12.5%
+========  ===================  ===================  =====================
+
+The drop inside the block adds to the top's drop up to the strap ends,
+because the block's sign-off holds the pins at the nominal supply. The chip's
+budget is 3% per rail, so the top's grid may drop at most 2.65% (base) and
+2.62% (cut) at the block's met5 pins.
+
+Keep-out
+--------
+
+The block uses met1 to met5 over its whole outline, so the top must route
+around it and place nothing over it. Pins must be reached from outside the
+die edge on their own layer. The west and east pins all lie between
+y = 528.70 and 598.06 um, so the top's station and east-side buses should
+arrive at that height.
+
+In the cut, the strip from y = 0 to 35.36 um along the full width of
+2,511.60 um belongs to the tone-extraction block. Our south edge, with its
+40 ring, reset, clock and scan pins at x = 1,195.31 to 1,267.07 um, then
+faces that block directly. The top must bring those nets to the pins through
+or around it.
 
 Bring-up
 --------
@@ -74,3 +246,16 @@ integration length over the ring, commits them, and then sends the first
 delay-model record with ``LOAD`` set before station data starts. A core
 reset alone returns the core's configuration to its reset values, so the
 host commits again after one.
+
+Pin tables
+----------
+
+Base revision
+~~~~~~~~~~~~~
+
+.. include:: pins_base.rst
+
+Cut revision
+~~~~~~~~~~~~
+
+.. include:: pins_cut.rst
