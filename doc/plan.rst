@@ -346,30 +346,31 @@ is given with the floorplan.
 Floorplan
 ---------
 
-The core is 2,507.00 x 1,082.56 um (398 rows of 2.72 um), inside a die of
-2,516.20 x 1,093.44 um. Its height is set by the west column: two delay
+The core is 2,502.40 x 1,082.56 um (398 rows of 2.72 um), inside a die of
+2,511.60 x 1,093.44 um. Its height is set by the west column: two delay
 macros (446.5 um each), rows along the north and south edges for their write
 ports, and a central channel that must still be 60 um wide after the cut.
 That gives an aspect of 2.32 rather than 2.5, and the width then follows from
 the area.
 
 Utilization is the synthesized cell area over the core less the macros and
-their 20 um halos. The synthesized netlist of the RTL at 6526f69 has 50,367
-cells of 359,542 um2 (50,754 and 360,067 um2 before the NCO's record load
-moved one edge ahead). With macros of 1,575,943 um2 and halos of 297,446 um2:
+their 20 um halos. ``flow/floorplan.tcl`` derives the core from the
+synthesized netlist, and for the frozen RTL (0b1ca52) that netlist has 50,840
+cells of 358,523 um2 (floorplan log of r29, whose databases r30 finished).
+With macros of 1,575,943 um2 and halos of 297,446 um2:
 
-* base: free area 2,713,978 - 1,575,943 - 297,446 = 840,588 um2, so
-  359,542 / 840,588 = 42.77% (at most 43.0%),
-* cut: the strip must remove at least 84,059 um2, a tenth of the base free
-  area. At 2,507 um wide that is 12.3 rows, so the strip is 13 rows
-  (35.36 um, 88,648 um2) and the cut has 751,941 um2 free, or 47.82% (at
+* base: free area 2,708,998 - 1,575,943 - 297,446 = 835,609 um2, so
+  358,523 / 835,609 = 42.91% (at most 43.0%),
+* cut: the strip must remove at least 83,561 um2, a tenth of the base free
+  area. At 2,502.4 um wide that is 12.3 rows, so the strip is 13 rows
+  (35.36 um, 88,485 um2) and the cut has 747,124 um2 free, or 47.99% (at
   most 48.0%).
 
 The delay macros stand as a 2x2 cluster at the west end (x = 46.00 and
-561.66 um) and the banks at the east end (x = 1,450.38 and 1,990.42 um),
+561.66 um) and the banks at the east end (x = 1,445.78 and 1,985.82 um),
 north rows in MX and south rows in R0, so port 1 of every macro faces the
 central channel. The middle region between the clusters (x = 1,036.96 to
-1,430.38 um) holds the lag array, the tracker, the NCO and interpolator, the
+1,425.78 um) holds the lag array, the tracker, the NCO and interpolator, the
 sub-integration table and the ring node. The cut keeps the base's
 coordinate frame, rows, tracks and met5 straps, and its south macros move up
 with the edge.
