@@ -128,6 +128,19 @@ misses are in the clock tree and in the repair of long nets. From here on
 an RTL change needs a reason from a report, a review finding or a failing
 test, recorded with the change, and coverage stays in the landing checks.
 
+## Known items
+
+The frozen RTL keeps these, and release 1.0 ships with them. Each goes with
+the next RTL change, which needs a reason of its own
+([doc/plan.rst](doc/plan.rst), Known items).
+
+- `xcor_delay_nco`'s inputs `record_at_high` and `record_at_low` are unused
+  since 6526f69 and carry a Verilator lint waiver. They are to be removed at
+  the next RTL change.
+- The sub-integration table takes about 7,500 cells of flops, while at 24
+  lags each bank has 64 spare words. It is the first area-recovery
+  candidate after release 1.0.
+
 ## Targets and measured results
 
 Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
