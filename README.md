@@ -179,6 +179,8 @@ sky130A PDK with its SRAM macros under `PDK_ROOT`.
 | `make grt` | clock tree and global routing of both revisions, where routing ideas are judged |
 | `make final` | clock tree, global and detailed routing, the ECO round and the final views of both revisions |
 | `make signoff` | everything from a clean checkout to GDS for both revisions, then `signoff run` on `xcor` and `xcor_cut` and the project's own checks |
+| `make pin-tables RUN=r30` | rewrites the pin tables of the integration notes (`doc/pins_base.rst`, `doc/pins_cut.rst`) from the final databases, naming the run that built them |
+| `make placement-picture RUN=r30` | draws the placement picture of both revisions (`runs/placement_r30.png`) from the final databases |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 Results of long runs live under `build/`, which is meant to be a link to a
