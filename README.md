@@ -10,13 +10,14 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![base revision, final GDS](runs/layout_base_final.png)
+![final placement of the base and cut revisions, r30](runs/placement_r30.png)
 
-![cut revision, final GDS](runs/layout_cut_final.png)
-
-*Base (top) and cut revision (bottom) of r30, drawn by
-scripts/layout_picture.py from their final GDS: delay macros west, banks
-east. The cut's outline loses 13 rows along the south edge.*
+*Final placement of r30, base revision above and cut revision below, drawn
+by scripts/placement_picture.py (`make placement-picture RUN=r30`) from the
+final databases. Cells are coloured by top-level unit. The delay macros
+stand west and the banks east, with the lag array, tracker and
+sub-integration table in the middle region. The cut loses a strip of 13 rows
+(35.36 um) along its south edge.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -127,6 +128,19 @@ misses are in the clock tree and in the repair of long nets. From here on
 an RTL change needs a reason from a report, a review finding or a failing
 test, recorded with the change, and coverage stays in the landing checks.
 
+## Known items
+
+The frozen RTL keeps these, and release 1.0 ships with them. Each goes with
+the next RTL change, which needs a reason of its own
+([doc/plan.rst](doc/plan.rst), Known items).
+
+- `xcor_delay_nco`'s inputs `record_at_high` and `record_at_low` are unused
+  since 6526f69 and carry a Verilator lint waiver. They are to be removed at
+  the next RTL change.
+- The sub-integration table takes about 7,500 cells of flops, while at 24
+  lags each bank has 64 spare words. It is the first area-recovery
+  candidate after release 1.0.
+
 ## Targets and measured results
 
 Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
@@ -165,6 +179,8 @@ sky130A PDK with its SRAM macros under `PDK_ROOT`.
 | `make grt` | clock tree and global routing of both revisions, where routing ideas are judged |
 | `make final` | clock tree, global and detailed routing, the ECO round and the final views of both revisions |
 | `make signoff` | everything from a clean checkout to GDS for both revisions, then `signoff run` on `xcor` and `xcor_cut` and the project's own checks |
+| `make pin-tables RUN=r30` | rewrites the pin tables of the integration notes (`doc/pins_base.rst`, `doc/pins_cut.rst`) from the final databases, naming the run that built them |
+| `make placement-picture RUN=r30` | draws the placement picture of both revisions (`runs/placement_r30.png`) from the final databases |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 Results of long runs live under `build/`, which is meant to be a link to a
