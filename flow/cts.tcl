@@ -160,6 +160,51 @@ foreach clock {clk ring_clk} {
     -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_buffer -net_name ${clock}_root
 }
 
+# clock spines
+# The root buffer's net ran 1.7 mm along the channel between the macro rows to the macro tree's
+# root, with 8 antenna diodes and 0.94 ns of slew at ss in r30's base. A repeater every 850 um
+# along the pin's row now carries it, away from the pin's edge, and each load over 600 um from the
+# root buffer is moved to the last repeater before it. Repeaters every 500 um made the macro tree
+# 0.26 ns later than the register tree on r29's placements, with 78 (base) and 40 (cut) port
+# registers then over 0.3 ns from the mean. One repeater halfway brought the register spread at
+# ss from 1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) on the same placements.
+set spacing [dbu 850.0]
+foreach clock {clk ring_clk} {
+  set root ""
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root [$iterm getInst]
+    }
+  }
+  lassign [[$root findITerm X] getAvgXY] found root_x root_y
+  set core [$block getCoreArea]
+  set step [expr {$root_x - [$core xMin] < [dbu 20.0] ? {1 0} :
+    $root_y - [$core yMin] < [dbu 20.0] ? {0 1} :
+    [$core xMax] - $root_x < [dbu 20.0] ? {-1 0} : {0 -1}}]
+  lassign $step step_x step_y
+  set net [[$root findITerm X] getNet]
+  set far {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {($x - $root_x) * $step_x + ($y - $root_y) * $step_y}]
+    if {abs($x - $root_x) + abs($y - $root_y) > [dbu 600.0] && $reach > $spacing} {
+      lappend far [list $pin [expr {int($reach / $spacing)}] $iterm]
+    }
+  }
+  for {set index 1} {[llength $far]} {incr index} {
+    set x [expr {$root_x + $step_x * $index * $spacing}]
+    set y [expr {$root_y + $step_y * $index * $spacing}]
+    insert_buffer -net [$net getName] -load_pins [lmap load $far {lindex $load 0}] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [microns $x] [microns $y]] \
+      -buffer_name ${clock}_spine_$index -net_name ${clock}_spine_$index
+    set net [[lindex $far 0 2] getNet]
+    puts "[$net getName]: repeater $index at [format %.1f [microns $x]] [format %.1f [microns $y]] um for [llength $far] loads"
+    set far [lmap load $far {expr {[lindex $load 1] > $index ? $load : [continue]}}]
+  }
+}
+
 # SRAM clock pins onto the register tree
 foreach pair $sram_pins {
   lassign $pair iterm flop

@@ -5,13 +5,47 @@ set eco $work/eco
 file mkdir $eco
 set corner_rules {slow max fast min}
 
+# passes
+# Each pass extracts its input, repairs what it finds, reroutes the changed nets and repairs
+# antennas. The nets that a pass changes have only a Steiner estimate in its repair, and the cut's
+# round of r30 estimated 12 slew misses where sign-off found 91 on nets it had rerouted (one scan
+# hop went from 592 to 1,730 um round a congested patch). So the next pass judges them extracted,
+# and a fourth extraction judges the last repair. The round is clean with setup and hold met and
+# no data net over its slew or load limit; slew on clock nets is the clock tree's and is only
+# reported, since repair_design leaves the tree alone. The stage fails if the last pass is not
+# clean, and keeps its database for inspection.
+set passes 3
+if {![info exists ::env(XCOR_ECO_STEP)] && ![info exists ::env(XCOR_CORNER)]} {
+  set input $work/6_route.odb
+  for {set pass 1} {$pass <= $passes + 1} {incr pass} {
+    set verdict $eco/pass_$pass.verdict
+    file delete -force $verdict
+    exec env XCOR_ECO_STEP=pass XCOR_ECO_PASS=$pass XCOR_ECO_REPAIR=[expr {$pass <= $passes}] \
+      XCOR_ECO_INPUT=$input XCOR_ECO_OUTPUT=$eco/pass_$pass.odb \
+      openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+    set file [open $verdict]
+    set said [string trim [read $file]]
+    close $file
+    puts "ECO pass $pass: $said"
+    if {$said eq "clean"} {
+      file copy -force $input $work/6_eco.odb
+      exit
+    }
+    if {$said ne "repaired"} break
+    set input $eco/pass_$pass.odb
+  }
+  error "the ECO round is not clean after $passes passes ($said), see $input"
+}
+set pass $::env(XCOR_ECO_PASS)
+set input $::env(XCOR_ECO_INPUT)
+
 # parasitics, a session per corner
 if {[info exists ::env(XCOR_CORNER)]} {
-  read_db $work/6_route.odb
+  read_db $input
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rules $::env(XCOR_CORNER)].calibre
-  write_spef $eco/6_route_$::env(XCOR_CORNER).spef
+  write_spef $eco/pass_${pass}_$::env(XCOR_CORNER).spef
   exit
 }
 
@@ -86,15 +120,23 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
   }
-  write_db $work/6_eco.odb
+  write_db $::env(XCOR_ECO_OUTPUT)
   exit
 }
+
+# one pass
 foreach corner {slow fast} {
   exec env XCOR_CORNER=$corner openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
 }
+proc verdict {said} {
+  global eco pass
+  set file [open $eco/pass_$pass.verdict w]
+  puts $file $said
+  close $file
+}
 
 read_corners
-read_db $work/6_route.odb
+read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/xcor_func.sdc
@@ -102,28 +144,66 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco/6_route_$corner.spef
+  read_spef -corner $corner $eco/pass_${pass}_$corner.spef
 }
 
+# Slew misses are split by the pin's clocks: a pin in a clock network is the tree's.
 proc misses {} {
+  global eco pass
   set setup [worst_slack -max]
   set hold [worst_slack -min]
+  set report_file $eco/pass_${pass}_slew.rpt
+  report_check_types -max_slew -violators > $report_file
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set data 0
+  set clock 0
+  foreach line [split $text \n] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      error "unread line in $report_file: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "no pin $name from $report_file"
+    }
+    if {[llength [get_property $pin clocks]]} {
+      incr clock
+    } else {
+      incr data
+    }
+  }
   set slews [sta::max_slew_violation_count]
+  if {$data + $clock != $slews} {
+    error "$report_file names [expr {$data + $clock}] slew misses, the timer counts $slews"
+  }
   set loads [sta::max_capacitance_violation_count]
-  puts [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $setup $hold $slews $loads]
-  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0}]
+  puts [format "setup %.3f ns, hold %.3f ns, %d slew misses on data nets and %d on clock nets, %d capacitance misses" \
+    $setup $hold $data $clock $loads]
+  return [expr {$setup < 0 || $hold < 0 || $data > 0 || $loads > 0}]
 }
 
-# Nothing to mend: the routed database goes on unchanged. Antennas alone go to the last step.
+# Nothing to mend: the input goes on unchanged. Antennas alone go to the last step.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set antenna_nets [check_antennas]
-if {![misses]} {
-  if {$antenna_nets == 0} {
-    write_db $work/6_eco.odb
-    exit
-  }
+puts "ECO pass $pass on its input:"
+set unclean [misses]
+if {!$unclean && $antenna_nets == 0} {
+  verdict clean
+  exit
+}
+if {!$::env(XCOR_ECO_REPAIR)} {
+  verdict "not clean, $antenna_nets antenna nets"
+  exit
+}
+if {!$unclean} {
   write_db $eco/6_eco_route.odb
   exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+  verdict repaired
   exit
 }
 
@@ -152,7 +232,7 @@ global_route -start_incremental
 # with the same setup and hold as the 30% margin (r30 record).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco/6_route_$corner.spef
+  read_spef -corner $corner $eco/pass_${pass}_$corner.spef
 }
 # macro outputs over their load limit
 # repair_design leaves a macro's output pin alone: three read-data pins of the base's bank 3 stayed
@@ -296,3 +376,4 @@ for {set attempt 1} {1} {incr attempt} {
   close $file
 }
 exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+verdict repaired

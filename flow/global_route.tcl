@@ -42,21 +42,24 @@ foreach {layer adjustment} $adjustments {
 }
 
 # global route
-# The global route is meant to leave no congested edge, and the count is printed and kept in the
-# report. Up to 1,000 congested edges the stage still goes on, without the repairs below, so that
-# detailed routing can judge them; more, where the placement itself is at fault (r10's cut had
-# 13,123), stop the stage, with the database kept for inspection.
+# Detailed routing starts only from a global route without overflow, so any congested edge stops
+# the stage, with the database kept for inspection. Both revisions have had none since r23.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $work/reports/congestion.rpt
+utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $work/reports/congestion.rpt -verbose
+set said [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $said -> - - overflow]} {
+  error "no overflow total in the global router's congestion report"
+}
 set congested 0
 if {[file exists $work/reports/congestion.rpt]} {
   set report [open $work/reports/congestion.rpt]
   set congested [regexp -all -line {^violation type} [read $report]]
   close $report
 }
-puts "global route: $congested congested edges"
-if {$congested > 1000} {
+puts "global route: overflow $overflow, $congested congested edges"
+if {$overflow > 0 || $congested > 0} {
   write_db $work/6_1_global_failed.odb
   error "global routing left $congested congested edges"
 }
@@ -64,36 +67,35 @@ estimate_parasitics -global_routing
 report_routed_timing global_route
 
 # repair on global-route parasitics
-# With congested edges left, every incremental reroute runs the maze router, and this repair
-# spent 25 minutes in r15 without finishing a net. It then waits for the ECO stage, which works
-# on extracted parasitics. Without congestion it took the base from -0.740 to +0.074 ns in
-# about two minutes (r23).
-if {$congested == 0} {
-  global_route -start_incremental
-  # Long nets are split before the antenna repair, and slew and capacitance keep a margin: the
-  # antenna repair had hung up to 40 diodes on single long nets, whose stubs the estimate did not
-  # see, and 1,184 (base) and 1,247 (cut) pins were over the slew limit on the extracted routed
-  # databases of r25, where the estimate saw 10 and 188. With these settings the first antenna
-  # round placed 1,612 and 1,783 diodes instead of about 2,200 (r28). A margin of 50 had not left
-  # the resizer's first iteration after 15 minutes.
-  repair_design -max_wire_length 600 -slew_margin 30 -cap_margin 30
-  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $work/reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_routed_timing global_route_repaired
+# Long nets are split before the antenna repair, and slew and capacitance keep a margin: the
+# antenna repair had hung up to 40 diodes on single long nets, whose stubs the estimate did not
+# see, and 1,184 (base) and 1,247 (cut) pins were over the slew limit on the extracted routed
+# databases of r25, where the estimate saw 10 and 188. With these settings the first antenna
+# round placed 1,612 and 1,783 diodes instead of about 2,200 (r28). A margin of 50 had not left
+# the resizer's first iteration after 15 minutes.
+global_route -start_incremental
+repair_design -max_wire_length 600 -slew_margin 30 -cap_margin 30
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
+detailed_placement
+file delete -force $work/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $work/reports/congestion_repair.rpt
+if {[file exists $work/reports/congestion_repair.rpt]} {
+  set report [open $work/reports/congestion_repair.rpt]
+  set congested [regexp -all -line {^violation type} [read $report]]
+  close $report
+  if {$congested > 0} {
+    write_db $work/6_1_global_failed.odb
+    error "the repair's reroute left $congested congested edges"
+  }
 }
+estimate_parasitics -global_routing
+report_routed_timing global_route_repaired
 
 # antennas
-# Antenna repair reroutes each net that gets a diode, and with congested edges left that runs the
-# maze router on one thread: with the base's 95 the reroute of 3,361 nets after 2,316 diodes had not
-# ended after 90 minutes (r18), and with the cut's 34 that of 4,243 nets after 15 (r21). So the
-# repair runs here only on a global route without congestion, and otherwise after detailed routing.
-# Without congestion its five rounds placed about 3,000 diodes in each revision in about three
-# minutes and left 4 (base) and 8 (cut) violations for the router's stage (r23).
-if {$congested == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-}
+# Without congestion the five rounds placed about 3,000 diodes in each revision in about three
+# minutes and left 4 (base) and 8 (cut) violations for the router's stage (r23). Jumpers to a
+# higher layer come before diodes in each round.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_guides $work/route.guide
 report_design_area
