@@ -281,6 +281,11 @@ module xcor_tb;
   logic [31:0] computed_packets [2][PACKET_WORDS];
   int computed_words [2];
 
+  // lag products delivered: pairs counted at the station pins, lag sums taken from the packets
+  int subint_now = 0;
+  longint subint_pairs [MAX_SUBINTS];
+  int delivered_lags [MAX_SUBINTS];
+
   // stall sweep around sub-integration boundaries
   int edge_state = EDGE_FILL;
   int edge_boundary = SLOTS;
@@ -298,6 +303,19 @@ module xcor_tb;
     queue_pair[queue_tail % QUEUE_SIZE] = pair;
     queue_cycle[queue_tail % QUEUE_SIZE] = cycle;
     queue_tail = queue_tail + 1;
+  endfunction
+
+  // Sub-integration boundaries are the case's starts, which follow N blocks of 256 pairs as committed.
+  function automatic void count_subint_pair(input int pair);
+    while (subint_now + 1 < case_nstart && pair >= int'(case_starts[subint_now + 1]))
+      subint_now = subint_now + 1;
+    subint_pairs[subint_now] = subint_pairs[subint_now] + 1;
+  endfunction
+
+  function automatic void clear_subint_pairs();
+    subint_now = 0;
+    for (int s = 0; s < MAX_SUBINTS; s++)
+      subint_pairs[s] = 0;
   endfunction
 
   function automatic void flush_core_checks();
@@ -391,6 +409,8 @@ module xcor_tb;
     if (serial < MAX_SUBINTS) begin
       received[serial] = 1'b1;
       received_flags[serial] = packet_words[0][3:0];
+      if (packet_words[0][0] && packet_length == 3 + 2 * int'(packet_words[0][15:8]))
+        delivered_lags[serial] = int'(packet_words[0][15:8]);
     end
     case (packet_mode)
       PACKETS_CASE:
@@ -601,13 +621,16 @@ module xcor_tb;
         check_quiet_core();
       pairs_since_reset = 0;
       early_word_reported = 1'b0;
+      clear_subint_pairs();
     end else begin
       core_quiet_reported = 1'b0;
       check_unknowns();
       check_pairs();
       check_stream();
-      if (sta_a_valid === 1'b1 && sta_b_valid === 1'b1)
+      if (sta_a_valid === 1'b1 && sta_b_valid === 1'b1) begin
+        count_subint_pair(pairs_since_reset);
         pairs_since_reset = pairs_since_reset + 1;
+      end
     end
     if (dm_valid === 1'b1 && dm_ready === 1'b1) begin
       dm_words_taken = dm_words_taken + 1;
@@ -1251,8 +1274,10 @@ module xcor_tb;
     pair_stop = 0;
     pair_check_on = 1'b1;
     packet_mode = packets;
-    for (int i = 0; i < MAX_SUBINTS; i++)
+    for (int i = 0; i < MAX_SUBINTS; i++) begin
       received[i] = 1'b0;
+      delivered_lags[i] = 0;
+    end
     last_sequence = -1;
   endtask
 
@@ -2180,13 +2205,26 @@ module xcor_tb;
 
   task automatic finish_bench();
     real rate;
+    longint window;
+    longint products;
     if (finished)
       return;
     finished = 1'b1;
     if (test_name == "workload") begin
-      rate = (last_out_cycle > first_out_cycle) ? real'(pairs_out) / real'(last_out_cycle - first_out_cycle + 1) : 0.0;
+      window = (last_out_cycle > first_out_cycle) ? last_out_cycle - first_out_cycle + 1 : 0;
+      rate = (window > 0) ? real'(pairs_out) / real'(window) : 0.0;
       $display("FIGURE pairs_per_cycle %0.4f", rate);
       $display("FIGURE pair_latency_cycles %0d", max_latency);
+
+      // lag products of the delivered packets over the same window
+      products = 0;
+      for (int s = 0; s < MAX_SUBINTS; s++)
+        products = products + longint'(delivered_lags[s]) * subint_pairs[s];
+      if (products == 0 || window == 0)
+        fail($sformatf("lag products per cycle not measured (%0d products, %0d cycles)", products, window));
+      rate = (window > 0) ? real'(products) / real'(window) : 0.0;
+      $display("lag products: %0d in valid packets over %0d cycles", products, window);
+      $display("FIGURE lag_products_per_cycle %0.4f", rate);
     end
     $display("FIGURE cycles %0d", core_cycle);
     $display("%s: %0d pairs out, largest latency %0d, %0d packets, %0d dm words, %0d errors", test_name, pairs_out,
