@@ -139,7 +139,9 @@ word    bits      field
 
 Cell k holds lag k - LAGS/2, for k = 0 to LAGS-1. The sums are defined in the
 plan. A packet with ``VALID`` = 0 still has every word, but its lag sums are
-undefined and must not be used. Sequence numbers count every sub-integration
+undefined and must not be used. Bit 3 is also set by a first record after
+``rst_n`` with ``LOAD`` = 0 when it is applied at the first pair, because that
+record always loads the delay. Sequence numbers count every sub-integration
 that started since ``rst_n``, dropped ones too, starting at 0, so a gap in the
 numbers shows a drop.
 

@@ -1532,6 +1532,17 @@ module xcor_tb;
       $display("stall sweep: %0d episodes, %0d of %0d packets dropped", edge_episode, missing, expected_count);
     end
     final_status_check(missing);
+
+    // The first record is applied at pair 0 and loads the delay even with LOAD = 0, so packet 0 has bit 3.
+    for (int r = 0; r < case_nr; r++)
+      if (case_records[4 * r] == NONE) begin
+        if (!received[0])
+          fail("packet 0 never arrived, so its LOAD bit is unchecked");
+        else if (received_flags[0][3] !== 1'b1)
+          fail($sformatf("packet 0 header bit 3 is clear after a first record with LOAD = %b",
+                         case_records[4 * r + 1][31]));
+      end
+
     $display("case %s: %0d pairs, %0d packets, %0d pairing errors injected", test_name, next_pair,
              packets_taken, errors_injected);
   endtask
