@@ -44,8 +44,9 @@ run              what it covers
 ===============  ===========================================================
 ``workload``     sustained traffic with valid on every cycle, the loop
                  pulling in a 0.4-sample model error, and the figures
-                 ``pairs_per_cycle`` and ``pair_latency_cycles``; its
-                 activity is the one used for power
+                 ``pairs_per_cycle``, ``pair_latency_cycles`` and
+                 ``lag_products_per_cycle``; its activity is the one used
+                 for power
 ``gaps``         random valid gaps and pairing errors (DR-1)
 ``centre``       a known integer delay, peak on the centre cell and A on the
                  east pins equal to the delayed A (DR-2)
@@ -81,6 +82,47 @@ run              what it covers
                  a configuration transfer, which must then be applied whole
                  or not at all (DR-11)
 ===============  ===========================================================
+
+Every case run also checks header bit 3 of packet 0 on its own, apart from
+the comparison with the model. The first record is sent before any pair, so
+it is applied at pair 0 and must set the bit whatever its ``LOAD`` bit says.
+The ``clip`` case, in the ``records`` run, is the one whose first record has
+``LOAD`` = 0. With the bit masked off in the bench's copy of each header, the
+run fails with ``packet 0 header bit 3 is clear after a first record with
+LOAD = 0``.
+
+Workload figures
+----------------
+
+``pairs_per_cycle`` counts the pairs on the east pins over the window from
+the first to the last of them. ``lag_products_per_cycle`` uses the same
+window. For each delivered packet with ``VALID`` = 1 and exactly
+3 + 2 x LAGS words, the bench takes LAGS from the header and multiplies it by
+the pairs of that sub-integration. Those pairs are counted at the station
+pins (both valids high after the core reset), between the boundaries that
+the case lists. The sum over all packets, divided by the window's cycles,
+is the figure. A workload run in which nothing can be measured fails.
+
+In the bench run of branch bench-lag (``signoff run signoff/xcor.toml --only
+bench,goals``), the workload delivered 46 packets. Packet 0 has ``VALID`` =
+0, because the first 41 of the 12,000 pairs find the buffer still filling
+and are not driven east. The other 45 packets of 24 lags and 256 pairs give
+276,480 lag products over 11,959 cycles:
+
+===========================  ========  ==============
+figure                       value     goal
+===========================  ========  ==============
+``pairs_per_cycle``          1.0000    at least 1.0
+``pair_latency_cycles``      6         at most 6
+``lag_products_per_cycle``   23.119    at least 24
+===========================  ========  ==============
+
+The goal is missed, although the array works on every pair. The window also
+holds the last 224 pairs of the case, which start sub-integration 46. That
+one never finishes, so its packet is never sent, and sub-integration 0 is
+not counted because it is not valid. Counting packet 0 as well would give
+23.633. The workload run took 0.32 s of simulation (0.30 s before the
+figure was added), and all twelve runs took 3.8 s.
 
 Results
 -------
