@@ -284,6 +284,8 @@ module xcor_tb;
   // lag products delivered: pairs counted at the station pins, lag sums taken from the packets
   int subint_now = 0;
   longint subint_pairs [MAX_SUBINTS];
+  longint subint_first_cycle [MAX_SUBINTS];
+  longint subint_last_cycle [MAX_SUBINTS];
   int delivered_lags [MAX_SUBINTS];
 
   // stall sweep around sub-integration boundaries
@@ -306,16 +308,22 @@ module xcor_tb;
   endfunction
 
   // Sub-integration boundaries are the case's starts, which follow N blocks of 256 pairs as committed.
-  function automatic void count_subint_pair(input int pair);
+  function automatic void count_subint_pair(input int pair, input longint cycle);
     while (subint_now + 1 < case_nstart && pair >= int'(case_starts[subint_now + 1]))
       subint_now = subint_now + 1;
+    if (subint_pairs[subint_now] == 0)
+      subint_first_cycle[subint_now] = cycle;
+    subint_last_cycle[subint_now] = cycle;
     subint_pairs[subint_now] = subint_pairs[subint_now] + 1;
   endfunction
 
   function automatic void clear_subint_pairs();
     subint_now = 0;
-    for (int s = 0; s < MAX_SUBINTS; s++)
+    for (int s = 0; s < MAX_SUBINTS; s++) begin
       subint_pairs[s] = 0;
+      subint_first_cycle[s] = -1;
+      subint_last_cycle[s] = -1;
+    end
   endfunction
 
   function automatic void flush_core_checks();
@@ -628,7 +636,7 @@ module xcor_tb;
       check_pairs();
       check_stream();
       if (sta_a_valid === 1'b1 && sta_b_valid === 1'b1) begin
-        count_subint_pair(pairs_since_reset);
+        count_subint_pair(pairs_since_reset, core_cycle - 1);
         pairs_since_reset = pairs_since_reset + 1;
       end
     end
@@ -2218,6 +2226,9 @@ module xcor_tb;
     real rate;
     longint window;
     longint products;
+    longint sustained;
+    int first_valid;
+    int last_valid;
     if (finished)
       return;
     finished = 1'b1;
@@ -2227,14 +2238,29 @@ module xcor_tb;
       $display("FIGURE pairs_per_cycle %0.4f", rate);
       $display("FIGURE pair_latency_cycles %0d", max_latency);
 
-      // lag products of the delivered packets over the same window
+      // lag products of the delivered packets
       products = 0;
-      for (int s = 0; s < MAX_SUBINTS; s++)
+      first_valid = -1;
+      last_valid = -1;
+      for (int s = 0; s < MAX_SUBINTS; s++) begin
         products = products + longint'(delivered_lags[s]) * subint_pairs[s];
-      if (products == 0 || window == 0)
-        fail($sformatf("lag products per cycle not measured (%0d products, %0d cycles)", products, window));
+        if (delivered_lags[s] > 0 && subint_pairs[s] > 0) begin
+          if (first_valid < 0)
+            first_valid = s;
+          last_valid = s;
+        end
+      end
+
+      // The sustained window runs from the first pair of the first sub-integration delivered VALID to the last
+      // pair of the last one. Sub-integrations between them stay in it even when their packet never came.
+      sustained = (first_valid >= 0) ? subint_last_cycle[last_valid] - subint_first_cycle[first_valid] + 1 : 0;
+      if (products == 0 || sustained <= 0)
+        fail($sformatf("lag products per cycle not measured (%0d products, %0d cycles)", products, sustained));
       rate = (window > 0) ? real'(products) / real'(window) : 0.0;
-      $display("lag products: %0d in valid packets over %0d cycles", products, window);
+      $display("lag products: %0d in valid packets, %0.4f per cycle over the %0d cycles of the east pairs", products,
+               rate, window);
+      rate = (sustained > 0) ? real'(products) / real'(sustained) : 0.0;
+      $display("sustained window: sub-integrations %0d to %0d, %0d cycles", first_valid, last_valid, sustained);
       $display("FIGURE lag_products_per_cycle %0.4f", rate);
     end
     $display("FIGURE cycles %0d", core_cycle);
