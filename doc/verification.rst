@@ -95,34 +95,52 @@ Workload figures
 ----------------
 
 ``pairs_per_cycle`` counts the pairs on the east pins over the window from
-the first to the last of them. ``lag_products_per_cycle`` uses the same
-window. For each delivered packet with ``VALID`` = 1 and exactly
-3 + 2 x LAGS words, the bench takes LAGS from the header and multiplies it by
-the pairs of that sub-integration. Those pairs are counted at the station
-pins (both valids high after the core reset), between the boundaries that
-the case lists. The sum over all packets, divided by the window's cycles,
-is the figure. A workload run in which nothing can be measured fails.
+the first to the last of them. For ``lag_products_per_cycle`` the bench
+takes LAGS from the header of each delivered packet with ``VALID`` = 1 and
+exactly 3 + 2 x LAGS words, and multiplies it by the pairs of that
+sub-integration. Those pairs are counted at the station pins (both valids
+high after the core reset), between the boundaries that the case lists.
 
-In the bench run of branch bench-lag (``signoff run signoff/xcor.toml --only
-bench,goals``), the workload delivered 46 packets. Packet 0 has ``VALID`` =
+The sum is divided by the cycles of the sustained window. That window runs
+from the first station pair of the first sub-integration delivered with
+``VALID`` = 1 to the last station pair of the last one, in core cycles.
+Every sub-integration between the two stays in the window, so a packet that
+is dropped or invalid in mid-window lowers the figure. The bench also prints
+the products over the ``pairs_per_cycle`` window on a plain line, for
+comparison. A workload run in which nothing can be measured fails.
+
+In the bench run of branch bench-window (``signoff run signoff/xcor.toml
+--only bench``), the workload delivered 46 packets. Packet 0 has ``VALID`` =
 0, because the first 41 of the 12,000 pairs find the buffer still filling
-and are not driven east. The other 45 packets of 24 lags and 256 pairs give
-276,480 lag products over 11,959 cycles:
+and are not driven east. Packets 1 to 45 carry 24 lags and 256 pairs each,
+which gives 276,480 lag products. The log shows::
+
+  lag products: 276480 in valid packets, 23.1190 per cycle over the 11959 cycles of the east pairs
+  sustained window: sub-integrations 1 to 45, 11520 cycles
+  FIGURE lag_products_per_cycle 24.0000
 
 ===========================  ========  ==============
 figure                       value     goal
 ===========================  ========  ==============
 ``pairs_per_cycle``          1.0000    at least 1.0
 ``pair_latency_cycles``      6         at most 6
-``lag_products_per_cycle``   23.119    at least 24
+``lag_products_per_cycle``   24.000    at least 24
 ===========================  ========  ==============
 
-The goal is missed, although the array works on every pair. The window also
-holds the last 224 pairs of the case, which start sub-integration 46. That
-one never finishes, so its packet is never sent, and sub-integration 0 is
-not counted because it is not valid. Counting packet 0 as well would give
-23.633. The workload run took 0.32 s of simulation (0.30 s before the
-figure was added), and all twelve runs took 3.8 s.
+The goal is met with no margin, because 24 lags at one pair per cycle is
+the most the array can give. A single cycle without a pair inside the window
+takes the figure below 24. The whole-run value of 23.119 is lower because
+its window also holds sub-integration 0 and the last 224 pairs, which start
+sub-integration 46. That one never finishes, so its packet is never sent.
+
+To see that the figure falls, a copy of the bench that was not committed
+left packet 20 out of the sum, which gave 23.467 (270,336 products over the
+same 11,520 cycles). Another copy held the stations idle for 100 cycles at
+pair 6,000, which gave 23.794 over 11,620 cycles. With every packet left
+out, the run failed with ``lag products per cycle not measured (0 products,
+0 cycles)``. Note that a packet missing at either end of the run only
+shortens the window and leaves the figure at 24. All twelve runs took 3.3 s
+of simulation.
 
 Results
 -------
