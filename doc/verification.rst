@@ -44,8 +44,9 @@ run              what it covers
 ===============  ===========================================================
 ``workload``     sustained traffic with valid on every cycle, the loop
                  pulling in a 0.4-sample model error, and the figures
-                 ``pairs_per_cycle`` and ``pair_latency_cycles``; its
-                 activity is the one used for power
+                 ``pairs_per_cycle``, ``pair_latency_cycles`` and
+                 ``lag_products_per_cycle``; its activity is the one used
+                 for power
 ``gaps``         random valid gaps and pairing errors (DR-1)
 ``centre``       a known integer delay, peak on the centre cell and A on the
                  east pins equal to the delayed A (DR-2)
@@ -81,6 +82,65 @@ run              what it covers
                  a configuration transfer, which must then be applied whole
                  or not at all (DR-11)
 ===============  ===========================================================
+
+Every case run also checks header bit 3 of packet 0 on its own, apart from
+the comparison with the model. The first record is sent before any pair, so
+it is applied at pair 0 and must set the bit whatever its ``LOAD`` bit says.
+The ``clip`` case, in the ``records`` run, is the one whose first record has
+``LOAD`` = 0. With the bit masked off in the bench's copy of each header, the
+run fails with ``packet 0 header bit 3 is clear after a first record with
+LOAD = 0``.
+
+Workload figures
+----------------
+
+``pairs_per_cycle`` counts the pairs on the east pins over the window from
+the first to the last of them. For ``lag_products_per_cycle`` the bench
+takes LAGS from the header of each delivered packet with ``VALID`` = 1 and
+exactly 3 + 2 x LAGS words, and multiplies it by the pairs of that
+sub-integration. Those pairs are counted at the station pins (both valids
+high after the core reset), between the boundaries that the case lists.
+
+The sum is divided by the cycles of the sustained window. That window runs
+from the first station pair of the first sub-integration delivered with
+``VALID`` = 1 to the last station pair of the last one, in core cycles.
+Every sub-integration between the two stays in the window, so a packet that
+is dropped or invalid in mid-window lowers the figure. The bench also prints
+the products over the ``pairs_per_cycle`` window on a plain line, for
+comparison. A workload run in which nothing can be measured fails.
+
+In the bench run of branch bench-window (``signoff run signoff/xcor.toml
+--only bench``), the workload delivered 46 packets. Packet 0 has ``VALID`` =
+0, because the first 41 of the 12,000 pairs find the buffer still filling
+and are not driven east. Packets 1 to 45 carry 24 lags and 256 pairs each,
+which gives 276,480 lag products. The log shows::
+
+  lag products: 276480 in valid packets, 23.1190 per cycle over the 11959 cycles of the east pairs
+  sustained window: sub-integrations 1 to 45, 11520 cycles
+  FIGURE lag_products_per_cycle 24.0000
+
+===========================  ========  ==============
+figure                       value     goal
+===========================  ========  ==============
+``pairs_per_cycle``          1.0000    at least 1.0
+``pair_latency_cycles``      6         at most 6
+``lag_products_per_cycle``   24.000    at least 24
+===========================  ========  ==============
+
+The goal is met with no margin, because 24 lags at one pair per cycle is
+the most the array can give. A single cycle without a pair inside the window
+takes the figure below 24. The whole-run value of 23.119 is lower because
+its window also holds sub-integration 0 and the last 224 pairs, which start
+sub-integration 46. That one never finishes, so its packet is never sent.
+
+To see that the figure falls, a copy of the bench that was not committed
+left packet 20 out of the sum, which gave 23.467 (270,336 products over the
+same 11,520 cycles). Another copy held the stations idle for 100 cycles at
+pair 6,000, which gave 23.794 over 11,620 cycles. With every packet left
+out, the run failed with ``lag products per cycle not measured (0 products,
+0 cycles)``. Note that a packet missing at either end of the run only
+shortens the window and leaves the figure at 24. All twelve runs took 3.3 s
+of simulation.
 
 Results
 -------
