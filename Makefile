@@ -178,6 +178,15 @@ check-edges: $(BUILD)/base/final.odb $(BUILD)/cut/final.odb
 	XCOR_BASE_DB=$(BUILD)/base/final.odb XCOR_CUT_DB=$(BUILD)/cut/final.odb \
 		$(OPENROAD) scripts/compare_edges.tcl
 
+# the cut's strip, 13 rows of 2.72 um, as flow/floorplan.tcl derives it
+CUT_STRIP_UM := 35.36
+
+check-lef-pins: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
+	python3 scripts/compare_lef_pins.py $^ --strip $(CUT_STRIP_UM)
+
+check-lef-pins-bad: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
+	XCOR_STRIP=$(CUT_STRIP_UM) scripts/expect_failure.sh lef_pins_bad
+
 define final_checks
 check-final-$(1): $(BUILD)/$(1)/final.odb
 	scripts/scan_shift.sh $(BUILD)/$(1)/final.v $(SCAN_CHAINS) $(CHECKS)/scan_shift_$(1)
@@ -187,7 +196,16 @@ check-final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges check-lef-pins check-lef-pins-bad
+
+# committed views
+# The Liberty, LEF and SDC views of both revisions are copied from the build into views/, where
+# sign-off's rebuilt check compares them with the next build. make signoff never writes them:
+# run this after the run of record, with its name (make views-commit RUN=r33).
+views-commit:
+	scripts/commit_views.sh "$(RUN)" $(filter-out %.spef,$(VIEW_FILES))
+
+.PHONY: views-commit
 
 # landing checks, the project's test command
 ci:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs a check on its bad case under tests/cases and passes only if the check rejects it:
-# expect_failure.sh scan_bad | four_state_bad
+# expect_failure.sh scan_bad | four_state_bad | lef_pins_bad
 set -euo pipefail
 
 name=$1
@@ -35,6 +35,18 @@ case $name in
     fi
     grep '^four-state: dm_ready unknown at [1-9].*FAIL$' "$work/check.log"
     grep '^four-state: [0-9]* passed, [1-9][0-9]* failed$' "$work/check.log"
+    ;;
+  lef_pins_bad)
+    base_lef=${XCOR_BASE_LEF:-build/flow/base/views/xcor.lef}
+    cut_lef=${XCOR_CUT_LEF:-build/flow/cut/views/xcor.lef}
+    python3 "$cases/lef_pins_bad/move_pin.py" "$cut_lef" "$work/xcor.lef"
+    if python3 "$root/scripts/compare_lef_pins.py" "$base_lef" "$work/xcor.lef" --strip "$XCOR_STRIP" > "$work/check.log" 2>&1; then
+      echo "compare_lef_pins passed a cut LEF with a north pin moved"
+      exit 1
+    fi
+    # Only the north edge may fail, or the check is failing for some other reason.
+    grep '^FAIL north edge:' "$work/check.log"
+    grep '^LEF pins: 6 passed, 1 failed$' "$work/check.log"
     ;;
   *)
     echo "no bad case named $name"

@@ -32,6 +32,8 @@ record=()
 step xcor signoff run signoff/xcor.toml "${record[@]}"
 step xcor_cut signoff run signoff/xcor_cut.toml "${record[@]}"
 step edges make check-edges
+step lef_pins make check-lef-pins
+step lef_pins_bad make check-lef-pins-bad
 step final_base make check-final-base
 step final_cut make check-final-cut
 step scan make check-scan
