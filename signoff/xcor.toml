@@ -174,3 +174,15 @@ name = [
 ]
 reason = "the kit's SRAM views limit address and write-mask slew to 0.04 ns, the edge of their characterization, which no sky130_fd_sc_hd driver meets; held to the SDC's 0.75 ns"
 
+# committed hand-off views, copied by make views-commit
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/flow/base/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/flow/base/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/flow/base/views/*.sdc"

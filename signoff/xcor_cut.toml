@@ -174,3 +174,15 @@ name = [
 ]
 reason = "the kit's SRAM views limit address and write-mask slew to 0.04 ns, the edge of their characterization, which no sky130_fd_sc_hd driver meets; held to the SDC's 0.75 ns"
 
+# committed hand-off views, copied by make views-commit
+[[rebuilt]]
+committed = "views/cut/*.lib"
+built = "build/flow/cut/views/*.lib"
+
+[[rebuilt]]
+committed = "views/cut/*.lef"
+built = "build/flow/cut/views/*.lef"
+
+[[rebuilt]]
+committed = "views/cut/*.sdc"
+built = "build/flow/cut/views/*.sdc"
