@@ -7,20 +7,28 @@ behaviour are in the interface document, the floorplan in the plan.
 Hand-off views
 --------------
 
-``make final`` writes, for each revision under ``build/flow/<revision>/``:
+``make views`` writes, for each revision under ``build/flow/<revision>/``:
 
 =====================  ======================================================
 view                   file
 =====================  ======================================================
 layout                 ``final.gds`` (standard cells, the eight SRAM macros
                        and fill merged in)
-abstract               ``views/xcor.lef``
-timing                 ``views/xcor_<corner>.lib``, one per corner, each
-                       written in a session of its own
+abstract               ``views/xcor.lef``, pins at die coordinates
+timing                 ``views/xcor_ss_100C_1v60.lib``,
+                       ``views/xcor_tt_025C_1v80.lib`` and
+                       ``views/xcor_ff_n40C_1v95.lib``, each written in a
+                       session of its own
 netlist                ``final.v`` (scan-stitched, without fill and taps)
-parasitics             ``views/xcor_<corner>.spef``
+parasitics             ``views/xcor_<corner>.spef``, OpenRCX max, nom and min
+                       rules for ss, tt and ff
 constraints            ``views/xcor_func.sdc`` and ``views/xcor_shift.sdc``
 =====================  ======================================================
+
+The LEF, Liberty and SDC views of the run of record are committed under
+``views/base/`` and ``views/cut/`` by ``make views-commit``, and sign-off
+checks that they equal the views that it rebuilds. GDS, netlists and SPEF are
+built only.
 
 Both revisions come from the same stitched netlist
 (``build/flow/scan/xcor_scan.v``), and each level's sign-off holds its layout

@@ -164,6 +164,8 @@ sky130A PDK with its SRAM macros under `PDK_ROOT`.
 | `make place` | synthesis, scan, floorplan, power grid and placement of both revisions |
 | `make grt` | clock tree and global routing of both revisions, where routing ideas are judged |
 | `make final` | clock tree, global and detailed routing, the ECO round and the final views of both revisions |
+| `make views` | the final views of both revisions (GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode) and the comparison of the two LEFs' pins |
+| `make views-commit RUN=<run>` | copies the Liberty, LEF and SDC views of both revisions into `views/`, after the run of record |
 | `make signoff` | everything from a clean checkout to GDS for both revisions, then `signoff run` on `xcor` and `xcor_cut` and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
