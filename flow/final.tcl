@@ -41,6 +41,16 @@ if {[info exists ::env(XCOR_CORNER)]} {
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
   write_spef $views/$name.spef
+
+  # The extractor stamps the SPEF with the time of day. We blank it, so that a rebuild from the
+  # same database gives the same file.
+  set channel [open $views/$name.spef]
+  set parasitics [read $channel]
+  close $channel
+  set channel [open $views/$name.spef w]
+  puts -nonewline $channel [regsub {\*DATE "[^"]*"} $parasitics {*DATE ""}]
+  close $channel
+  unset parasitics
   read_spef $views/$name.spef
 
   # timing view
