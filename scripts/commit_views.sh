@@ -39,6 +39,11 @@ flow/final.tcl from that revision's final database and opens with a line saying 
 by \`make views\` and not committed. The SRAM macros have a typical Liberty view only, which every
 corner uses, so the ss and ff arcs through them are estimates.
 
+Both abstracts give their pins in die coordinates, so the west, north and east pins have the same
+coordinates in both revisions, and the cut's south pins lie 35.36 um higher. The cut's LEF still
+gives a SIZE measured from the die origin, which includes the strip, while its obstructions start
+at the strip's top edge (y = 35.36 um).
+
 | file | view |
 |---|---|
 | \`xcor.lef\` | abstract, with pins at die coordinates |

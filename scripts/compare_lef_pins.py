@@ -111,6 +111,7 @@ def main():
     results = []
 
     def verdict(passed, text):
+        passed = bool(passed)
         results.append(passed)
         print(("PASS " if passed else "FAIL ") + text)
 
