@@ -196,6 +196,15 @@ placement-picture: $(FINAL_DBS)
 	XCOR_BASE_DB=$(FINAL_FROM)/base/final.odb XCOR_CUT_DB=$(FINAL_FROM)/cut/final.odb XCOR_RUN=$(RUN) \
 		XCOR_PICTURE=runs/placement_$(RUN).png openroad -python -no_init -threads 2 -exit scripts/placement_picture.py
 
+# the cut's strip, 13 rows of 2.72 um, as flow/floorplan.tcl derives it
+CUT_STRIP_UM := 35.36
+
+check-lef-pins: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
+	python3 scripts/compare_lef_pins.py $^ --strip $(CUT_STRIP_UM)
+
+check-lef-pins-bad: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
+	XCOR_STRIP=$(CUT_STRIP_UM) scripts/expect_failure.sh lef_pins_bad
+
 define final_checks
 check-final-$(1): $(BUILD)/$(1)/final.odb
 	scripts/scan_shift.sh $(BUILD)/$(1)/final.v $(SCAN_CHAINS) $(CHECKS)/scan_shift_$(1)
@@ -205,7 +214,16 @@ check-final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges pin-tables placement-picture
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges check-lef-pins check-lef-pins-bad pin-tables placement-picture
+
+# committed views
+# The Liberty, LEF and SDC views of both revisions are copied from the build into views/, where
+# sign-off's rebuilt check compares them with the next build. make signoff never writes them:
+# run this after the run of record, with its name (make views-commit RUN=r33).
+views-commit:
+	scripts/commit_views.sh "$(RUN)" $(filter-out %.spef,$(VIEW_FILES))
+
+.PHONY: views-commit
 
 # landing checks, the project's test command
 ci:
