@@ -103,6 +103,23 @@ write_verilog -remove_cells $physical_only $work/final.v
 file delete -force $views
 file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/xcor.lef
+
+# The cut's die starts one strip above the base's origin, and write_abstract_lef sizes the macro
+# from 0, so the cut's LEF came out with the base's height. Every shape keeps the die's
+# coordinates, and ORIGIN and FOREIGN take the die's lower-left corner as the macro's origin.
+set die [$block getDieArea]
+set die_x [format %g [expr {0.0 - [microns [$die xMin]]}]]
+set die_y [format %g [expr {0.0 - [microns [$die yMin]]}]]
+set channel [open $views/xcor.lef]
+set lef [read $channel]
+close $channel
+if {![regsub {\n  FOREIGN xcor 0 0 ;\n} $lef "\n  FOREIGN xcor $die_x $die_y ;\n  ORIGIN $die_x $die_y ;\n" lef] ||
+    ![regsub {\n  SIZE [0-9.]+ BY [0-9.]+ ;\n} $lef "\n  SIZE [format %g [microns [$die dx]]] BY [format %g [microns [$die dy]]] ;\n" lef]} {
+  error "no FOREIGN or SIZE line in the abstract"
+}
+set channel [open $views/xcor.lef w]
+puts -nonewline $channel $lef
+close $channel
 label_view $views/xcor.lef "#" "" "abstract"
 
 # constraints by mode

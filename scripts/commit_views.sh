@@ -40,9 +40,9 @@ by \`make views\` and not committed. The SRAM macros have a typical Liberty view
 corner uses, so the ss and ff arcs through them are estimates.
 
 Both abstracts give their pins in die coordinates, so the west, north and east pins have the same
-coordinates in both revisions, and the cut's south pins lie 35.36 um higher. The cut's LEF still
-gives a SIZE measured from the die origin, which includes the strip, while its obstructions start
-at the strip's top edge (y = 35.36 um).
+coordinates in both revisions, and the cut's south pins lie 35.36 um higher. The cut's LEF has
+\`ORIGIN 0 -35.36\` and \`FOREIGN xcor 0 -35.36\`, so its macro origin is the die's lower-left
+corner and its SIZE (2511.6 by 1058.08 um) leaves the strip out.
 
 | file | view |
 |---|---|

@@ -18,6 +18,7 @@ def read_abstract(path):
         lines = source.read().splitlines()
 
     width = height = None
+    left = bottom = 0
     pins = {}
     obstruction_bottom = None
     pin = None
@@ -50,7 +51,10 @@ def read_abstract(path):
                 in_obstruction = False
             continue
 
-        if words[0] == "SIZE" and len(words) == 5 and words[2] == "BY":
+        if words[0] == "ORIGIN" and len(words) == 4:
+            left = -nanometres(words[1])
+            bottom = -nanometres(words[2])
+        elif words[0] == "SIZE" and len(words) == 5 and words[2] == "BY":
             width = nanometres(words[1])
             height = nanometres(words[3])
         elif words[0] == "PIN" and len(words) == 2:
@@ -71,18 +75,19 @@ def read_abstract(path):
     for name, record in pins.items():
         if not record["shapes"]:
             raise LefError(f"{path}: pin {name} has no shapes")
-    return width, height, obstruction_bottom, pins
+    return (left, bottom, left + width, bottom + height), obstruction_bottom, pins
 
 
-def sides(width, height, bottom, pins):
+def sides(outline, bottom, pins):
+    left, _, right, top = outline
     found = {"west": set(), "north": set(), "east": set(), "south": set()}
     for name, record in pins.items():
         for layer, x_low, y_low, x_high, y_high in record["shapes"]:
-            if x_low <= 0:
+            if x_low <= left:
                 side = "west"
-            elif x_high >= width:
+            elif x_high >= right:
                 side = "east"
-            elif y_high >= height:
+            elif y_high >= top:
                 side = "north"
             elif y_low <= bottom:
                 side = "south"
@@ -100,10 +105,10 @@ def main():
     options = parser.parse_args()
 
     try:
-        base_width, base_height, base_bottom, base_pins = read_abstract(options.base_lef)
-        cut_width, cut_height, cut_bottom, cut_pins = read_abstract(options.cut_lef)
-        base = sides(base_width, base_height, base_bottom, base_pins)
-        cut = sides(cut_width, cut_height, cut_bottom, cut_pins)
+        base_outline, base_bottom, base_pins = read_abstract(options.base_lef)
+        cut_outline, cut_bottom, cut_pins = read_abstract(options.cut_lef)
+        base = sides(base_outline, base_bottom, base_pins)
+        cut = sides(cut_outline, cut_bottom, cut_pins)
     except (LefError, OSError, ValueError, IndexError) as error:
         print(f"FAIL LEF pins: {error}")
         return 1
@@ -117,9 +122,11 @@ def main():
 
     # outline
     strip = nanometres(options.strip)
-    verdict(base_width == cut_width and base_height == cut_height and cut_bottom - base_bottom == strip,
-            f"outline: cut obstructions start {(cut_bottom - base_bottom) / 1000} um above the base's, "
-            f"strip {options.strip} um, west, north and east edges kept")
+    kept = [base_outline[edge] == cut_outline[edge] for edge in (0, 2, 3)]
+    verdict(all(kept) and cut_outline[1] - base_outline[1] == strip and cut_bottom - base_bottom == strip,
+            f"outline: the cut's south edge {(cut_outline[1] - base_outline[1]) / 1000} um and its obstructions "
+            f"{(cut_bottom - base_bottom) / 1000} um above the base's, strip {options.strip} um, "
+            f"west, north and east edges kept")
 
     # kept edges
     for side in ("west", "north", "east"):
