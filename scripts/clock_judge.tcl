@@ -24,15 +24,25 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# A placed database without its tree would give every register the same latency and look perfect.
-set clock_buffers 0
+# A placed database without its tree would be timed as if one wire fed every register. After the
+# tree every register clock pin hangs on a clock buffer.
+set untreed 0
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-    incr clock_buffers
+  if {![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver ""
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[[$term getInst] getMaster] getName]
+    }
+  }
+  if {![string match sky130_fd_sc_hd__clkbuf_* $driver]} {
+    incr untreed
   }
 }
-if {$clock_buffers == 0} {
-  error "$::env(DATABASE) has no clock buffer: judge a database after the clock tree"
+if {$untreed} {
+  error "$untreed register clock pins of $::env(DATABASE) are not on a clock buffer: judge a database after the clock tree"
 }
 
 # ss and tt corners
@@ -72,7 +82,14 @@ set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.0 met4 0.
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion
+# A congested route is not one that the flow would go on with, so its overflow is reported.
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set said [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $said -> - - overflow]} {
+  error "no overflow total in the global router's report"
+}
+puts "judge: global route overflow $overflow"
 utl::teeStringBegin
 estimate_parasitics -global_routing
 set said [utl::teeStringEnd]
