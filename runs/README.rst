@@ -109,6 +109,12 @@ r32  32e4959  second ECO round, cut          +0.097    -         +0.098     -   
 r32  32e4959  second ECO round, base         +0.086    -         +0.057     -         0       358,523
 r32  32e4959  sign-off, base                 +0.351    0.000     +0.045     -         0       358,523
 r32  32e4959  sign-off, cut                  +0.381    0.000     +0.094     -         0       358,523
+r35  trial    clock tree (a), base           +0.07     0.000     -0.00      -         -       358,523
+r35  trial    clock tree (a), cut            +0.28     0.000     +0.10      -         -       358,523
+r35  trial    clock tree (b2), base          +0.23     0.000     -0.00      -         -       358,523
+r35  trial    clock tree (b2), cut           +0.12     0.000     +0.10      -         -       358,523
+r35  trial    clock tree (d), base           +0.23     0.000     -0.00      -         -       358,523
+r35  trial    clock tree (d), cut            +0.28     0.000     +0.10      -         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -142,6 +148,12 @@ round of 32e4959 a second time on r30's ECO databases (record:
 r32_second_eco.rst); its ECO row is the repair's own estimate with the
 router's markers after the round. The global route was not redone in r32,
 so its overflow is a dash.
+
+r35 ran variants of main's clock-tree stage on r29's placed databases in
+a work tree of its own, and judged each tree with ``scripts/clock_judge.tcl``
+(record: r35_clock_judge.rst). Its rows are the tree stage's own figures
+on placement parasitics after repair. The hold figure of -0.00 ns in the
+base is an SRAM read-data endpoint that r29's tree stage shows as well.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with
