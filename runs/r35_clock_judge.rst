@@ -186,6 +186,9 @@ parent net. This split 9 leaves in the base and 5 in the cut.
 
 (e) (d) with the rehang of (c).
 
+(g) (d) with the scan ports (``scan_in*``, ``scan_out*``) in
+``port_registers``, the change proposed below.
+
 (f) (d) with a repeater on every non-leaf clock net whose buffer loads
 reach over 500 um from its driver, placed halfway to those loads, so that
 the readout's 877 um net is cut in two.
@@ -212,6 +215,8 @@ r29      cut       0.532 (``ro_tdata_reg``)   80      6            4            
 (e)      base      0.333 (``u_bank_0/busy``)  7       2            3            4.096
 (e)      cut       0.431 (``u_bank_0/busy``)  6       0            3            4.089
 (f)      cut       0.693 (``pair_out/b_q``)   67      0            3            4.165
+(g)      base      0.334 (``u_bank_0/busy``)  7       2            3            4.096
+(g)      cut       0.617 (``ro_tvalid_reg``)  75      0            5            4.096
 =======  ========  =========================  ======  ===========  ===========  ========
 
 The spine alone, (a), brings the judged port skew of both revisions
@@ -255,6 +260,10 @@ to the macros. Twelve of the seventeen fell on a macro and were
 legalised away from that point, the pair output and readout trees came
 apart, and the port skew went to 0.693 ns. It was not run on the base.
 
+(g) gives the same trees and figures as (d). Its rehang now sees
+``u_bank_0/busy`` (+0.361 ns on placement parasitics in the base) and the
+west input registers, and finds no nearer leaf for any of them.
+
 No variant reaches a judged port skew under 0.4 ns on both revisions
 with fewer clock pins over 150 ps in the base. (e) comes nearest: 0.333
 and 0.431 ns, with the base's clock pins over 150 ps at tt down from 26
@@ -263,10 +272,10 @@ to 2 and the cut's from 6 to 0.
 Proposed change
 ---------------
 
-The leaf split of (d) goes into ``flow/cts.tcl`` after the SRAM clock
-pins are hung on the register tree, and ``port_registers`` takes the scan
-ports (``scan_in*``, ``scan_out*``) as well, so that the rehang and its
-report see the 16 scan-chain registers that sign-off holds. The gate move
+The change of (g) goes into ``flow/cts.tcl``: the leaf split after the
+SRAM clock pins are hung on the register tree, and the scan ports in
+``port_registers``, so that the rehang and its report see the 16
+scan-chain registers that sign-off holds. The gate move
 of r31 should not go in: the builder undoes it, and holding the gates
 costs about 0.5 to 0.85 ns of insertion delay for no gain in slew. The rehang on
 the judge's arrivals is not proposed until the readout's level-5 net in
