@@ -82,6 +82,7 @@ set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.0 met4 0.
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
 # A congested route is not one that the flow would go on with, so its overflow is reported.
 utl::teeStringBegin
 global_route -allow_congestion -verbose
