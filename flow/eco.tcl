@@ -90,6 +90,71 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
     }
   }
   puts "ECO route: [llength $names] instances without pin access so far, $cleared more nets cleared"
+
+  # pins on a sliver of a router tile
+  # The router's first pass works in tiles of seven global-route cells. A met1 pin that reaches
+  # less than 170 nm into a tile has no access point there, and when its net keeps wires into that
+  # tile while the tile has ECO nets to route, the router stops with DRT-1231 (the cut's RESET_B
+  # pins of u_config_cdc/pending_hi[5] and u_pair_out/b_q[6] in r29 to r31, r34). Such nets lose
+  # their wires before the first attempt and are routed afresh with the changed ones.
+  set grid [$block getGCellGrid]
+  set tile_edges {}
+  foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+    set edges {}
+    for {set index 0} {$index < [llength $lines]} {incr index 7} {
+      lappend edges [lindex $lines $index]
+    }
+    dict set tile_edges $axis $edges
+  }
+  set sliver 170
+  set slivers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set master [$inst getMaster]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} continue
+    lassign [$inst getLocation] left bottom
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      set low {1e12 1e12}
+      set high {-1e12 -1e12}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "met1"} continue
+          set x0 [$shape xMin]
+          set x1 [$shape xMax]
+          set y0 [$shape yMin]
+          set y1 [$shape yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+          }
+          set low [list [expr {min([lindex $low 0], $left + $x0)}] [expr {min([lindex $low 1], $bottom + $y0)}]]
+          set high [list [expr {max([lindex $high 0], $left + $x1)}] [expr {max([lindex $high 1], $bottom + $y1)}]]
+        }
+      }
+      set hit 0
+      foreach axis {x y} index {0 1} {
+        foreach edge [dict get $tile_edges $axis] {
+          set from [lindex $low $index]
+          set to [lindex $high $index]
+          if {$from < $edge && $to > $edge && min($edge - $from, $to - $edge) < $sliver} {
+            set hit 1
+          }
+        }
+      }
+      if {$hit} {
+        odb::dbWire_destroy [$net getWire]
+        incr slivers
+        puts "ECO route: [$inst getName]/[[$iterm getMTerm] getName] reaches a tile by a sliver, [$net getName] cleared"
+      }
+    }
+  }
+  puts "ECO route: $slivers nets with a pin on a tile's sliver cleared"
   detailed_route \
     -output_drc $eco/route_drc.rpt \
     -verbose 1
@@ -149,7 +214,8 @@ foreach corner {slow fast} {
 
 # Slew misses are split by the pin's clocks: a pin in a clock network is the tree's.
 proc misses {} {
-  global eco pass
+  global eco pass data_nets
+  set data_nets {}
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set report_file $eco/pass_${pass}_slew.rpt
@@ -175,6 +241,7 @@ proc misses {} {
       incr clock
     } else {
       incr data
+      dict set data_nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
   set slews [sta::max_slew_violation_count]
@@ -263,6 +330,42 @@ foreach iterm [macro_outputs_over_load $eco/macro_loads.rpt] {
   puts "macro output [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its load limit: buffered"
   insert_buffer -net [[$iterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
     -location [list [microns $x] [microns $y]] -buffer_name eco_macro_buffer_$index -net_name eco_macro_net_$index
+}
+# data nets over their slew limit as extracted
+# repair_design places buffers on a net's Steiner tree, so a net that extracts over its limit only
+# because its route detours round a congested patch looks mended by a larger driver: the cut's
+# scan hop net8655 in r30 had its pins 385 um apart and 1,730 um of route, and stayed at 1.36 ns
+# through a pass (r33's test of this round). Each such net gets a buffer halfway between its driver
+# and its loads' centre, and both halves are routed afresh with the other changed nets.
+set index 0
+foreach name [dict keys $data_nets] {
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $xy
+    } else {
+      lappend loads $xy
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} continue
+  set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2}]
+  set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
+  incr index
+  puts "[$net getName]: over its slew limit as extracted, buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um"
+  insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
