@@ -160,3 +160,92 @@ limit or after a reset.
      - The record's ``LOAD`` bit chooses between loading the delay and
        clearing the loop, and loading only the rate.
      - bench run ``records``
+
+Closure findings of r30
+-----------------------
+
+A review of r30's sign-off sorted the misses that were left on both levels
+by class. Each finding below has its cause, what was changed and the run
+that covers it. The records named in the last column hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - CL-1
+     - The placer leaves 13 of 21 clock gates over 100 um from their sinks'
+       centre (up to 956 um), so their trees cross or circle the banks.
+       Lag group 1's trees give the base's clock pins over 150 ps at tt.
+     - The tree builder itself moves every gate to the middle of its
+       output net's box, and undid r31's move of the gates beside their
+       sinks (bank 3's engine gate went back to where r29's tree had it).
+       r31's changes at sign-off came from routing, not from the move. A
+       split of leaf nets whose sinks span over 250 um took the judged
+       clock pins over 150 ps at tt from 26 to 2 (base), but moved the cut's
+       judged port skew to 0.617 ns, so it is not on main.
+     - r31, r35 (judged at the tree stage)
+   * - CL-2
+     - The ``clk`` trunk from the west pin to the macro tree's root was one
+       1.7 mm net with 8 antenna diodes and 0.94 ns of slew at ss.
+     - A repeater halfway along the channel between the macro rows carries
+       every load over 600 um from the root buffer. Repeaters every 500 um
+       made the macro tree 0.26 ns late and were not kept.
+     - r33
+   * - CL-3
+     - The cut's port skew swings with one 877 um level-5 net that clocks
+       45 of the 81 readout port registers: on met3 and met4 in r29 (0.415
+       ns at sign-off), with 698 um of met1 in r31 (0.525 ns).
+     - The spine repeater of CL-2 brought the register spread at ss from
+       1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) at the tree
+       stage, with no port register over 0.3 ns from the mean there. The
+       readout net's layer is not yet held by the flow.
+     - r33, r35
+   * - CL-4
+     - Clock ideas could only be judged on a routed database: the placement
+       estimate misses macro detours, takes leaf clock nets as met1
+       signals, and the platform RC is low for clock nets at ss.
+     - Estimates compared with extraction net by net (base slew slope 1.23
+       to 1.02 with a calibrated RC on a global route). A tree-stage judge
+       (``scripts/clock_judge.tcl``) routes the tree afresh with that RC and
+       names the same worst port register as sign-off in the base, within
+       0.07 ns outside the cut's readout and 0.1 to 0.2 ns there. The cut's
+       global-route database read back gives no wire, because the guides
+       snap to a grid counted from y = 0.
+     - r34, r35
+   * - EL-1
+     - A scan hop with 16 antenna diodes and 1.8 ns of slew. It was 592 um
+       of route in r29 and 1,730 um, mostly met1 and met2, after r30's ECO
+       reroute round a congested patch.
+     - Long nets are split at 600 um before the antenna repair, and the
+       antenna repair tries a jumper to a higher layer before each diode.
+       A net that still extracts over its slew limit in the ECO round gets
+       a buffer halfway between driver and loads (EL-2).
+     - r33
+   * - EL-2
+     - The ECO round repaired on Steiner estimates for the nets it changed
+       (12 slew misses estimated in the cut, 91 at sign-off).
+     - Up to three passes, each judged on its own extraction, and the stage
+       fails unless setup, hold, data-net slew and load are clean after the
+       last.
+     - r33
+   * - EL-3
+     - Three SRAM read-data pins over their load limit on each level.
+     - A buffer beside each macro output over its limit (b06bfb9).
+     - r31, r32, r33
+   * - RT-1
+     - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
+       cost a second attempt of about an hour.
+     - Both pins reach into a router tile by under 170 nm while their nets
+       keep wires into it. Such nets lose their wires before the first
+       attempt and are routed with the changed ones.
+     - r34 (cause), r33 test of the ECO round
+   * - RT-2
+     - Global routing went on to detailed routing with up to 1,000
+       congested edges.
+     - The stage stops on any overflow or congested edge, before and after
+       its repair.
+     - r33 (0 and 0)

@@ -115,6 +115,9 @@ r35  trial    clock tree (b2), base          +0.23     0.000     -0.00      -   
 r35  trial    clock tree (b2), cut           +0.12     0.000     +0.10      -         -       358,523
 r35  trial    clock tree (d), base           +0.23     0.000     -0.00      -         -       358,523
 r35  trial    clock tree (d), cut            +0.28     0.000     +0.10      -         -       358,523
+r36  658b794  ECO pass 1 input, cut (r30)     -0.054    -         +0.098     -         -       358,523
+r36  658b794  ECO pass 2 input, cut           +0.048    -         +0.096     -         0       358,523
+r36  9fcb44c  ECO pass 2 input, cut           +0.067    -         +0.098     -         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -154,6 +157,11 @@ a work tree of its own, and judged each tree with ``scripts/clock_judge.tcl``
 (record: r35_clock_judge.rst). Its rows are the tree stage's own figures
 on placement parasitics after repair. The hold figure of -0.00 ns in the
 base is an SRAM read-data endpoint that r29's tree stage shows as well.
+
+r36 ran the ECO round's passes on r30's cut ECO database in a scratch build
+(record: r36_eco_passes.rst). Its rows are the round's own timer on each
+pass's extraction, not sign-off: 79, 43 and then 0 slew misses on data nets
+once the halfway buffers of 9fcb44c were in.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with
