@@ -49,54 +49,16 @@ if {[info exists ::env(XCOR_CORNER)]} {
   exit
 }
 
-# detailed route of the changed nets, in a session of its own
-# The router can stop on a pin of an untouched net that finds no access point beside the new and
-# moved cells (DRT-1231, the cut of r25). The round then runs again with the wires of that
-# instance's nets, and of its neighbours within 10 um, taken away as well.
-if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
-  read_db $eco/6_eco_placed.odb
+# pins on a sliver of a router tile
+# The router's first pass works in tiles of seven global-route cells. A met1 pin that reaches
+# less than 170 nm into a tile has no access point there, and when its net keeps wires into that
+# tile while the tile has ECO nets to route, the router stops with DRT-1231 (the cut's RESET_B
+# pins of u_config_cdc/pending_hi[5] and u_pair_out/b_q[6] in r29 to r31, r34). Such nets lose
+# their wires before every detailed route of the round, the antenna rounds included, and are
+# routed afresh with the changed ones. In r33 the cut stopped on DRT-1231 in an antenna round of
+# its second pass, at u_ring_node/read_value[10], whose net had been cleared only before the route.
+proc clear_sliver_nets {} {
   set block [ord::get_db_block]
-  set_routing_layers -signal met1-met4 -clock met3-met4
-  set names {}
-  if {[file exists $eco/access.txt]} {
-    set file [open $eco/access.txt]
-    set names [split [string trim [read $file]] \n]
-    close $file
-  }
-  set reach [dbu 10.0]
-  set cleared 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "no instance $name"
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr cleared
-        }
-      }
-    }
-  }
-  puts "ECO route: [llength $names] instances without pin access so far, $cleared more nets cleared"
-
-  # pins on a sliver of a router tile
-  # The router's first pass works in tiles of seven global-route cells. A met1 pin that reaches
-  # less than 170 nm into a tile has no access point there, and when its net keeps wires into that
-  # tile while the tile has ECO nets to route, the router stops with DRT-1231 (the cut's RESET_B
-  # pins of u_config_cdc/pending_hi[5] and u_pair_out/b_q[6] in r29 to r31, r34). Such nets lose
-  # their wires before the first attempt and are routed afresh with the changed ones.
   set grid [$block getGCellGrid]
   set tile_edges {}
   foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
@@ -150,11 +112,56 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
       if {$hit} {
         odb::dbWire_destroy [$net getWire]
         incr slivers
-        puts "ECO route: [$inst getName]/[[$iterm getMTerm] getName] reaches a tile by a sliver, [$net getName] cleared"
+        puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] reaches a tile by a sliver, [$net getName] cleared"
       }
     }
   }
-  puts "ECO route: $slivers nets with a pin on a tile's sliver cleared"
+  puts "ECO: $slivers nets with a pin on a tile's sliver cleared"
+}
+
+# detailed route of the changed nets, in a session of its own
+# The router can stop on a pin of an untouched net that finds no access point beside the new and
+# moved cells (DRT-1231, the cut of r25). The round then runs again with the wires of that
+# instance's nets, and of its neighbours within 10 um, taken away as well.
+if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
+  read_db $eco/6_eco_placed.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set names {}
+  if {[file exists $eco/access.txt]} {
+    set file [open $eco/access.txt]
+    set names [split [string trim [read $file]] \n]
+    close $file
+  }
+  set reach [dbu 10.0]
+  set cleared 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $name"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+    }
+  }
+  puts "ECO route: [llength $names] instances without pin access so far, $cleared more nets cleared"
+
+  clear_sliver_nets
   detailed_route \
     -output_drc $eco/route_drc.rpt \
     -verbose 1
@@ -173,6 +180,7 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   # Rerouted long nets can break the antenna rules again.
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    clear_sliver_nets
     detailed_route \
       -output_drc $eco/route_drc.rpt \
       -verbose 1
