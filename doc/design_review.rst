@@ -194,7 +194,7 @@ that covers it. The records named in the last column hold the figures.
      - A repeater halfway along the channel between the macro rows carries
        every load over 600 um from the root buffer. Repeaters every 500 um
        made the macro tree 0.26 ns late and were not kept.
-     - r33
+     - r33 (tree stage only, not yet through sign-off)
    * - CL-3
      - The cut's port skew swings with one 877 um level-5 net that clocks
        45 of the 81 readout port registers: on met3 and met4 in r29 (0.415
@@ -203,7 +203,7 @@ that covers it. The records named in the last column hold the figures.
        1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) at the tree
        stage, with no port register over 0.3 ns from the mean there. The
        readout net's layer is not yet held by the flow.
-     - r33, r35
+     - r33 (tree stage), r35
    * - CL-4
      - Clock ideas could only be judged on a routed database: the placement
        estimate misses macro detours, takes leaf clock nets as met1
@@ -224,25 +224,32 @@ that covers it. The records named in the last column hold the figures.
        antenna repair tries a jumper to a higher layer before each diode.
        A net that still extracts over its slew limit in the ECO round gets
        a buffer halfway between driver and loads (EL-2).
-     - r33
+     - r36 (the scan hop buffered, 0 data-net misses at the next pass), r33
+       (24 nets buffered in the cut's first pass)
    * - EL-2
      - The ECO round repaired on Steiner estimates for the nets it changed
        (12 slew misses estimated in the cut, 91 at sign-off).
      - Up to three passes, each judged on its own extraction, and the stage
        fails unless setup, hold, data-net slew and load are clean after the
-       last.
-     - r33
+       last. Nets that still extract over their limit get a buffer halfway
+       between driver and loads.
+     - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18
+       before it stopped)
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
-     - r31, r32, r33
+     - r31, r32 (0 at sign-off), r33 (cut: 4 buffered, 0 at the second
+       pass's extraction)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
      - Both pins reach into a router tile by under 170 nm while their nets
-       keep wires into it. Such nets lose their wires before the first
-       attempt and are routed with the changed ones.
-     - r34 (cause), r33 test of the ECO round
+       keep wires into it. Such nets lose their wires before every detailed
+       route of the ECO round and are routed with the changed ones. The
+       route steps of r36 and r33 then took one attempt each, but r33's cut
+       stopped in an antenna round that ran without the clearing, at
+       another such pin (6624138 clears there too).
+     - r34 (cause), r36, r33 (open)
    * - RT-2
      - Global routing went on to detailed routing with up to 1,000
        congested edges.

@@ -109,6 +109,12 @@ r32  32e4959  second ECO round, cut          +0.097    -         +0.098     -   
 r32  32e4959  second ECO round, base         +0.086    -         +0.057     -         0       358,523
 r32  32e4959  sign-off, base                 +0.351    0.000     +0.045     -         0       358,523
 r32  32e4959  sign-off, cut                  +0.381    0.000     +0.094     -         0       358,523
+r33  658b794  global route, base             -         0.000     -          0         -       358,523
+r33  658b794  global route, cut              -         0.000     -          0         -       358,523
+r33  658b794  detailed route, cut            -         -         -          0         0       358,523
+r33  658b794  detailed route, base           -         -         -          0         0       358,523
+r33  52307bd  ECO pass 1 input, cut          +0.185    -         +0.069     0         0       358,523
+r33  52307bd  ECO pass 2 input, cut          +0.180    -         +0.058     0         -       358,523
 r35  trial    clock tree (a), base           +0.07     0.000     -0.00      -         -       358,523
 r35  trial    clock tree (a), cut            +0.28     0.000     +0.10      -         -       358,523
 r35  trial    clock tree (b2), base          +0.23     0.000     -0.00      -         -       358,523
@@ -151,6 +157,12 @@ round of 32e4959 a second time on r30's ECO databases (record:
 r32_second_eco.rst); its ECO row is the repair's own estimate with the
 router's markers after the round. The global route was not redone in r32,
 so its overflow is a dash.
+
+r33 is ``make signoff`` begun empty at 658b794 and moved to 52307bd before
+its ECO stages (record: r33_closure.rst). Its global-route TNS is the
+stage's repaired figure, and its ECO rows are the round's own timer on each
+pass's extraction. The cut's ECO stage stopped in its second pass, so
+``make signoff`` ended without sign-off, and r33 has no sign-off rows.
 
 r35 ran variants of main's clock-tree stage on r29's placed databases in
 a work tree of its own, and judged each tree with ``scripts/clock_judge.tcl``

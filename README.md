@@ -27,40 +27,36 @@ keeps the review findings and what covers them, and
 
 ## Status
 
-The block is **not signed off**. The latest sign-off of both levels is
-r30: `SIGNOFF_RECORD=1 THREADS=7 make signoff` of ce3938d in the clone of
-the release run r29. r29 began from an empty build folder at 8781ba2 and
-routed both revisions. Its ECO rounds were still running when it was
-stopped at landing. r30 moved the clone forward to ce3938d, whose changes
-since are the ECO script and docs, so only the ECO round, the final views,
-`signoff run` and the project's checks ran again
-([runs/r30_release_eco.rst](runs/r30_release_eco.rst)). So r30 is not a
-run begun empty. The last run begun empty that reached sign-off is r25
-([runs/r25_release.rst](runs/r25_release.rst)).
+The block is **not signed off**, and release 1.0 has not been made. The
+latest sign-off of both levels is still r30 (`make signoff` of ce3938d over
+r29's stages, not a run begun empty;
+[runs/r30_release_eco.rst](runs/r30_release_eco.rst)). Every run and its
+figures are listed in [runs/README.rst](runs/README.rst).
 
-In r30 `make signoff` ended 7 passed, 2 failed. Both failures were
-`signoff run`, each only on pending rows under which nothing failed any
-more: `xcor` SIGNOFF FAIL (26 passed; failed: slack; open: clocks,
-electrical) and `xcor_cut` SIGNOFF FAIL (26 passed; failed: antenna,
-clocks; open: electrical). f8d1750 removes those rows. With that list,
-`signoff run` on the same final databases gives SIGNOFF OPEN for `xcor`
-(28 passed; open: clocks, electrical) and for `xcor_cut` (29 passed;
-open: electrical).
-Every miss stands in `signoff/pending` with its figure. RTL freeze is
-declared at 0b1ca52 (below). Every run and its figures are listed in
-[runs/README.rst](runs/README.rst).
+r33 is `SIGNOFF_RECORD=1 THREADS=7 make signoff` begun from a clean clone
+of 658b794 with an empty build folder and an empty home folder
+([runs/r33_closure.rst](runs/r33_closure.rst)). Before its ECO stage
+began, the clone was moved forward to 52307bd, whose changes touch no input
+of the stages already run. Both revisions were placed, given their trees
+and globally routed with no overflow, and routed in detail with 0 router
+markers (the base in 3 h 16 min). The cut's ECO round stopped on DRT-1231
+in an antenna round of its second pass, so `make signoff` ended with the
+flow failed, without final views or sign-off. With 6624138 both ECO
+stages were started again in the same clone from the routed databases
+(outside `make signoff`), and were stopped at landing in the cut's second
+pass and the base's first, before a verdict.
 
 Closed:
 
 - every unit of the plan at full size, with LAGS = 24 set from the first
   synthesis count (no legal lag count reaches the planned 36,000, see the
   plan's Sizes section);
-- the testbench on the RTL under `signoff` (12 of 12 runs, the records run
-  followed by the clipping case), line and branch coverage (99.7% and
-  98.9%), mutants (30 of 30, and 18 of 20 in control logic);
-- global routing without a congested edge in both revisions (r23, r25,
-  r29), with the repair on global-route parasitics and the antenna repair
-  at global route;
+- the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
+  coverage (99.7% and 98.9%), mutants (30 of 30, and 18 of 20 in control
+  logic), and the workload's lag-product rate of 24.000 per cycle over the
+  sustained window (bench run of branch bench-window);
+- global routing with no overflow and no congested edge in both revisions
+  (r23 to r33); the stage now stops on any;
 - setup and hold at sign-off on both levels in r30: base +0.351 and
   +0.045 ns, cut +0.381 and +0.096 ns;
 - both revisions routed and through the ECO round to GDS in r30, with DRC
@@ -74,47 +70,44 @@ Closed:
   comparison between the final databases (6 of 6), the floorplan check on
   both final databases, and the scan-shift and four-state checks on both
   final netlists with their bad inputs;
+- the hand-off views of both revisions (`make views`: GDS, abstract LEF,
+  Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
+  byte-identical when rebuilt from the same database, and the LEF pin
+  comparison (7 of 7 on r30's databases, with its bad case);
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  c3d8557, 0a6d78a, 8abd405 and 32e4959).
+  91f7047).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- clock slew at tt on the base: 19 of 6,763 clock pins over 150 ps, the
-  worst 493.4 ps on a lag group 1 register. Lag group 1's clock gates stand
-  532 and 799 um from their sinks' centre in the placement, so its trees'
-  trunks run far round the banks;
+- clock slew at tt on the base: 19 of 6,763 clock pins over 150 ps in r30,
+  the worst 493.4 ps on a lag group 1 register. Three different attempts
+  have missed it: far-sink buffers (r26, not taken, port registers 1.21 ns
+  from the mean), leaf buffers beside their sinks (r28, on main, 80 to 10
+  pins on the tree stage's estimate and 19 at sign-off), and gates beside
+  their sinks (r31, which the tree builder undid, r35). The tree-stage judge
+  of r35 puts a split of the leaves that span a macro at 2 pins, with the
+  cut's port skew at risk, and it has not been routed;
 - slew and capacitance (electrical) on both levels: 54 (base) and 91 (cut)
-  pins over the 0.75 ns slew limit at ss, on 7 and 10 nets, and 3 SRAM
-  read-data outputs over their capacitance limit on each. Most of the
-  base's are clock nets round bank 3, where the engine clock's gate stands
-  800 um from its sinks and a level-2 net carries 0.564 pF round the bank
-  (1.618 ns). `repair_design` leaves clock nets and macro outputs alone;
-  b06bfb9's ECO round buffers the macro outputs itself.
-  The cut's are mostly data nets with long routes and antenna diodes,
-  which the ECO round rerouted after its repair. The trial r32
-  ([runs/r32_second_eco.rst](runs/r32_second_eco.rst)) ran main's ECO
-  round a second time on r30's ECO databases. That took the cut's slew
-  pins from 91 to 55 and both levels' capacitance pins from 3 to 0, but
-  the base's slew pins from 54 to 82 (five lag group 1 nets that were
-  not over before). The second round is not on main;
-- the trial r31 of the branch `cts-gates`
-  ([runs/r31_clock_gates.rst](runs/r31_clock_gates.rst)) moved clock gates
-  beside their sinks before the tree. That helped the routed base (hold
-  -0.036 against -0.630 ns before the ECO round) but took the cut's port
-  skew to 0.525 ns and put 9 of its clock pins over 150 ps, so the gate
-  move is not on main. Its other two changes are on main since b06bfb9:
-  antennas are repaired in the ECO round only, not also after detailed
-  routing, and the ECO round buffers macro outputs over their load limit
-  (the cut's capacitance misses went from 3 to 0 in r31). No `make
-  signoff` has run b06bfb9 yet, so the figures above stay r30's;
-- a whole `make signoff` from an empty build folder took about 5 h 45 min
-  with the flow of r30 (r29's 3 h 43 min to the routed databases, r30's
-  2 h 3 min after them). b06bfb9 drops the antenna rounds after detailed
-  routing (85 and 130 minutes in r29), so the next release run should end
-  in about 4 h 30 min, and must start at the start of a session;
-- the cut's ECO round stops once on DRT-1231 at two reset pins
-  (`u_config_cdc/pending_hi[5]`, `u_pair_out/b_q[6]`) and needs a second
-  routing attempt, of about an hour;
+  pins over the 0.75 ns slew limit at ss in r30, on 7 and 10 nets, and 3
+  SRAM read-data outputs over their capacitance limit on each. The ECO
+  round now buffers macro outputs (b06bfb9), repairs in passes on its own
+  extraction and buffers any data net that still extracts over its limit
+  halfway (r36 took r30's cut to 0 data-net misses on the round's own
+  timer). The clock nets among them (bank 3's engine net, the `clk` trunk,
+  lag group leaves) are the tree's, and only the trunk has had a fix (the
+  spine repeater, not yet through sign-off);
+- the ECO round's antenna rounds route without the route step's retry. r33's
+  cut stopped there on DRT-1231 (fixed in 6624138, not yet through a whole
+  run);
+- a `make signoff` begun empty has not reached sign-off since r25. In r33
+  the base's detailed route alone took 3 h 16 min, about an hour of it in
+  iterations that held 5 to 15 markers, which the ECO round's own route
+  would clear. Capping the detailed route's iterations is the next cut in
+  run time, so that a whole run fits in a session;
+- release 1.0 and its views: the Liberty, LEF and SDC views are committed
+  from a run's own build and then rebuilt by the release commit's own
+  `make signoff`, so a complete run has to come first (`rebuilt` stands in
+  `signoff/pending` until then);
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
@@ -153,13 +146,15 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | clock slew at tt | 150 ps | base 493.4 ps, 19 of 6,763 pins over; cut 141.31 ps, none over; port skew at ss: base 0.427 ns, cut 0.415 ns against 0.5 | r30 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
+| lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
 | outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r30 |
+| die area | at most 2,746,300 um2 (base), 2,657,500 um2 (cut) | 2,746,286 um2 (2,511.60 x 1,093.44 um) and 2,657,474 um2 (2,511.60 x 1,058.08 um) | r30 |
 | utilization, base | 43% at most | 42.91% | r30 |
 | utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
 | kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30 |
 | signal layers | met1 to met4 | met1 to met4 | r30 |
-| global route | no overflow | 0 congested edges in both revisions | r23, r25, r29 |
+| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33 |
 | DRC, LVS, antenna | clean | both revisions: 0 DRC markers (236 rules), LVS matches (0 opens, 0 shorts), 0 nets over the antenna ratio, 0 router markers | r30 |
 | static IR drop per rail, SRAMs at 4 mW | 3% | base 0.348% (6.26 mV); cut 0.376% (6.77 mV) | r30 |
 | power, workload at tt | - | base 93.27 mW, cut 92.78 mW | r30 |
