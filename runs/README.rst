@@ -115,6 +115,10 @@ r33  658b794  detailed route, cut            -         -         -          0   
 r33  658b794  detailed route, base           -         -         -          0         0       358,523
 r33  52307bd  ECO pass 1 input, cut          +0.185    -         +0.069     0         0       358,523
 r33  52307bd  ECO pass 2 input, cut          +0.180    -         +0.058     0         -       358,523
+r33  6624138  ECO pass 2 input, cut          +0.170    -         +0.059     0         -       358,523
+r33  6624138  ECO pass 3 input, cut          +0.168    -         +0.068     0         -       358,523
+r33  6624138  ECO pass 1 input, base         -0.100    -         +0.016     0         0       358,523
+r33  6624138  ECO pass 2 input, base         +0.019    -         -0.002     0         -       358,523
 r35  trial    clock tree (a), base           +0.07     0.000     -0.00      -         -       358,523
 r35  trial    clock tree (a), cut            +0.28     0.000     +0.10      -         -       358,523
 r35  trial    clock tree (b2), base          +0.23     0.000     -0.00      -         -       358,523
@@ -162,7 +166,9 @@ r33 is ``make signoff`` begun empty at 658b794 and moved to 52307bd before
 its ECO stages (record: r33_closure.rst). Its global-route TNS is the
 stage's repaired figure, and its ECO rows are the round's own timer on each
 pass's extraction. The cut's ECO stage stopped in its second pass, so
-``make signoff`` ended without sign-off, and r33 has no sign-off rows.
+``make signoff`` ended without sign-off, and r33 has no sign-off rows. The
+6624138 rows are the ECO stages started again in the same clone with the
+fix, outside ``make signoff``, and stopped at landing.
 
 r35 ran variants of main's clock-tree stage on r29's placed databases in
 a work tree of its own, and judged each tree with ``scripts/clock_judge.tcl``

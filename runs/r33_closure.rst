@@ -80,22 +80,26 @@ first pass found setup -0.100 ns, hold +0.016 ns, 75 slew misses on data
 nets, 29 on clock nets and 6 capacitance misses, repaired them on its
 estimate, and rerouted 90 nets with 17 sliver nets.
 
-=====================================  ==========  ==========  ==========
-figure, the round's own timer          cut, 1 in   cut, 2 in   base, 1 in
-=====================================  ==========  ==========  ==========
-setup at ss (ns)                       +0.185      +0.170      -0.100
-hold at ff (ns)                        +0.069      +0.059      +0.016
-data-net slew misses (pins)            156         18          75
-clock-net slew misses (pins)           8           10          29
-capacitance misses                     4           0           6
-nets rerouted                          96          26          90
-=====================================  ==========  ==========  ==========
+=====================================  =========  =========  =========  =========  =========
+figure, the round's own timer          cut, 1 in  cut, 2 in  cut, 3 in  base, 1 in base, 2 in
+=====================================  =========  =========  =========  =========  =========
+setup at ss (ns)                       +0.185     +0.170     +0.168     -0.100     +0.019
+hold at ff (ns)                        +0.069     +0.059     +0.068     +0.016     -0.002
+data-net slew misses (pins)            156        18         20         75         52
+clock-net slew misses (pins)           8          10         8          29         17
+capacitance misses                     4          0          0          6          5
+nets rerouted                          96         26         8          90         -
+=====================================  =========  =========  =========  =========  =========
 
-As in the first attempt, the cut's second pass found 18 slew misses on data
-nets that the first pass's repair had cleared on its estimate, so the
-halfway buffers of the first pass do not settle every net in one pass.
-Both stages were stopped at landing, the cut in its second pass's antenna
-rounds and the base in its first pass's, before either reached a verdict.
+The passes did not converge. The cut's second and third passes each found
+about 20 slew misses on data nets that the pass before had cleared on its
+estimate. They sit round bank 2, next to the strip the cut gives up
+(``u_bank_2/_0378_``, ``u_bank_2/dump_word[2]``), and two were the nets of
+earlier halfway buffers (``u_bank_2/eco_slew_net_1_1712132``), so the
+rerouted halves detoured again. All antenna rounds of both stages ran
+without DRT-1231, and each pass ended with 0 to 2 nets over the antenna
+ratio. Both stages were stopped at landing, at 22:25, the cut in its third
+pass's route and the base in its second pass's repair.
 
 Not run or not reached
 ----------------------
@@ -103,8 +107,10 @@ Not run or not reached
 - Neither revision's final views, ``signoff run`` or the project's own
   checks ran in r33, so r33 has no sign-off figure. The latest sign-off is
   still r30's.
-- Neither ECO stage reached its verdict before landing, so the passes'
-  convergence and the antenna rounds' DRT-1231 fix are not shown on r33.
+- Neither ECO stage reached its verdict before landing. The antenna
+  rounds' clearing held in all three passes that reached them, but the data nets round the cut's
+  bank 2 kept coming back over their limit, so the round would have
+  failed its stage after the third pass if those nets stayed.
 - The clk trunk's slew after the spine repeater was not measured on the
   routed databases.
 - The base's routing time is the long pole of a whole run: 3 h 16 min of

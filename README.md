@@ -43,8 +43,10 @@ markers (the base in 3 h 16 min). The cut's ECO round stopped on DRT-1231
 in an antenna round of its second pass, so `make signoff` ended with the
 flow failed, without final views or sign-off. With 6624138 both ECO
 stages were started again in the same clone from the routed databases
-(outside `make signoff`), and were stopped at landing in the cut's second
-pass and the base's first, before a verdict.
+(outside `make signoff`). Their antenna rounds ran without DRT-1231, but
+the passes did not converge: the cut's second and third passes each found
+about 20 slew misses on data nets round bank 2 again. Both were stopped at
+landing, before a verdict.
 
 Closed:
 
