@@ -98,9 +98,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   timer). The clock nets among them (bank 3's engine net, the `clk` trunk,
   lag group leaves) are the tree's, and only the trunk has had a fix (the
   spine repeater, not yet through sign-off);
-- the ECO round's antenna rounds route without the route step's retry. r33's
-  cut stopped there on DRT-1231 (fixed in 6624138, not yet through a whole
-  run);
+- the ECO round's passes do not yet converge: in r33 the cut's second and
+  third passes each found about 20 data-net slew misses round bank 2 again,
+  some on the nets of earlier halfway buffers, and the stage fails if they
+  remain after the third pass. The DRT-1231 stop in its antenna rounds is
+  fixed (6624138), and the rounds ran without it in three passes;
 - a `make signoff` begun empty has not reached sign-off since r25. In r33
   the base's detailed route alone took 3 h 16 min, about an hour of it in
   iterations that held 5 to 15 markers, which the ECO round's own route
