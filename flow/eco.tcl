@@ -6,35 +6,53 @@ file mkdir $eco
 set corner_rules {slow max fast min}
 
 # passes
-# Each pass extracts its input, repairs what it finds, reroutes the changed nets and repairs
-# antennas. The nets that a pass changes have only a Steiner estimate in its repair, and the cut's
+# Each pass extracts its input, repairs what it finds and reroutes the changed nets. Antennas are
+# repaired only once nothing else is left, and in the last repairing pass: in r33 each pass's
+# antenna rounds took three detailed routes of 7 to 15 minutes, most of a pass's time (the base's
+# first pass, 81 minutes), and the next pass's repair rerouted nets again. The nets that a pass changes have only a Steiner estimate in its repair, and the cut's
 # round of r30 estimated 12 slew misses where sign-off found 91 on nets it had rerouted (one scan
 # hop went from 592 to 1,730 um round a congested patch). So the next pass judges them extracted,
 # and a fourth extraction judges the last repair. The round is clean with setup and hold met and
-# no data net over its slew or load limit; slew on clock nets is the clock tree's and is only
-# reported, since repair_design leaves the tree alone. The stage fails if the last pass is not
-# clean, and keeps its database for inspection.
+# no data net over its slew or load limit. Clock nets over their slew limit are buffered too (see
+# below), and a pass repairs while any is left, but the round's verdict does not count them, since
+# they are the clock tree's and sign-off judges the tree as a whole.
+# The round ends with the last pass's finished database (antennas repaired, fill placed) and its
+# verdict in eco/verdict.txt. In r37 neither revision's passes converged: each reroute round a
+# congested patch detoured other nets there (the cut's south rows under banks 2 and 3, at 82% of
+# their row area against the base's 44%; the base's bank channel), and r30, r33 and r37 missed
+# with three different repairs. So an unclean round no longer stops the flow: make signoff fails
+# its own ECO step on the verdict (check-eco), sign-off judges the database, and the hand-off
+# goes on from it as the requirements allow, with the misses listed.
 set passes 3
 if {![info exists ::env(XCOR_ECO_STEP)] && ![info exists ::env(XCOR_CORNER)]} {
   set input $work/6_route.odb
   for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     set verdict $eco/pass_$pass.verdict
     file delete -force $verdict
-    exec env XCOR_ECO_STEP=pass XCOR_ECO_PASS=$pass XCOR_ECO_REPAIR=[expr {$pass <= $passes}] \
+    exec env XCOR_ECO_STEP=pass XCOR_ECO_PASS=$pass XCOR_ECO_PASSES=$passes XCOR_ECO_REPAIR=[expr {$pass <= $passes}] \
       XCOR_ECO_INPUT=$input XCOR_ECO_OUTPUT=$eco/pass_$pass.odb \
       openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
     set file [open $verdict]
     set said [string trim [read $file]]
     close $file
     puts "ECO pass $pass: $said"
-    if {$said eq "clean"} {
-      file copy -force $input $work/6_eco.odb
-      exit
+    if {[string match clean* $said]} {
+      file copy -force $eco/pass_$pass.odb $work/6_eco.odb
+      break
     }
-    if {$said ne "repaired"} break
+    if {$said ne "repaired"} {
+      # the last pass's input, finished by the last repairing pass
+      file copy -force $input $work/6_eco.odb
+      set said "not clean after $passes passes: $said"
+      break
+    }
     set input $eco/pass_$pass.odb
   }
-  error "the ECO round is not clean after $passes passes ($said), see $input"
+  set file [open $eco/verdict.txt w]
+  puts $file $said
+  close $file
+  puts "ECO round: $said"
+  exit
 }
 set pass $::env(XCOR_ECO_PASS)
 set input $::env(XCOR_ECO_INPUT)
@@ -119,6 +137,18 @@ proc clear_sliver_nets {} {
   puts "ECO: $slivers nets with a pin on a tile's sliver cleared"
 }
 
+# router markers in the last detailed route
+proc router_markers {} {
+  global eco
+  set markers 0
+  if {[file exists $eco/route_drc.rpt]} {
+    set report [open $eco/route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  return $markers
+}
+
 # detailed route of the changed nets, in a session of its own
 # The router can stop on a pin of an untouched net that finds no access point beside the new and
 # moved cells (DRT-1231, the cut of r25). The round then runs again with the wires of that
@@ -162,9 +192,13 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
   puts "ECO route: [llength $names] instances without pin access so far, $cleared more nets cleared"
 
   clear_sliver_nets
+  file delete -force $eco/route_drc.rpt
   detailed_route \
     -output_drc $eco/route_drc.rpt \
     -verbose 1
+  if {[router_markers]} {
+    error "the ECO's detailed route ended with [router_markers] router markers"
+  }
   write_db $eco/6_eco_route.odb
   exit
 }
@@ -174,11 +208,13 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
 # and the detailed router then refuses to start (DRT-0352, r24). Read back from the database, as
 # in the routing stage, the guides carry no such mark.
 if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
-  read_db $eco/6_eco_route.odb
+  read_db $::env(XCOR_ECO_FINISH_FROM)
   set_routing_layers -signal met1-met4 -clock met3-met4
   remove_fillers
-  # Rerouted long nets can break the antenna rules again.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  # Rerouted long nets can break the antenna rules again. In r33 three rounds left 2 to 4 nets
+  # over the ratio (14, 2 and 3 after each round of the cut's first pass), so up to five are run.
+  file delete -force $eco/route_drc.rpt
+  for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     clear_sliver_nets
     detailed_route \
@@ -192,6 +228,9 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   check_antennas -report_file $eco/antennas.rpt
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
+  }
+  if {[router_markers]} {
+    error "the ECO's antenna rounds ended with [router_markers] router markers"
   }
   write_db $::env(XCOR_ECO_OUTPUT)
   exit
@@ -222,8 +261,9 @@ foreach corner {slow fast} {
 
 # Slew misses are split by the pin's clocks: a pin in a clock network is the tree's.
 proc misses {} {
-  global eco pass data_nets
+  global eco pass data_nets clock_nets clock_misses miss_summary
   set data_nets {}
+  set clock_nets {}
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set report_file $eco/pass_${pass}_slew.rpt
@@ -247,6 +287,7 @@ proc misses {} {
     }
     if {[llength [get_property $pin clocks]]} {
       incr clock
+      dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
     } else {
       incr data
       dict set data_nets [get_full_name [get_nets -of_objects $pin]] 1
@@ -257,8 +298,10 @@ proc misses {} {
     error "$report_file names [expr {$data + $clock}] slew misses, the timer counts $slews"
   }
   set loads [sta::max_capacitance_violation_count]
-  puts [format "setup %.3f ns, hold %.3f ns, %d slew misses on data nets and %d on clock nets, %d capacitance misses" \
+  set miss_summary [format "setup %.3f ns, hold %.3f ns, %d slew misses on data nets and %d on clock nets, %d capacitance misses" \
     $setup $hold $data $clock $loads]
+  puts $miss_summary
+  set clock_misses $clock
   return [expr {$setup < 0 || $hold < 0 || $data > 0 || $loads > 0}]
 }
 
@@ -267,17 +310,27 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set antenna_nets [check_antennas]
 puts "ECO pass $pass on its input:"
 set unclean [misses]
-if {!$unclean && $antenna_nets == 0} {
-  verdict clean
+# The finishing step places the fill, and with no antenna left it routes nothing.
+proc finish {from} {
+  global threads
+  exec env XCOR_ECO_STEP=finish XCOR_ECO_FINISH_FROM=$from openroad -no_init -threads $threads -exit [info script] \
+    >@ stdout 2>@ stderr
+}
+if {!$unclean && $antenna_nets == 0 && ($clock_misses == 0 || !$::env(XCOR_ECO_REPAIR))} {
+  finish $input
+  if {$clock_misses == 0} {
+    verdict clean
+  } else {
+    verdict "clean, $clock_misses clock-net slew misses left to sign-off"
+  }
   exit
 }
 if {!$::env(XCOR_ECO_REPAIR)} {
-  verdict "not clean, $antenna_nets antenna nets"
+  verdict "$miss_summary, $antenna_nets antenna nets"
   exit
 }
-if {!$unclean} {
-  write_db $eco/6_eco_route.odb
-  exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+if {!$unclean && $clock_misses == 0} {
+  finish $input
   verdict repaired
   exit
 }
@@ -305,6 +358,21 @@ global_route -start_incremental
 # extracted nets met their limits; each resized cell's nets were then rerouted, for over an hour.
 # A 10% margin covers the few new nets, and on r29's routed databases resized 22 and 33 cells,
 # with the same setup and hold as the 30% margin (r30 record).
+# The estimate is calibrated on extraction. On the routed databases of r33, the nets that the
+# round's first pass had rerouted extracted at a median of 1.3 to 1.5 times the platform's
+# estimate of their wire capacitance, and 1.6 to 1.9 times at the 90th percentile (up to 4.4 round
+# the cut's bank 2); unchanged nets, 1.2 to 1.3 at the median. An estimate of the platform's
+# met1 values (its setRC.tcl) times 1.8 holds nine in ten of the changed nets, so that a driver
+# sized on it keeps its slew once the net is routed; the few worse ones are found by the next
+# pass's extraction.
+set eco_wire_factor 1.8
+set file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+set text [read $file]
+close $file
+if {![regexp -line {^set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $text -> met1_c met1_r]} {
+  error "no met1 values in the platform's setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$met1_r * $eco_wire_factor}] -capacitance [expr {$met1_c * $eco_wire_factor}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/pass_${pass}_$corner.spef
@@ -339,41 +407,121 @@ foreach iterm [macro_outputs_over_load $eco/macro_loads.rpt] {
   insert_buffer -net [[$iterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
     -location [list [microns $x] [microns $y]] -buffer_name eco_macro_buffer_$index -net_name eco_macro_net_$index
 }
-# data nets over their slew limit as extracted
-# repair_design places buffers on a net's Steiner tree, so a net that extracts over its limit only
-# because its route detours round a congested patch looks mended by a larger driver: the cut's
-# scan hop net8655 in r30 had its pins 385 um apart and 1,730 um of route, and stayed at 1.36 ns
-# through a pass (r33's test of this round). Each such net gets a buffer halfway between its driver
-# and its loads' centre, and both halves are routed afresh with the other changed nets.
-set index 0
-foreach name [dict keys $data_nets] {
-  set net [sta::sta_to_db_net [get_nets $name]]
+# nets over their slew limit as extracted
+# The round of r33 put one buffer halfway between a net's driver and its loads' centre. Where the
+# loads lay on both sides of the driver, the buffer drove them all again (the base's
+# bank_rd_data[113], 0.84 ns before and 2.16 ns after, its loads 500 um west and a scan hop 60 um
+# east), and where the loads were near but the net detoured round a congested patch (the cut's
+# bank 2 nets, about 110 um across and 3 to 4 times their estimate), a buffer only split a weak
+# driver's load. So:
+# - loads within 80 um of the driver stay on it, and repair_design sizes the driver on the net's
+#   extracted load, which it still has;
+# - the loads further away get one buffer, halfway between the driver and their centre, and only
+#   they hang on it;
+# - a net driven by a tie cell gets a tie cell of its own for each load, beside the load, and its
+#   antenna diodes go, since a constant needs neither a long net nor a diode (the base's
+#   u_delay_buffer/_327_ in r33: one conb_1 for four SRAM write-enable pins 1,467 um apart, with
+#   104 diodes after the first pass's antenna rounds);
+# - clock nets are treated alike, with a clock buffer as strong as the net's driver; a clock net's
+#   buffer adds its delay to the loads behind it, which the next pass's extraction then times.
+set nets_with_new_wires {}
+proc tie_split {net} {
+  global pass nets_with_new_wires
+  set block [ord::get_db_block]
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
     if {[$iterm isOutputSignal]} {
-      set driver [list $x $y]
-    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads [list $x $y]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {[$bterm getIoType] eq "INPUT"} {
-      set driver $xy
+      set driver $iterm
+    } elseif {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      set diode [$iterm getInst]
+      puts "ECO: tie net [$net getName] loses its diode [$diode getName]"
+      odb::dbInst_destroy $diode
     } else {
-      lappend loads $xy
+      lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength $loads] == 0} continue
-  set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2}]
-  set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
-  incr index
-  puts "[$net getName]: over its slew limit as extracted, buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um"
-  insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [microns $x] [microns $y]] \
-    -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
+  set master [[$driver getInst] getMaster]
+  set port [[$driver getMTerm] getName]
+  set index 0
+  foreach load [lrange $loads 1 end] {
+    incr index
+    set name eco_tie_${pass}_[incr ::eco_tie_count]
+    set tie [odb::dbInst_create $block $master $name]
+    lassign [$load getAvgXY] found x y
+    $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm $port] connect $tie_net
+    $load disconnect
+    $load connect $tie_net
+  }
+  dict set nets_with_new_wires [$net getName] $net
+  puts "ECO: tie net [$net getName] split, [llength [lrange $loads 1 end]] tie cells added"
+}
+set ::eco_tie_count 0
+set index 0
+foreach {kind nets} [list data $data_nets clock $clock_nets] {
+  foreach name [dict keys $nets] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    set driver_master ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+        set driver_master [$master getName]
+      } elseif {![string match *diode* [$master getName]]} {
+        lappend loads [list [$iterm getInst] [$iterm getMTerm] $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $xy
+        set driver_master port
+      }
+    }
+    if {$driver eq ""} continue
+    if {[string match *conb* $driver_master]} {
+      if {[llength $loads] > 1} {
+        tie_split $net
+      }
+      continue
+    }
+    set far {}
+    foreach load $loads {
+      lassign $load inst mterm x y
+      if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > [dbu 80.0]} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} {
+      puts "[$net getName]: over its slew limit as extracted, its loads within 80 um, left to repair_design"
+      continue
+    }
+    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]) / 2}]
+    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]) / 2}]
+    set cell sky130_fd_sc_hd__buf_4
+    if {$kind eq "clock"} {
+      set cell [expr {[string match *clkbuf_* $driver_master] ? $driver_master : "sky130_fd_sc_hd__clkbuf_8"}]
+    }
+    set pins {}
+    foreach load $far {
+      set pin [get_pins -quiet "[[lindex $load 0] getName]/[[lindex $load 1] getName]"]
+      if {$pin eq ""} {
+        error "no timing pin for [[lindex $load 0] getName]/[[lindex $load 1] getName]"
+      }
+      lappend pins $pin
+    }
+    incr index
+    puts "[$net getName]: $kind net over its slew limit as extracted, [llength $far] of [llength $loads] loads over 80 um away buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um ($cell)"
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
+  }
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
@@ -447,6 +595,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $nets_with_new_wires {
+  dict set changed $name $net
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -486,5 +637,10 @@ for {set attempt 1} {1} {incr attempt} {
   puts $file [join $access \n]
   close $file
 }
-exec env XCOR_ECO_STEP=finish openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr
+# Antennas wait for a pass with nothing else to repair, or for the last repairing pass.
+if {$pass == $::env(XCOR_ECO_PASSES)} {
+  finish $eco/6_eco_route.odb
+} else {
+  file copy -force $eco/6_eco_route.odb $::env(XCOR_ECO_OUTPUT)
+}
 verdict repaired
