@@ -33,11 +33,13 @@ all: place
 
 # content stamps
 # A stamp holds the sha256 of its inputs and is rewritten only when that changes, so a stage
-# reruns when an input's content changes and never because a file was merely touched.
+# reruns when an input's content changes and never because a file was merely touched. The shared
+# stamps (SRAM views, synthesis, scan) are visited by both revisions' makes in make signoff, so
+# each make writes its own temporary file.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
 endef
 
 # SRAM run-time views
@@ -206,6 +208,12 @@ check-lef-pins-bad: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
 	XCOR_STRIP=$(CUT_STRIP_UM) scripts/expect_failure.sh lef_pins_bad
 
 define final_checks
+# the ECO round's own verdict: clean, or its misses (flow/eco.tcl writes it and goes on)
+check-eco-$(1): $(BUILD)/$(1)/6_eco.odb
+	@verdict="$$$$(cat $(BUILD)/$(1)/eco/verdict.txt)"; echo "ECO round of $(1): $$$$verdict"; \
+		case "$$$$verdict" in clean*) ;; *) exit 1 ;; esac
+.PHONY: check-eco-$(1)
+
 check-final-$(1): $(BUILD)/$(1)/final.odb
 	scripts/scan_shift.sh $(BUILD)/$(1)/final.v $(SCAN_CHAINS) $(CHECKS)/scan_shift_$(1)
 	FOUR_STATE_WORK=$(CHECKS)/four_state_$(1) scripts/four_state.sh $(BUILD)/$(1)/final.v
