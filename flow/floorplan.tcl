@@ -275,6 +275,11 @@ if {$revision eq "base"} {
 if {$revision eq "cut"} {
   create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height + $halo}] \
     $core_x1 [expr {$bank_north_y - $halo}]]
+  # The rows under banks 2 and 3, between the core's south edge and the banks' halo, held to 70%.
+  # There the banks block met1 to met4 above, and with no screen the placer filled them to 75% of
+  # their row area (82% after routing and the ECO round, against the base's 44%); the ECO round's
+  # reroutes then detoured every net there (r37). Judged at global route in r38.
+  create_blockage -max_density 70 -region [list $middle_right $core_y0 $core_x1 [expr {$bank_south_y - $halo}]]
 }
 
 # taps
