@@ -241,6 +241,11 @@ foreach screen $screens {
 # to 2,015 in r15): that is where the west banks' port 1 address, the east banks' port 0 address
 # and the east banks' read data cross, so the rows at each mouth are held to a quarter. Its bank
 # cluster's edge rows and east side gap are held to 60%, which the placer scales to about 30%.
+# Its bank channel is held to 70% outside the mouth: unscreened, the placer filled its west part
+# to 77 to 82% of the row area, and the base's detailed route then spent iterations 20 to 43
+# (about 90 minutes) on markers in one 100 um tile there (x 1,600 to 1,700 um, tracker and read
+# data nets on met1, r33); the ECO round's reroutes detoured nets in the channel (r37). Judged at
+# global route in r39.
 if {$revision eq "base"} {
   set bank_left [expr {$bank_x0 + $bank_width}]
   set bank_right [expr {$bank_x1 + $bank_width}]
@@ -248,7 +253,7 @@ if {$revision eq "base"} {
   set mouth_x1 [expr {$bank_x1 + 40.0}]
   set bands [list \
     [list $core_y0 [expr {$bank_south_y - $halo}] 60] \
-    [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] 0] \
+    [list [expr {$bank_south_y + $bank_height + $halo}] [expr {$bank_north_y - $halo}] 70] \
     [list [expr {$bank_north_y + $bank_height + $halo}] $core_y1 60]]
   foreach band $bands {
     lassign $band y0 y1 density
