@@ -223,18 +223,29 @@ that covers it. The records named in the last column hold the figures.
      - Long nets are split at 600 um before the antenna repair, and the
        antenna repair tries a jumper to a higher layer before each diode.
        A net that still extracts over its slew limit in the ECO round gets
-       a buffer halfway between driver and loads (EL-2).
+       a buffer for its loads over 80 um from the driver, halfway to their
+       centre, and its near loads stay on the driver (EL-2). Where the rows
+       themselves are full, the reroute detours anyway: the cut's rows under
+       banks 2 and 3 hold 82% of their row area after routing (the base's
+       44%), and a screen there is judged at global route only (r38).
      - r36 (the scan hop buffered, 0 data-net misses at the next pass), r33
-       (24 nets buffered in the cut's first pass)
+       (24 nets buffered in the cut's first pass), r37 (open), r38
    * - EL-2
      - The ECO round repaired on Steiner estimates for the nets it changed
        (12 slew misses estimated in the cut, 91 at sign-off).
-     - Up to three passes, each judged on its own extraction, and the stage
-       fails unless setup, hold, data-net slew and load are clean after the
-       last. Nets that still extract over their limit get a buffer halfway
-       between driver and loads.
-     - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18
-       before it stopped)
+     - Up to three passes, each judged on its own extraction. The repair's
+       estimate is the platform's met1 RC times 1.8, from r33's rerouted
+       nets (median 1.3 to 1.5 times their estimate, 1.6 to 1.9 at the 90th
+       percentile); far loads, tie nets and clock nets get buffers or tie
+       cells of their own; antennas wait for the last pass. The passes still
+       do not converge: each pass's reroutes detour other nets in the same
+       congested rows (the cut's rows under banks 2 and 3, the base's bank
+       channel). After r30, r33 and r37 missed with three different
+       repairs, the round ends with its last finished database and its
+       verdict, which ``make signoff`` fails as a step of its own, and the
+       flow goes on to sign-off; the cause is taken to placement (r38, r39).
+     - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18,
+       20), r37 (base 75, 16, 69; cut 156, 133, 52), open
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
