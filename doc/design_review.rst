@@ -250,7 +250,8 @@ that covers it. The records named in the last column hold the figures.
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
      - r31, r32 (0 at sign-off), r33 (cut: 4 buffered, 0 at the second
-       pass's extraction)
+       pass's extraction), r37 (the cut: 0 capacitance pins at sign-off;
+       the base: 6, the worst two flop outputs in the bank channel, EL-2)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
@@ -260,7 +261,8 @@ that covers it. The records named in the last column hold the figures.
        route steps of r36 and r33 then took one attempt each, but r33's cut
        stopped in an antenna round that ran without the clearing, at
        another such pin (6624138 clears there too).
-     - r34 (cause), r36, r33 (open)
+     - r34 (cause), r36, r33, r37 (every route of both rounds, antenna
+       rounds included, in one attempt without DRT-1231)
    * - RT-2
      - Global routing went on to detailed routing with up to 1,000
        congested edges.

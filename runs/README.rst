@@ -128,6 +128,17 @@ r35  trial    clock tree (d), cut            +0.28     0.000     +0.10      -   
 r36  658b794  ECO pass 1 input, cut (r30)     -0.054    -         +0.098     -         -       358,523
 r36  658b794  ECO pass 2 input, cut           +0.048    -         +0.096     -         0       358,523
 r36  9fcb44c  ECO pass 2 input, cut           +0.067    -         +0.098     -         0       358,523
+r37  c296981  ECO pass 2 input, base          +0.256    -         -0.121     -         0       358,523
+r37  c296981  ECO pass 2 input, cut           -0.949    -         -0.111     -         0       358,523
+r37  c296981  ECO pass 3 input, base          +0.255    -         +0.019     -         0       358,523
+r37  c296981  ECO pass 3 input, cut           +0.166    -         -0.097     -         0       358,523
+r37  c296981  ECO round end, base             +0.244    -         +0.031     -         0       358,523
+r37  c296981  ECO round end, cut              +0.032    -         -0.103     -         0       358,523
+r37  d3eb14b  sign-off, base                 +0.381    0.000     +0.026     0         0       358,523
+r37  d3eb14b  sign-off, cut                  +0.341    0.000     +0.055     0         0       358,523
+r38  1fddc9f  global route, cut (85%)         -         0.000     -          0         -       358,523
+r38  9616823  global route, cut (70%)         -         0.000     -          0         -       358,523
+r39  3f7c4d3  global route, base (70%)        -         0.000     -          0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -180,6 +191,15 @@ r36 ran the ECO round's passes on r30's cut ECO database in a scratch build
 (record: r36_eco_passes.rst). Its rows are the round's own timer on each
 pass's extraction, not sign-off: 79, 43 and then 0 slew misses on data nets
 once the halfway buffers of 9fcb44c were in.
+
+r37 is the ECO round of c296981 on r33's routed databases in r33's clone,
+then ``make signoff`` of d3eb14b there (record: r37_eco_round.rst). Its ECO
+rows are the round's own extraction at each pass's input and at the
+round's end; the sign-off rows are sign-off's. r38 and r39 ran the
+floorplan to global route of branches with density screens, from r33's
+synthesis, in builds of their own; their TNS is after the global-route
+stage's repair (records: r38_cut_strip_screen.rst,
+r39_base_channel_screen.rst).
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

@@ -1,5 +1,5 @@
 Run r38: a density screen on the cut's rows under banks 2 and 3, judged at global route
-======================================================================================
+=======================================================================================
 
 r37 (see its record) found the ECO round's data-net slew misses in the cut
 concentrated in the rows between the core's south edge and the halo of

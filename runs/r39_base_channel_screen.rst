@@ -1,5 +1,5 @@
 Run r39: a density screen on the base's bank channel, judged at global route
-===========================================================================
+============================================================================
 
 r33's base spent iterations 20 to 43 of its detailed route (about 90 of its
 196 minutes) on 36 to 5 markers, and every report from iteration 10 on

@@ -10,14 +10,15 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![final placement of the base and cut revisions, r30](runs/placement_r30.png)
+![final placement of the base and cut revisions, r37](runs/placement_r37.png)
 
-*Final placement of r30, base revision above and cut revision below, drawn
-by scripts/placement_picture.py (`make placement-picture RUN=r30`) from the
+*Final placement of r37, base revision above and cut revision below, drawn
+by scripts/placement_picture.py (`make placement-picture RUN=r37`) from the
 final databases. Cells are coloured by top-level unit. The delay macros
 stand west and the banks east, with the lag array, tracker and
 sub-integration table in the middle region. The cut loses a strip of 13 rows
-(35.36 um) along its south edge.*
+(35.36 um) along its south edge; its rows under banks 2 and 3 are the full
+red band along the bottom edge (r38).*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -28,25 +29,35 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off of both levels is still r30 (`make signoff` of ce3938d over
-r29's stages, not a run begun empty;
-[runs/r30_release_eco.rst](runs/r30_release_eco.rst)). Every run and its
+latest sign-off of both levels is r37 (`make signoff` of d3eb14b over
+r33's routed databases, a resumed run, not one begun empty;
+[runs/r37_eco_round.rst](runs/r37_eco_round.rst)). Every run and its
 figures are listed in [runs/README.rst](runs/README.rst).
 
-r33 is `SIGNOFF_RECORD=1 THREADS=7 make signoff` begun from a clean clone
-of 658b794 with an empty build folder and an empty home folder
-([runs/r33_closure.rst](runs/r33_closure.rst)). Before its ECO stage
-began, the clone was moved forward to 52307bd, whose changes touch no input
-of the stages already run. Both revisions were placed, given their trees
-and globally routed with no overflow, and routed in detail with 0 router
-markers (the base in 3 h 16 min). The cut's ECO round stopped on DRT-1231
-in an antenna round of its second pass, so `make signoff` ended with the
-flow failed, without final views or sign-off. With 6624138 both ECO
-stages were started again in the same clone from the routed databases
-(outside `make signoff`). Their antenna rounds ran without DRT-1231, but
-the passes did not converge: the cut's second and third passes each found
-about 20 slew misses on data nets round bank 2 again. Both were stopped at
-landing, before a verdict.
+r37 took r33's routed databases (the stages of a `make signoff` begun
+empty at 658b794, [runs/r33_closure.rst](runs/r33_closure.rst)) through a
+new ECO round (c296981) and `make signoff`. The round's repair now uses an
+estimate calibrated on r33's extraction, buffers a net's far loads apart
+from its near ones, gives clock nets over their slew limit a buffer of
+their own and repairs antennas once, in its last pass. It took the base's
+clock-net slew misses from 29 to 0, but in neither revision did its passes
+converge: each pass's reroutes detoured other nets in rows that are full
+(the cut's rows under banks 2 and 3, at 82% of their row area against the
+base's 44%, and the base's bank channel). After r30, r33 and r37 missed
+with three different repairs, the round ends with its last finished
+database and its verdict, `make signoff` fails its own ECO step on the
+verdict, and sign-off judges the database (`xcor` SIGNOFF OPEN, every miss pending; `xcor_cut` SIGNOFF FAIL, on
+clock slew at tt, which r30 had passed; `make signoff` ended with 10 steps
+passed and 3 failed: both ECO verdicts and `xcor_cut`).
+
+The cause is taken to placement: density screens on the cut's rows under
+banks 2 and 3 (r38) and on the base's bank channel (r39), where r33's base
+spent the last 90 minutes of its detailed route on markers in one tile,
+both with 0 overflow at global route, are on main for the next run begun
+empty. A run begun empty of r37's flow would take about 7 hours (r33's
+3 h 49 min to the routed base, r37's 1 h 49 min base ECO round and about
+35 minutes of final views and sign-off), more than a session allows, so
+no views are committed from r37.
 
 Closed:
 
@@ -58,20 +69,19 @@ Closed:
   logic), and the workload's lag-product rate of 24.000 per cycle over the
   sustained window (bench run of branch bench-window);
 - global routing with no overflow and no congested edge in both revisions
-  (r23 to r33); the stage now stops on any;
-- setup and hold at sign-off on both levels in r30: base +0.351 and
-  +0.045 ns, cut +0.381 and +0.096 ns;
-- both revisions routed and through the ECO round to GDS in r30, with DRC
-  (236 rules, 0 markers), LVS, antenna (0 nets), routing (0 router
-  markers), IR drop, power, gate-level simulation, equivalence, the
-  RTL-to-netlist comparison, crossings, the frozen netlist, placement,
-  macros, the grid, constraints and exceptions passing on both levels;
-  port skew on both (0.427 and 0.415 ns at ss) and the cut's clock slew at
-  tt (141.31 ps);
-- the project's own checks in `make signoff` (r30): the kept-edge
-  comparison between the final databases (6 of 6), the floorplan check on
-  both final databases, and the scan-shift and four-state checks on both
-  final netlists with their bad inputs;
+  (r23 to r33, and the screens of r38 and r39); the stage stops on any;
+- setup and hold at sign-off on both levels in r37: base +0.381 and
+  +0.026 ns, cut +0.341 and +0.055 ns;
+- both revisions routed and through the ECO round to GDS in r37, with DRC,
+  LVS, antenna (0 nets), routing (0 router markers), IR drop, power,
+  gate-level simulation, equivalence, the RTL-to-netlist comparison,
+  crossings, the frozen netlist, placement, macros, the grid, constraints
+  and exceptions passing on both levels, and port skew on both (0.328 and
+  0.405 ns at ss);
+- the project's own checks in `make signoff` (r37): the kept-edge comparison
+  between the final databases, the LEF pin comparison with its bad case,
+  the floorplan check on both final databases, and the scan-shift and
+  four-state checks on both final netlists with their bad inputs;
 - the hand-off views of both revisions (`make views`: GDS, abstract LEF,
   Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
   byte-identical when rebuilt from the same database, and the LEF pin
@@ -81,36 +91,29 @@ Closed:
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- clock slew at tt on the base: 19 of 6,763 clock pins over 150 ps in r30,
-  the worst 493.4 ps on a lag group 1 register. Three different attempts
-  have missed it: far-sink buffers (r26, not taken, port registers 1.21 ns
-  from the mean), leaf buffers beside their sinks (r28, on main, 80 to 10
-  pins on the tree stage's estimate and 19 at sign-off), and gates beside
-  their sinks (r31, which the tree builder undid, r35). The tree-stage judge
-  of r35 puts a split of the leaves that span a macro at 2 pins, with the
-  cut's port skew at risk, and it has not been routed;
-- slew and capacitance (electrical) on both levels: 54 (base) and 91 (cut)
-  pins over the 0.75 ns slew limit at ss in r30, on 7 and 10 nets, and 3
-  SRAM read-data outputs over their capacitance limit on each. The ECO
-  round now buffers macro outputs (b06bfb9), repairs in passes on its own
-  extraction and buffers any data net that still extracts over its limit
-  halfway (r36 took r30's cut to 0 data-net misses on the round's own
-  timer). The clock nets among them (bank 3's engine net, the `clk` trunk,
-  lag group leaves) are the tree's, and only the trunk has had a fix (the
-  spine repeater, not yet through sign-off);
-- the ECO round's passes do not yet converge: in r33 the cut's second and
-  third passes each found about 20 data-net slew misses round bank 2 again,
-  some on the nets of earlier halfway buffers, and the stage fails if they
-  remain after the third pass. The DRT-1231 stop in its antenna rounds is
-  fixed (6624138), and the rounds ran without it in three passes;
-- a `make signoff` begun empty has not reached sign-off since r25. In r33
-  the base's detailed route alone took 3 h 16 min, about an hour of it in
-  iterations that held 5 to 15 markers, which the ECO round's own route
-  would clear. Capping the detailed route's iterations is the next cut in
-  run time, so that a whole run fits in a session;
+- clock slew at tt on the base: 24 of 6,763 clock pins over 150 ps in
+  r37, the worst 732.5 ps on a lag group 1 register (19 and 493.4 ps in
+  r30). Three different attempts have missed it: far-sink buffers (r26),
+  leaf buffers beside their sinks (r28) and gates beside their sinks (r31,
+  which the tree builder undid, r35);
+- clock slew at tt on the cut: 9 pins over, the worst 162.66 ps, new in
+  r37 (r30 passed at 141.31 ps); its ECO round rerouted and buffered clock
+  nets, and the cause is not yet diagnosed;
+- slew and capacitance (electrical): base 88 slew and 6 capacitance pins,
+  cut 53 and 0, in r37 (r30: 54 and 3, 91 and 3). r30, r33 and r37 missed
+  with three different ECO repairs, since each pass's reroutes detour other
+  nets in full rows (the cut's rows under banks 2 and 3, the base's bank
+  channel). The ECO round's own verdict is a failed step of `make signoff`
+  in both revisions;
+- the density screens of r38 and r39, on main, are judged at global route
+  only: the next run begun empty routes them;
+- run time: a run begun empty of r37's flow would take about 7 hours,
+  more than a session allows. The base's detailed route spent its last
+  90 minutes in one tile of the bank channel (r39), and its ECO round took
+  1 h 49 min; the screens aim at both;
 - release 1.0 and its views: the Liberty, LEF and SDC views are committed
-  from a run's own build and then rebuilt by the release commit's own
-  `make signoff`, so a complete run has to come first (`rebuilt` stands in
+  from a complete run of main's flow and then rebuilt by the release
+  commit's own `make signoff` begun empty (`rebuilt` stands in
   `signoff/pending` until then);
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
@@ -144,10 +147,11 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.351 ns, cut +0.381 ns; routed before the ECO round: base -0.272 ns, cut -0.362 ns | r30 |
-| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.045 ns, cut +0.096 ns | r30 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r30 |
-| clock slew at tt | 150 ps | base 493.4 ps, 19 of 6,763 pins over; cut 141.31 ps, none over; port skew at ss: base 0.427 ns, cut 0.415 ns against 0.5 | r30 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.381 ns, cut +0.341 ns | r37 |
+| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.026 ns, cut +0.055 ns | r37 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r37 |
+| clock slew at tt | 150 ps | base 732.5 ps, 24 of 6,763 pins over; cut 162.66 ps, 9 over; port skew at ss: base 0.328 ns, cut 0.405 ns against 0.5 | r37 |
+| slew at ss | 0.75 ns (the SDC's) | base 88 pins over, worst 3.671 ns; cut 53 over, worst 1.632 ns | r37 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window |
@@ -159,9 +163,9 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30 |
 | signal layers | met1 to met4 | met1 to met4 | r30 |
 | global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33 |
-| DRC, LVS, antenna | clean | both revisions: 0 DRC markers (236 rules), LVS matches (0 opens, 0 shorts), 0 nets over the antenna ratio, 0 router markers | r30 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.348% (6.26 mV); cut 0.376% (6.77 mV) | r30 |
-| power, workload at tt | - | base 93.27 mW, cut 92.78 mW | r30 |
+| DRC, LVS, antenna | clean | both revisions: DRC, LVS, antenna (0 nets) and routing (0 router markers) pass | r37 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.349% (6.29 mV); cut 0.377% | r37 |
+| power, workload at tt | - | base 93.58 mW, cut 93.14 mW | r37 |
 | cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,205 placed in the final base with taps, diodes, tree and repair | r30 |
 
 ## Building and testing
