@@ -23,6 +23,9 @@ set corner_rules {slow max fast min}
 # with three different repairs. So an unclean round no longer stops the flow: make signoff fails
 # its own ECO step on the verdict (check-eco), sign-off judges the database, and the hand-off
 # goes on from it as the requirements allow, with the misses listed.
+# Part of that non-convergence was the legalizer's: it took resized cells in full rows up to 212 um
+# from their places, and freed 12,301 cells of the cut for two wire buffers without a site (see
+# the placement below, which now holds both to their neighbourhood).
 set passes 3
 if {![info exists ::env(XCOR_ECO_STEP)] && ![info exists ::env(XCOR_CORNER)]} {
   set input $work/6_route.odb
@@ -499,8 +502,12 @@ foreach {kind nets} [list data $data_nets clock $clock_nets] {
         lappend far $load
       }
     }
+    # Loads within 80 um and a net over its limit as extracted: its route detours (the cut's bank 2
+    # nets of r37, 12 and 30 of them left over their limit after the repair of its second and third
+    # passes). repair_design sizes its driver, and the net loses its wires and is routed again.
     if {[llength $far] == 0} {
-      puts "[$net getName]: over its slew limit as extracted, its loads within 80 um, left to repair_design"
+      dict set nets_with_new_wires [$net getName] $net
+      puts "[$net getName]: over its slew limit as extracted, its loads within 80 um, left to repair_design and routed again"
       continue
     }
     set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]) / 2}]
@@ -523,34 +530,35 @@ foreach {kind nets} [list data $data_nets clock $clock_nets] {
       -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-puts -nonewline "after repair, on extracted and estimated parasitics: "
-misses
+proc repair {} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+  puts -nonewline "after repair, on extracted and estimated parasitics: "
+  misses
+}
+repair
 
 # placement of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # With every other cell locked, the legalizer found no room for four resized flops of the cut in
-# the release run r29 (DPL-0036). The cells within 20 um of a new or resized cell are then freed,
-# and after that all of them; cells that move lose their nets' wires below, like the new ones.
-proc free_near {locked reach} {
+# the release run r29 (DPL-0036). The cells within 20 um of each cell that it could not place are
+# then freed, and after that all of them; cells that move lose their nets' wires below, like the
+# new ones. In r37 this fallback freed the cells within 20 um of every changed cell, 12,301 in the
+# cut's first pass for two wire buffers that had found no site, and 259 nets were rerouted.
+proc free_near {names reach} {
+  set block [ord::get_db_block]
   set bins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "the legalizer names $name, which is not in the design"
+    }
     lassign [$inst getLocation] x y
     dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
   }
   set freed 0
-  foreach inst $locked {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
     lassign [$inst getLocation] x y
     set bin_x [expr {$x / $reach}]
     set bin_y [expr {$y / $reach}]
@@ -567,18 +575,93 @@ proc free_near {locked reach} {
   }
   return $freed
 }
-if {[catch {detailed_placement} message]} {
-  puts "ECO placement: $message; cells within 20 um of the changed ones are freed: [free_near $locked [dbu 20.0]]"
-  if {[catch {detailed_placement} message]} {
-    puts "ECO placement: $message; every cell is freed"
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+# The legalizer names each cell that it could not place (DPL-0035) before it stops.
+proc place_cells {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set said [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set names [lmap {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $said] {set name}]
+  if {[llength $names] == 0} {
+    error "the ECO's legalization failed without naming a cell: $message"
+  }
+  puts "ECO placement: $message, [llength $names] cells without a site: [join $names {, }]"
+  return $names
+}
+proc legalize {} {
+  global before
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    detailed_placement
+  }
+  set names [place_cells]
+  if {[llength $names]} {
+    puts "ECO placement: cells within 20 um of those freed: [free_near $names [dbu 20.0]]"
+    if {[llength [place_cells]]} {
+      puts "ECO placement: every cell is freed"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      detailed_placement
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# resized cells that found no room near their place
+# In r37 the legalizer took resized cells in full rows up to 212 um from where they stood: in the
+# base's bank channel six of lag group 1's and 3's sum_i and product_i flops (sdfxtp_1 to _2, 96 to
+# 212 um), in the cut bank 2's gates (30 to 121 um). Their nets then ran that far: the clock leaf
+# of lag group 1's cell 5 reached 0.733 ns of slew at tt on sum_i[8] after its flops had moved, and
+# the next pass found new slew misses on the moved cells' nets, so the passes did not converge.
+# A resized cell that lands over 20 um from its place now goes back to its old master and its old
+# place, where it fitted, is held from resizing, and the repair runs again, which then buffers its
+# nets instead. Up to three legalizations a pass; the last one stands as it is.
+set reach [dbu 20.0]
+set held {}
+for {set attempt 1} {1} {incr attempt} {
+  legalize
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+      lappend far $inst
+      puts [format "ECO placement: %s resized from %s to %s landed %.1f um away" $name $master \
+        [[$inst getMaster] getName] [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]]
+    }
+  }
+  if {[llength $far] == 0} break
+  if {$attempt == 3} {
+    puts "ECO placement: [llength $far] resized cells stay over 20 um from their places after $attempt legalizations"
+    break
+  }
+  foreach inst $far {
+    lassign [dict get $before [$inst getName]] master location
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation {*}$location
+    lappend held $inst
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts "ECO placement: [llength $far] resized cells back to their masters and places, held; repair again"
+  repair
+}
+foreach inst $held {
+  unset_dont_touch [get_cells [$inst getName]]
 }
 
 # wires of changed nets
