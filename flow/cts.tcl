@@ -146,6 +146,85 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock buffers moved to their sinks: $moved"
 
+# registers on branch nets
+# The builder hangs a few registers on a net that also drives clock buffers, and such a net's slew
+# is a branch's, sized for buffer inputs: on r40's tree-stage databases judged with the calibrated
+# clock RC, the base's u_bank_1/done sat 860 um from its level-5 driver (324.8 ps at tt), lag group
+# 3's current_info[0] 145 um off its branch (276.6 ps), and the cut's lag group 0 a[5] on a branch
+# with twelve leaf buffers (173.4 ps); each was the worst or alone over 150 ps once the SRAM twins
+# below were in. Each such register moves to the leaf below that branch whose buffer stands
+# nearest it, one buffer later than before. Where no such leaf stands within 150 um, the register
+# gets a leaf buffer of its own beside it on that branch: u_bank_1/done's nearest leaf of any
+# ungated tree stood 488 um away, and hung there it still had 297.3 ps.
+proc is_leaf_buffer {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_buffer [$iterm getInst]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+set lifted 0
+set own_leaves 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set leaves {}
+  set branch 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[is_clock_buffer $sink]} {
+      set branch 1
+      if {[is_leaf_buffer $sink]} {
+        lappend leaves $sink
+      }
+    } elseif {[is_flop $sink] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branch || [llength $registers] == 0} continue
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set nearest 1e30
+    foreach leaf $leaves {
+      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $leaf
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if {$nearest <= [dbu 150.0]} {
+      set leaf_net [[$best findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr lifted
+      puts [format "register %s: from branch %s to leaf %s, %.1f um from its buffer" $name \
+        [$net getName] [$leaf_net getName] [microns $nearest]]
+    } else {
+      insert_buffer -net [$net getName] -load_pins [get_pins -of_objects [get_cells $name] -filter "name==[[$iterm getMTerm] getName]"] \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_own_$own_leaves -net_name clknet_own_$own_leaves
+      incr own_leaves
+      puts [format "register %s: from branch %s to a leaf buffer of its own, its nearest leaf %.1f um away" $name \
+        [$net getName] [microns $nearest]]
+    }
+  }
+}
+puts "registers moved from branch nets to leaves: $lifted, to leaf buffers of their own: $own_leaves"
+
 # clock roots
 # The clock pins sit on the core's edge and the tree's root lands near its middle, so the port's
 # own driver would carry the trunk (1.5 ns of slew at the slow corner). A strong buffer next to each
@@ -206,12 +285,44 @@ foreach clock {clk ring_clk} {
 }
 
 # SRAM clock pins onto the register tree
+# Each SRAM clock pin gets a clock buffer of its own, a twin of its nearest flop's leaf buffer: same
+# master, same input net, placed beside it, so that the pin keeps the leaf's tree level while the
+# wire to the macro's pin no longer loads the leaf. Hung on the leaf itself (r37), that wire ran up
+# to 530 um from the registers, and in the cut the ECO round's antenna diodes on it (16 on
+# clknet_leaf_19_clk_regs) took the nine registers on the two leaves of the delay macros from
+# under 150 ps to 162.66 ps of clock slew at tt. A leaf driven by anything other than a clock
+# buffer takes the pin itself, as before.
+set twins 0
 foreach pair $sram_pins {
   lassign $pair iterm flop
   set leaf [[$flop findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] with [$flop getName]"
+  set driver ""
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![is_clock_buffer $driver]} {
+    $iterm connect $leaf
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] with [$flop getName]"
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set name clkbuf_sram_$twins
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block clknet_sram_$twins]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm X] connect $net
+  $iterm connect $net
+  lassign [$driver getLocation] x y
+  $twin setOrient [$driver getOrient]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  incr twins
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName], the leaf of [$flop getName]"
 }
+puts "SRAM clock pins on a leaf buffer's twin: $twins of [llength $sram_pins]"
 
 # port budgets after the tree
 # The SDC measures the mean clock arrival at the registers once the tree is built, and the input
