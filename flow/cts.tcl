@@ -151,7 +151,7 @@ puts "leaf clock buffers moved to their sinks: $moved"
 # is a branch's, sized for buffer inputs: on r40's tree-stage databases judged with the calibrated
 # clock RC, the base's u_bank_1/done sat 860 um from its level-5 driver (324.8 ps at tt), lag group
 # 3's current_info[0] 145 um off its branch (276.6 ps), and the cut's lag group 0 a[5] on a branch
-# with twelve leaf buffers (173.4 ps); each was the worst or alone over 150 ps once the SRAM twins
+# with eleven leaf buffers (173.4 ps); each was the worst or alone over 150 ps once the SRAM twins
 # below were in. Each such register moves to the leaf below that branch whose buffer stands
 # nearest it, one buffer later than before. Where no such leaf stands within 150 um, the register
 # gets a leaf buffer of its own beside it on that branch: u_bank_1/done's nearest leaf of any

@@ -343,8 +343,10 @@ if {!$unclean && $clock_misses == 0} {
 # legalized and only their nets lose their wires. Pin swaps and buffer removal are left out, since
 # they change nets without changing any cell.
 set before {}
+set before_orient {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_orient [$inst getName] [$inst getOrient]
 }
 remove_fillers
 global_route -start_incremental
@@ -446,6 +448,13 @@ proc tie_split {net} {
   }
   set master [[$driver getInst] getMaster]
   set port [[$driver getMTerm] getName]
+  # the load nearest the tie cell stays on it
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads [lsort -real -index 0 [lmap load $loads {
+    lassign [$load getAvgXY] found x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load
+  }]]
+  set loads [lmap pair $loads {lindex $pair 1}]
   set index 0
   foreach load [lrange $loads 1 end] {
     incr index
@@ -463,6 +472,33 @@ proc tie_split {net} {
   puts "ECO: tie net [$net getName] split, [llength [lrange $loads 1 end]] tie cells added"
 }
 set ::eco_tie_count 0
+# Tie nets with a load over 80 um from their tie cell are split in every repairing pass, over their
+# limits or not: r40's base ended with u_delay_buffer/_327_ (one conb_1 for four SRAM write-enable
+# pins) at 1.435 ns at ss, after the last pass's antenna rounds had hung diodes on it, as r33's had,
+# while no pass before had found it over its limit.
+foreach net [$block getNets] {
+  set driver ""
+  set spread 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match *conb* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+    incr loads
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 80.0]} {
+      set spread 1
+    }
+  }
+  if {$spread && $loads > 1} {
+    tie_split $net
+  }
+}
 set index 0
 foreach {kind nets} [list data $data_nets clock $clock_nets] {
   foreach name [dict keys $nets] {
@@ -620,16 +656,40 @@ proc legalize {} {
 
 # resized cells that found no room near their place
 # In r37 the legalizer took resized cells in full rows up to 212 um from where they stood: in the
-# base's bank channel six of lag group 1's and 3's sum_i and product_i flops (sdfxtp_1 to _2, 96 to
+# base's bank channel seven of lag group 1's and 3's sum_i and product_i flops (sdfxtp_1 to _2, 96 to
 # 212 um), in the cut bank 2's gates (30 to 121 um). Their nets then ran that far: the clock leaf
 # of lag group 1's cell 5 reached 0.733 ns of slew at tt on sum_i[8] after its flops had moved, and
 # the next pass found new slew misses on the moved cells' nets, so the passes did not converge.
 # A resized cell that lands over 20 um from its place now goes back to its old master and its old
-# place, where it fitted, is held from resizing, and the repair runs again, which then buffers its
-# nets instead. Up to three legalizations a pass; the last one stands as it is.
+# place, where it fitted, and the repair runs again; a cell so held that the repair resizes again
+# is put back before the next legalization. Up to three legalizations a pass; the last one stands
+# as it is. The held cells were first marked dont_touch, and r40's cut stopped in its second pass:
+# repair_design then tried to buffer a net with a held load and failed (RSZ-3006 after ODB-1211).
 set reach [dbu 20.0]
 set held {}
+# The orientation goes back too: the legalizer flips a cell to its new row's, and r40's base put
+# five held cells back on their old rows flipped, with their rails on the wrong side (twelve
+# supply pins cut off and a VDD to VSS short at sign-off).
+proc restore {inst} {
+  global before before_orient
+  lassign [dict get $before [$inst getName]] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  $inst setOrient [dict get $before_orient [$inst getName]]
+  $inst setLocation {*}$location
+}
 for {set attempt 1} {1} {incr attempt} {
+  set again 0
+  foreach inst $held {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+      restore $inst
+      incr again
+    }
+  }
+  if {$again} {
+    puts "ECO placement: $again held cells resized again by the repair, put back"
+  }
   legalize
   set far {}
   foreach inst [$block getInsts] {
@@ -651,17 +711,11 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   foreach inst $far {
-    lassign [dict get $before [$inst getName]] master location
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation {*}$location
+    restore $inst
     lappend held $inst
-    set_dont_touch [get_cells [$inst getName]]
   }
   puts "ECO placement: [llength $far] resized cells back to their masters and places, held; repair again"
   repair
-}
-foreach inst $held {
-  unset_dont_touch [get_cells [$inst getName]]
 }
 
 # wires of changed nets
