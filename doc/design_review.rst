@@ -186,8 +186,18 @@ that covers it. The records named in the last column hold the figures.
        r31's changes at sign-off came from routing, not from the move. A
        split of leaf nets whose sinks span over 250 um took the judged
        clock pins over 150 ps at tt from 26 to 2 (base), but moved the cut's
-       judged port skew to 0.617 ns, so it is not on main.
-     - r31, r35 (judged at the tree stage)
+       judged port skew to 0.617 ns, so it is not on main. Two other causes
+       of clock pins over 150 ps were found on r37 and r40 and fixed in the
+       tree stage (fd7f2f5): registers that share a leaf with an SRAM clock
+       pin, whose wire ran up to 533 um to the macro and took the ECO
+       round's antenna diodes (all nine of the cut's misses in r37), and
+       registers that the builder leaves on branch nets (the base's
+       ``u_bank_1/done``, 860 um from its driver). Each SRAM clock pin now
+       has a twin of its leaf buffer, and each such register a leaf below
+       its branch or one of its own.
+     - r31, r35 (judged at the tree stage), r40 (base at sign-off: 2 pins,
+       449.92 ps on ``u_bank_1/done``), r41 (judged at the tree stage:
+       clock pins over 150 ps at tt, base 16 to 0, cut 6 to 0)
    * - CL-2
      - The ``clk`` trunk from the west pin to the macro tree's root was one
        1.7 mm net with 8 antenna diodes and 0.94 ns of slew at ss.
@@ -244,14 +254,29 @@ that covers it. The records named in the last column hold the figures.
        repairs, the round ends with its last finished database and its
        verdict, which ``make signoff`` fails as a step of its own, and the
        flow goes on to sign-off; the cause is taken to placement (r38, r39).
+       A further cause lay in the round's own legalizer: it took resized
+       cells in full rows 30 to 212 um from their places, and its fallback
+       freed 12,301 of the cut's cells for two wire buffers. A resized cell
+       that lands over 20 um away now goes back to its master and place and
+       the repair runs again; the fallback frees only the named cells'
+       neighbours (926be18). In r40 the base's passes went 19, 0, 0 and
+       3 data-net pins, the last three on a tie net that the last antenna
+       rounds had loaded; the round put five held cells back flipped and
+       stopped the cut on a held cell's dont_touch (RSZ-3006). 7016421
+       restores the orientation and drops the dont_touch. Its split of
+       spread tie nets inside the round stopped the round (EST-0104) and
+       was taken out; such nets are to be split before routing.
      - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18,
-       20), r37 (base 75, 16, 69; cut 156, 133, 52), open
+       20), r37 (base 75, 16, 69; cut 156, 133, 52), r42 (legalization on
+       r37's pass inputs), r40 (base 19, 0, 0, 3; cut 156, 49, stopped),
+       open
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
      - r31, r32 (0 at sign-off), r33 (cut: 4 buffered, 0 at the second
        pass's extraction), r37 (the cut: 0 capacitance pins at sign-off;
-       the base: 6, the worst two flop outputs in the bank channel, EL-2)
+       the base: 6, the worst two flop outputs in the bank channel, EL-2),
+       r40 (the base: 0 capacitance pins at sign-off)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
@@ -262,10 +287,11 @@ that covers it. The records named in the last column hold the figures.
        stopped in an antenna round that ran without the clearing, at
        another such pin (6624138 clears there too).
      - r34 (cause), r36, r33, r37 (every route of both rounds, antenna
-       rounds included, in one attempt without DRT-1231)
+       rounds included, in one attempt without DRT-1231), r40 (the same in
+       the base's round and the cut's first pass)
    * - RT-2
      - Global routing went on to detailed routing with up to 1,000
        congested edges.
      - The stage stops on any overflow or congested edge, before and after
        its repair.
-     - r33 (0 and 0)
+     - r33 (0 and 0), r40 (0 and 0 in both revisions)

@@ -472,33 +472,13 @@ proc tie_split {net} {
   puts "ECO: tie net [$net getName] split, [llength [lrange $loads 1 end]] tie cells added"
 }
 set ::eco_tie_count 0
-# Tie nets with a load over 80 um from their tie cell are split in every repairing pass, over their
-# limits or not: r40's base ended with u_delay_buffer/_327_ (one conb_1 for four SRAM write-enable
-# pins) at 1.435 ns at ss, after the last pass's antenna rounds had hung diodes on it, as r33's had,
-# while no pass before had found it over its limit.
-foreach net [$block getNets] {
-  set driver ""
-  set spread 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match *conb* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
-    incr loads
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 80.0]} {
-      set spread 1
-    }
-  }
-  if {$spread && $loads > 1} {
-    tie_split $net
-  }
-}
+# A tie net is split only when the pass finds it over its limits (below). r40's base ended with
+# u_delay_buffer/_327_ (one conb_1 for four SRAM write-enable pins, with 121 antenna diodes from the
+# routing stage) at 1.435 ns at ss, after the last pass's antenna rounds; no pass before had found
+# it over its limit. Splitting every spread tie net at the start of each repairing pass (7016421)
+# stopped the next buffer insertion on r40's cut with EST-0104 (inconsistent parasitics): the split
+# net keeps its extracted parasitics for pins it no longer has. Such nets are to be split before
+# routing, where they have neither.
 set index 0
 foreach {kind nets} [list data $data_nets clock $clock_nets] {
   foreach name [dict keys $nets] {

@@ -139,6 +139,19 @@ r37  d3eb14b  sign-off, cut                  +0.341    0.000     +0.055     0   
 r38  1fddc9f  global route, cut (85%)         -         0.000     -          0         -       358,523
 r38  9616823  global route, cut (70%)         -         0.000     -          0         -       358,523
 r39  3f7c4d3  global route, base (70%)        -         0.000     -          0         -       358,523
+r40  a62c5cf  global route, base             -         0.000     -          0         -       358,523
+r40  a62c5cf  global route, cut              -         0.000     -          0         -       358,523
+r40  a62c5cf  detailed route, base           -         -         -          0         0       358,523
+r40  a62c5cf  detailed route, cut            -         -         -          0         0       358,523
+r40  926be18  ECO pass 1 input, base         -0.197    -         +0.058     -         0       358,523
+r40  926be18  ECO pass 1 input, cut          -0.171    -         +0.028     -         0       358,523
+r40  926be18  ECO pass 2 input, base         +0.218    -         +0.045     -         0       358,523
+r40  926be18  ECO pass 2 input, cut          +0.051    -         -0.066     -         0       358,523
+r40  926be18  ECO pass 3 input, base         +0.206    -         -0.046     -         0       358,523
+r40  926be18  ECO round end, base            +0.159    -         +0.061     -         0       358,523
+r40  926be18  sign-off, base                 +0.163    0.000     +0.062     0         0       358,523
+r41  trial    clock tree (judge), base       -         0.000     -          0         -       358,523
+r41  trial    clock tree (judge), cut        -         0.000     -          0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -200,6 +213,16 @@ floorplan to global route of branches with density screens, from r33's
 synthesis, in builds of their own; their TNS is after the global-route
 stage's repair (records: r38_cut_strip_screen.rst,
 r39_base_channel_screen.rst).
+
+r40 is ``make signoff`` begun empty of a62c5cf, whose clone was moved to
+926be18 (a change to the ECO round alone) before either ECO stage began;
+it is not a run of one commit and no release figure (record:
+r40_screens_eco.rst). Its ECO rows are the round's own extraction; the
+cut's round stopped in its second pass, so the cut has no sign-off row.
+r41's rows are the tree stage of fd7f2f5 on copies of r40's placed
+databases, judged by ``scripts/clock_judge.tcl`` on a fresh global route;
+r42 ran the pass session's placement on r37's pass inputs and has no row
+(record of both: r41_r42_tree_and_eco_placement.rst).
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

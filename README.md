@@ -29,35 +29,31 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off of both levels is r37 (`make signoff` of d3eb14b over
-r33's routed databases, a resumed run, not one begun empty;
-[runs/r37_eco_round.rst](runs/r37_eco_round.rst)). Every run and its
-figures are listed in [runs/README.rst](runs/README.rst).
+latest sign-off of the base is r40 and of the cut r37; neither is a run of
+one commit begun empty. Every run and its figures are listed in
+[runs/README.rst](runs/README.rst).
 
-r37 took r33's routed databases (the stages of a `make signoff` begun
-empty at 658b794, [runs/r33_closure.rst](runs/r33_closure.rst)) through a
-new ECO round (c296981) and `make signoff`. The round's repair now uses an
-estimate calibrated on r33's extraction, buffers a net's far loads apart
-from its near ones, gives clock nets over their slew limit a buffer of
-their own and repairs antennas once, in its last pass. It took the base's
-clock-net slew misses from 29 to 0, but in neither revision did its passes
-converge: each pass's reroutes detoured other nets in rows that are full
-(the cut's rows under banks 2 and 3, at 82% of their row area against the
-base's 44%, and the base's bank channel). After r30, r33 and r37 missed
-with three different repairs, the round ends with its last finished
-database and its verdict, `make signoff` fails its own ECO step on the
-verdict, and sign-off judges the database (`xcor` SIGNOFF OPEN, every miss pending; `xcor_cut` SIGNOFF FAIL, on
-clock slew at tt, which r30 had passed; `make signoff` ended with 10 steps
-passed and 3 failed: both ECO verdicts and `xcor_cut`).
+r40 ([runs/r40_screens_eco.rst](runs/r40_screens_eco.rst)) is
+`make signoff` begun empty of a62c5cf, with the density screens of r38 and
+r39, whose clone was moved to 926be18 (a new ECO legalization) before its
+ECO stages. The screens shortened the base's detailed route from r33's
+3 h 16 min to 2 h 00 min (no tail in the bank channel) and took the routed
+base's data-net slew pins from 75 to 19; the base's ECO passes then went
+19, 0, 0 and 3. The base's sign-off (`xcor` SIGNOFF FAIL) failed grid,
+routing, DRC, LVS and IR on five cells that the round had put back on
+their rows flipped, and antenna on one net; clocks (2 pins, 449.92 ps) and
+electrical (3 pins, all on one tie net) stay open. The cut's round stopped
+in its second pass (RSZ-3006), so the cut has no final database in r40.
+7016421 fixes two of the round's defects (the orientation of the cells it
+puts back, and the hold that stopped the cut), judged on r40's pass inputs
+at placement only (r42); the tie net is still open.
 
-The cause is taken to placement: density screens on the cut's rows under
-banks 2 and 3 (r38) and on the base's bank channel (r39), where r33's base
-spent the last 90 minutes of its detailed route on markers in one tile,
-both with 0 overflow at global route, are on main for the next run begun
-empty. A run begun empty of r37's flow would take about 7 hours (r33's
-3 h 49 min to the routed base, r37's 1 h 49 min base ECO round and about
-35 minutes of final views and sign-off), more than a session allows, so
-no views are committed from r37.
+Two causes of clock pins over 150 ps at tt were found on r37 and r40 and
+fixed in the tree stage (fd7f2f5, r41): registers that share a leaf with
+an SRAM clock pin (all nine of the cut's misses in r37), and registers that
+the tree builder leaves on branch nets (the base's `u_bank_1/done`, r40's
+worst). At the tree stage the judge then counts 0 pins over 150 ps in
+both revisions (16 and 6 before); routing has not yet confirmed it.
 
 Closed:
 
@@ -69,48 +65,48 @@ Closed:
   logic), and the workload's lag-product rate of 24.000 per cycle over the
   sustained window (bench run of branch bench-window);
 - global routing with no overflow and no congested edge in both revisions
-  (r23 to r33, and the screens of r38 and r39); the stage stops on any;
-- setup and hold at sign-off on both levels in r37: base +0.381 and
-  +0.026 ns, cut +0.341 and +0.055 ns;
-- both revisions routed and through the ECO round to GDS in r37, with DRC,
-  LVS, antenna (0 nets), routing (0 router markers), IR drop, power,
-  gate-level simulation, equivalence, the RTL-to-netlist comparison,
-  crossings, the frozen netlist, placement, macros, the grid, constraints
-  and exceptions passing on both levels, and port skew on both (0.328 and
-  0.405 ns at ss);
-- the project's own checks in `make signoff` (r37): the kept-edge comparison
-  between the final databases, the LEF pin comparison with its bad case,
-  the floorplan check on both final databases, and the scan-shift and
-  four-state checks on both final netlists with their bad inputs;
+  (r23 to r33, r38 to r40); the stage stops on any;
+- setup and hold at sign-off: base +0.163 and +0.062 ns (r40), cut +0.341
+  and +0.055 ns (r37); port skew 0.369 ns (base, r40) and 0.405 ns (cut,
+  r37) at ss;
+- the cut through the ECO round to GDS in r37, with DRC, LVS, antenna,
+  routing, IR drop, power, gate-level simulation, equivalence, the
+  RTL-to-netlist comparison, crossings, the frozen netlist, placement,
+  macros, the grid, constraints and exceptions passing; in r40's base, all
+  of these but grid, routing, DRC, LVS, antenna and IR;
+- the project's own checks: scan shift (9 of 9 chains), four-state and
+  the floorplan check on the base's final netlist and database, and the
+  scan-shift and four-state checks with their bad inputs (r40); the
+  kept-edge comparison and the LEF pin comparison with its bad case on
+  both final databases (r37);
 - the hand-off views of both revisions (`make views`: GDS, abstract LEF,
   Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
   byte-identical when rebuilt from the same database, and the LEF pin
   comparison (7 of 7 on r30's databases, with its bad case);
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  91f7047).
+  fd7f2f5).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- clock slew at tt on the base: 24 of 6,763 clock pins over 150 ps in
-  r37, the worst 732.5 ps on a lag group 1 register (19 and 493.4 ps in
-  r30). Three different attempts have missed it: far-sink buffers (r26),
-  leaf buffers beside their sinks (r28) and gates beside their sinks (r31,
-  which the tree builder undid, r35);
-- clock slew at tt on the cut: 9 pins over, the worst 162.66 ps, new in
-  r37 (r30 passed at 141.31 ps); its ECO round rerouted and buffered clock
-  nets, and the cause is not yet diagnosed;
-- slew and capacitance (electrical): base 88 slew and 6 capacitance pins,
-  cut 53 and 0, in r37 (r30: 54 and 3, 91 and 3). r30, r33 and r37 missed
-  with three different ECO repairs, since each pass's reroutes detour other
-  nets in full rows (the cut's rows under banks 2 and 3, the base's bank
-  channel). The ECO round's own verdict is a failed step of `make signoff`
-  in both revisions;
-- the density screens of r38 and r39, on main, are judged at global route
-  only: the next run begun empty routes them;
-- run time: a run begun empty of r37's flow would take about 7 hours,
-  more than a session allows. The base's detailed route spent its last
-  90 minutes in one tile of the bank channel (r39), and its ECO round took
-  1 h 49 min; the screens aim at both;
+- clock slew at tt on the base: 2 of 6,763 clock pins over 150 ps in r40,
+  the worst 449.92 ps on `u_bank_1/done` (24 pins and 732.5 ps in r37).
+  Three different attempts missed it (r26, r28, r31); fd7f2f5's tree stage
+  (r41) is judged at the tree stage only;
+- clock slew at tt on the cut: 9 pins over, the worst 162.66 ps (r37);
+  cause found (SRAM clock pins on register leaves), fix in fd7f2f5, not yet
+  routed;
+- slew at ss (electrical): base 3 pins on one tie net (r40), cut 53 pins
+  (r37). r30, r33 and r37 missed with three different ECO repairs; r40's
+  round converged on the base's data nets until its antenna rounds loaded
+  the tie net, and stopped in the cut. Splitting spread tie nets inside
+  the round stopped it (EST-0104); they are to be split before routing;
+- the base's grid, routing, DRC, LVS and IR failures of r40, from the
+  round's flipped cells, fixed in 7016421 but not yet rerun;
+- one antenna net in r40's base (`net8517` of lag group 1's cell 3, met3
+  side-area ratio 454.73 against 400) kept its violation through the
+  round's five antenna rounds; no fix yet;
+- run time: r40 reached the base's final database in 4 h 22 min; the cut's
+  round did not finish;
 - release 1.0 and its views: the Liberty, LEF and SDC views are committed
   from a complete run of main's flow and then rebuilt by the release
   commit's own `make signoff` begun empty (`rebuilt` stands in
@@ -147,11 +143,11 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.381 ns, cut +0.341 ns | r37 |
-| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.026 ns, cut +0.055 ns | r37 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r37 |
-| clock slew at tt | 150 ps | base 732.5 ps, 24 of 6,763 pins over; cut 162.66 ps, 9 over; port skew at ss: base 0.328 ns, cut 0.405 ns against 0.5 | r37 |
-| slew at ss | 0.75 ns (the SDC's) | base 88 pins over, worst 3.671 ns; cut 53 over, worst 1.632 ns | r37 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.163 ns (r40), cut +0.341 ns (r37) | r40, r37 |
+| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.062 ns (r40), cut +0.055 ns (r37) | r40, r37 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r37, r40 (base) |
+| clock slew at tt | 150 ps | base 449.92 ps, 2 of 6,763 pins over (r40); cut 162.66 ps, 9 over (r37); port skew at ss: base 0.369 ns (r40), cut 0.405 ns (r37) against 0.5 | r40, r37 |
+| slew at ss | 0.75 ns (the SDC's) | base 3 pins over, worst 1.435 ns, 0 capacitance pins (r40); cut 53 over, worst 1.632 ns (r37) | r40, r37 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window |
@@ -162,10 +158,10 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
 | kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30 |
 | signal layers | met1 to met4 | met1 to met4 | r30 |
-| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33 |
-| DRC, LVS, antenna | clean | both revisions: DRC, LVS, antenna (0 nets) and routing (0 router markers) pass | r37 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.349% (6.29 mV); cut 0.377% | r37 |
-| power, workload at tt | - | base 93.58 mW, cut 93.14 mW | r37 |
+| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40 |
+| DRC, LVS, antenna | clean | cut: DRC, LVS, antenna (0 nets) and routing pass (r37); base: 108 DRC markers, 2 LVS opens and 2 shorts, 1 VDD to VSS short, all at five flipped ECO cells, and 1 antenna net (r40; r37 passed) | r37, r40 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.349% (6.29 mV), not measured in r40 (grid in pieces); cut 0.377% | r37 |
+| power, workload at tt | - | base 92.50 mW (r40; 93.58 in r37), cut 93.14 mW (r37) | r40, r37 |
 | cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,205 placed in the final base with taps, diodes, tree and repair | r30 |
 
 ## Building and testing
