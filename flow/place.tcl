@@ -50,6 +50,15 @@ puts "scan flops: $scan_flops"
 # repair can size and buffer.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# tie cells beside their loads
+# Synthesis leaves one conb_1 for loads far apart: u_delay_buffer/_327_ ties the write enables of
+# four delay macros 1,467 um apart, took 121 antenna diodes at global route in r40's base and
+# ended over its slew limit at sign-off (1.435 ns at ss). Each tie load gets a tie cell of its own
+# here, before global placement places it beside its load; nets have neither wires nor diodes yet.
+foreach port {HI LO} {
+  repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/$port
+}
+
 # global placement
 # The CI run stops after this step and leaves out the timing-driven passes, which take most of
 # the stage's time and change nothing that its checks look at.
