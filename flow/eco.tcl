@@ -206,6 +206,201 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
   exit
 }
 
+# legalization of changed cells
+# With every other cell locked, the legalizer found no room for four resized flops of the cut in
+# the release run r29 (DPL-0036). The cells within 20 um of each cell that it could not place are
+# then freed, and after that all of them; cells that move lose their nets' wires below, like the
+# new ones. In r37 this fallback freed the cells within 20 um of every changed cell, 12,301 in the
+# cut's first pass for two wire buffers that had found no site, and 259 nets were rerouted.
+proc free_near {names reach} {
+  set block [ord::get_db_block]
+  set bins {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "the legalizer names $name, which is not in the design"
+    }
+    lassign [$inst getLocation] x y
+    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $reach}]
+    set bin_y [expr {$y / $reach}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} break
+    }
+  }
+  return $freed
+}
+# The legalizer names each cell that it could not place (DPL-0035) before it stops.
+proc place_cells {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set said [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set names [lmap {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $said] {set name}]
+  if {[llength $names] == 0} {
+    error "the ECO's legalization failed without naming a cell: $message"
+  }
+  puts "ECO placement: $message, [llength $names] cells without a site: [join $names {, }]"
+  return $names
+}
+# gates that diodes do not repair
+# In r40's base one net kept its violation through five diode rounds: its driver reached a nor2_1
+# pin in lag group 1's cell 3 by 257 um of met1 (side-area ratio 454.73 against 400), and each
+# round's diode joined the net by met2, which does not count towards met1's ratio. A larger drive
+# of the same gate has a larger gate area under the pin, and the ratio falls in proportion
+# (nor2_1 to nor2_2 doubles it). From the third round on, each gate still over its ratio goes to
+# the next drive of its family whose gate area on that pin is larger, if the library has one;
+# the resized cells are legalized with every other cell held, and their nets routed again. The
+# gate areas are read from the kit's cell LEF.
+proc gate_areas {} {
+  set file [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
+  set areas {}
+  set macro ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+      dict set areas $macro/$pin $area
+    }
+  }
+  close $file
+  if {[dict size $areas] == 0} {
+    error "no gate area in the kit's cell LEF"
+  }
+  return $areas
+}
+proc upsize_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  check_antennas -report_file $report
+  set file [open $report]
+  set net ""
+  set pin ""
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin -]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "antenna report $report: a violation outside a pin: $line"
+      }
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  if {[dict size $pins] == 0} {
+    error "antenna report $report names no violating pin, while check_antennas finds violations"
+  }
+  set areas [gate_areas]
+  set resized {}
+  foreach pin [dict keys $pins] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna report $report names $pin, whose instance is not in the design"
+    }
+    set term [string range $pin [expr {$cut + 1}] end]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family drive] || ![dict exists $areas $master/$term]} {
+      puts "ECO antenna: $pin ($master) has no larger drive to take"
+      continue
+    }
+    set area [dict get $areas $master/$term]
+    set bigger ""
+    foreach candidate [lsort -integer [lmap name [dict keys $areas ${family}*/$term] {
+        regsub {^.*_(\d+)/.*$} $name {\1}}]] {
+      if {$candidate > $drive && [dict get $areas $family$candidate/$term] > $area
+          && [$db findMaster $family$candidate] ne "NULL"} {
+        set bigger $family$candidate
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      puts "ECO antenna: $pin ($master) has no larger drive to take"
+      continue
+    }
+    puts [format "ECO antenna: %s over its ratio after two diode rounds, %s to %s (gate area %.4f to %.4f um2)" \
+      $pin $master $bigger $area [dict get $areas $bigger/$term]]
+    dict set resized [$inst getName] [list $inst $bigger]
+  }
+  if {[dict size $resized] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before {}
+  dict for {name entry} $resized {
+    lassign $entry inst bigger
+    $inst swapMaster [$db findMaster $bigger]
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $locked {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set names [place_cells]
+  if {[llength $names]} {
+    puts "ECO antenna: cells within 20 um of those freed: [free_near $names [dbu 20.0]]"
+    if {[llength [place_cells]]} {
+      error "the upsized antenna gates found no site"
+    }
+  }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # wires of the resized and moved cells' nets
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $resized $name]
+        && (![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO antenna: [dict size $resized] gates upsized, [dict size $changed] nets rerouted"
+  global_route -end_incremental -allow_congestion
+  return [dict size $resized]
+}
+
 # antenna rounds, fill and checks, in a session of their own
 # A diode's global reroute in the session that repaired timing marks the guides of congested nets,
 # and the detailed router then refuses to start (DRT-0352, r24). Read back from the database, as
@@ -216,9 +411,12 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   remove_fillers
   # Rerouted long nets can break the antenna rules again. In r33 three rounds left 2 to 4 nets
   # over the ratio (14, 2 and 3 after each round of the cut's first pass), so up to five are run.
+  # From the third round on, gates still over their ratio are upsized instead (see above).
   file delete -force $eco/route_drc.rpt
   for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    if {$round < 2 || ![upsize_antenna_gates $eco/antennas_round_$round.rpt]} {
+      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    }
     clear_sliver_nets
     detailed_route \
       -output_drc $eco/route_drc.rpt \
@@ -556,56 +754,6 @@ repair
 
 # placement of new and resized cells only
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# With every other cell locked, the legalizer found no room for four resized flops of the cut in
-# the release run r29 (DPL-0036). The cells within 20 um of each cell that it could not place are
-# then freed, and after that all of them; cells that move lose their nets' wires below, like the
-# new ones. In r37 this fallback freed the cells within 20 um of every changed cell, 12,301 in the
-# cut's first pass for two wire buffers that had found no site, and 259 nets were rerouted.
-proc free_near {names reach} {
-  set block [ord::get_db_block]
-  set bins {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "the legalizer names $name, which is not in the design"
-    }
-    lassign [$inst getLocation] x y
-    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
-  }
-  set freed 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $reach}]
-    set bin_y [expr {$y / $reach}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[dict exists $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
-          $inst setPlacementStatus PLACED
-          incr freed
-          break
-        }
-      }
-      if {[$inst getPlacementStatus] eq "PLACED"} break
-    }
-  }
-  return $freed
-}
-# The legalizer names each cell that it could not place (DPL-0035) before it stops.
-proc place_cells {} {
-  utl::teeStringBegin
-  set failed [catch {detailed_placement} message]
-  set said [utl::teeStringEnd]
-  if {!$failed} {
-    return {}
-  }
-  set names [lmap {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $said] {set name}]
-  if {[llength $names] == 0} {
-    error "the ECO's legalization failed without naming a cell: $message"
-  }
-  puts "ECO placement: $message, [llength $names] cells without a site: [join $names {, }]"
-  return $names
-}
 proc legalize {} {
   global before
   set block [ord::get_db_block]
