@@ -257,6 +257,39 @@ proc place_cells {} {
   puts "ECO placement: $message, [llength $names] cells without a site: [join $names {, }]"
   return $names
 }
+# Every cell's master and place, so that only the nets of new, resized and moved cells lose their
+# wires.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+proc changed_nets {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 # gates that diodes do not repair
 # In r40's base one net kept its violation through five diode rounds: its driver reached a nor2_1
 # pin in lag group 1's cell 3 by 257 um of met1 (side-area ratio 454.73 against 400), and each
@@ -354,14 +387,11 @@ proc upsize_antenna_gates {report} {
       lappend locked $inst
     }
   }
-  set before {}
+  set before [cell_places]
   dict for {name entry} $resized {
     lassign $entry inst bigger
     $inst swapMaster [$db findMaster $bigger]
     $inst setPlacementStatus PLACED
-  }
-  foreach inst $locked {
-    dict set before [$inst getName] [$inst getLocation]
   }
   set names [place_cells]
   if {[llength $names]} {
@@ -375,27 +405,8 @@ proc upsize_antenna_gates {report} {
       $inst setPlacementStatus PLACED
     }
   }
-  # wires of the resized and moved cells' nets
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $resized $name]
-        && (![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation])} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set changed [changed_nets $before]
+  destroy_wires $changed
   puts "ECO antenna: [dict size $resized] gates upsized, [dict size $changed] nets rerouted"
   global_route -end_incremental -allow_congestion
   return [dict size $resized]
@@ -847,28 +858,11 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # wires of changed nets
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
+set changed [changed_nets $before]
 dict for {name net} $nets_with_new_wires {
   dict set changed $name $net
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $changed
 puts "ECO: [dict size $changed] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco/congestion.rpt
 
