@@ -247,6 +247,106 @@ foreach clock {clk ring_clk} {
 # 0.26 ns later than the register tree on r29's placements, with 78 (base) and 40 (cut) port
 # registers then over 0.3 ns from the mean. One repeater halfway brought the register spread at
 # ss from 1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) on the same placements.
+# branch buffers between their parent and their loads
+# The builder legalises a branch buffer next to the macro that its topology point falls in, which
+# can leave it on the far side of the banks from its loads. In r43's cut clkbuf_5_29_0 stood at
+# x 1,345 um, west of bank 0, and drove the four readout leaves at the east edge (x 2,490 um) and
+# one leaf north of bank 0: one net of over 1,100 um round the banks. It extracted over its slew
+# limit at the ECO round, whose buffer halfway then made the readout's 45 port registers a buffer
+# late: 0.778 ns from the mean at ss at sign-off, against 0.5. A branch buffer whose farthest load
+# stands over 600 um from it moves halfway between its parent's output and its loads' centre, so
+# that the long path is split between two nets without another level, where that shortens the
+# longer of the two nets' reaches (the parent's farthest load, its own farthest load) by a fifth;
+# a point inside a macro goes to the macro's side where that reach is shortest, and the detailed
+# placement below legalises it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [dbu 10.0]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [$inst isFixed]} continue
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+  set loads {}
+  set branch 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_clock_buffer [$iterm getInst]]} {
+      set branch 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y]
+  }
+  if {!$branch || [llength $loads] == 0} continue
+  set parent ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent $iterm
+    }
+  }
+  if {$parent eq ""} continue
+  lassign [$output getAvgXY] found x y
+  set farthest [tcl::mathfunc::max {*}[lmap load $loads {
+    expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}}]]
+  if {$farthest <= [dbu 600.0]} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  lassign [$parent getAvgXY] found parent_x parent_y
+  set new_x [expr {round(($parent_x + $centre_x) / 2.0)}]
+  set new_y [expr {round(($parent_y + $centre_y) / 2.0)}]
+  # the longer of the two nets' reaches, before and after: the parent's farthest load and this
+  # buffer's farthest load, in Manhattan distance
+  set siblings {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found sibling_x sibling_y
+      lappend siblings [expr {abs($sibling_x - $parent_x) + abs($sibling_y - $parent_y)}]
+    }
+  }
+  set reach {}
+  foreach {at_x at_y} [list $x $y $new_x $new_y] {
+    lappend reach [tcl::mathfunc::max {*}$siblings [expr {abs($at_x - $parent_x) + abs($at_y - $parent_y)}] \
+      {*}[lmap load $loads {expr {abs([lindex $load 0] - $at_x) + abs([lindex $load 1] - $at_y)}}]]
+  }
+  lassign $reach before
+  # A point inside a macro goes to the macro's side where the longer reach is shortest, as the
+  # legalizer would otherwise put it at the nearest side, however far that is from the loads.
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$new_x <= $x0 || $new_x >= $x1 || $new_y <= $y0 || $new_y >= $y1} continue
+    set best ""
+    foreach {side_x side_y} [list $x0 $new_y $x1 $new_y $new_x $y0 $new_x $y1] {
+      set side_reach [tcl::mathfunc::max {*}$siblings [expr {abs($side_x - $parent_x) + abs($side_y - $parent_y)}] \
+        {*}[lmap load $loads {expr {abs([lindex $load 0] - $side_x) + abs([lindex $load 1] - $side_y)}}]]
+      if {$best eq "" || $side_reach < [lindex $best 2]} {
+        set best [list $side_x $side_y $side_reach]
+      }
+    }
+    lassign $best new_x new_y
+    lset reach 1 [lindex $best 2]
+  }
+  lassign $reach before after
+  if {$after > 0.8 * $before} {
+    puts [format "branch buffer %s: farthest load %.0f um away, left (the longer reach %.0f um, %.0f um if moved)" \
+      [$inst getName] [microns $farthest] [microns $before] [microns $after]]
+    continue
+  }
+  puts [format "branch buffer %s: farthest load %.0f um away, moved from %.1f %.1f to %.1f %.1f um (the longer reach %.0f to %.0f um)" \
+    [$inst getName] [microns $farthest] [microns $x] [microns $y] [microns $new_x] [microns $new_y] \
+    [microns $before] [microns $after]]
+  $inst setLocation $new_x $new_y
+  incr moved
+}
+puts "branch clock buffers moved between parent and loads: $moved"
+
 set spacing [dbu 850.0]
 foreach clock {clk ring_clk} {
   set root ""
