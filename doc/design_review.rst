@@ -197,7 +197,9 @@ that covers it. The records named in the last column hold the figures.
        its branch or one of its own.
      - r31, r35 (judged at the tree stage), r40 (base at sign-off: 2 pins,
        449.92 ps on ``u_bank_1/done``), r41 (judged at the tree stage:
-       clock pins over 150 ps at tt, base 16 to 0, cut 6 to 0)
+       clock pins over 150 ps at tt, base 16 to 0, cut 6 to 0), r43 (the
+       cut at sign-off: 0 pins over, 111.67 ps; the base not yet through
+       sign-off)
    * - CL-2
      - The ``clk`` trunk from the west pin to the macro tree's root was one
        1.7 mm net with 8 antenna diodes and 0.94 ns of slew at ss.
@@ -212,8 +214,16 @@ that covers it. The records named in the last column hold the figures.
      - The spine repeater of CL-2 brought the register spread at ss from
        1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) at the tree
        stage, with no port register over 0.3 ns from the mean there. The
-       readout net's layer is not yet held by the flow.
-     - r33 (tree stage), r35
+       readout net's layer is not yet held by the flow. In r43 the same
+       readout branch (``clkbuf_5_29_0``, left west of bank 0 with its
+       leaves at the east edge) extracted over its slew limit, the ECO
+       round buffered it, and the cut's port skew went to 0.778 ns at ss.
+       Branch buffers over 600 um from their farthest load now move
+       halfway between parent and loads at the tree stage (03b7c95), so
+       that the balance is set there and not by the round's buffers.
+     - r33 (tree stage), r35, r43 (the cut at sign-off: 0.778 ns, open),
+       r44 (03b7c95 judged at the tree stage: 0 clock nets over 0.75 ns in
+       either revision, the cut's worst port register +0.428 ns)
    * - CL-4
      - Clock ideas could only be judged on a routed database: the placement
        estimate misses macro detours, takes leaf clock nets as met1
@@ -238,8 +248,15 @@ that covers it. The records named in the last column hold the figures.
        themselves are full, the reroute detours anyway: the cut's rows under
        banks 2 and 3 hold 82% of their row area after routing (the base's
        44%), and a screen there is judged at global route only (r38).
+       Tie loads get tie cells of their own before global placement
+       (1e9cf5a), so no tie net spans the block. A gate that two diode
+       rounds leave over its antenna ratio (r40: a nor2_1 pin reached by
+       257 um of met1, each diode joined by met2) takes a larger drive of
+       its family from the third round on (6c00025).
      - r36 (the scan hop buffered, 0 data-net misses at the next pass), r33
-       (24 nets buffered in the cut's first pass), r37 (open), r38
+       (24 nets buffered in the cut's first pass), r37 (open), r38, r43
+       (the routed cut: 20 data-net slew pins, 156 in r33 and r40), the
+       upsizing on r40's final base (1 gate, 0 antenna nets after)
    * - EL-2
      - The ECO round repaired on Steiner estimates for the nets it changed
        (12 slew misses estimated in the cut, 91 at sign-off).
@@ -269,14 +286,15 @@ that covers it. The records named in the last column hold the figures.
      - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18,
        20), r37 (base 75, 16, 69; cut 156, 133, 52), r42 (legalization on
        r37's pass inputs), r40 (base 19, 0, 0, 3; cut 156, 49, stopped),
-       open
+       r43 (cut 20, 0, clean at the third pass; 0 slew pins at sign-off);
+       the base open
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
      - r31, r32 (0 at sign-off), r33 (cut: 4 buffered, 0 at the second
        pass's extraction), r37 (the cut: 0 capacitance pins at sign-off;
        the base: 6, the worst two flop outputs in the bank channel, EL-2),
-       r40 (the base: 0 capacitance pins at sign-off)
+       r40 (the base: 0 capacitance pins at sign-off), r43 (the cut: 0)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
@@ -288,10 +306,11 @@ that covers it. The records named in the last column hold the figures.
        another such pin (6624138 clears there too).
      - r34 (cause), r36, r33, r37 (every route of both rounds, antenna
        rounds included, in one attempt without DRT-1231), r40 (the same in
-       the base's round and the cut's first pass)
+       the base's round and the cut's first pass), r43 (every route of the
+       cut's round in one attempt)
    * - RT-2
      - Global routing went on to detailed routing with up to 1,000
        congested edges.
      - The stage stops on any overflow or congested edge, before and after
        its repair.
-     - r33 (0 and 0), r40 (0 and 0 in both revisions)
+     - r33 (0 and 0), r40 (0 and 0 in both revisions), r43 (the same)

@@ -152,6 +152,17 @@ r40  926be18  ECO round end, base            +0.159    -         +0.061     -   
 r40  926be18  sign-off, base                 +0.163    0.000     +0.062     0         0       358,523
 r41  trial    clock tree (judge), base       -         0.000     -          0         -       358,523
 r41  trial    clock tree (judge), cut        -         0.000     -          0         -       358,523
+r43  1e9cf5a  detailed placement, base       +1.204    0.000     -          -         -       358,523
+r43  1e9cf5a  detailed placement, cut        +0.443    0.000     -          -         -       358,523
+r43  1e9cf5a  global route, base             -         0.000     -          0         -       358,523
+r43  1e9cf5a  global route, cut              -         0.000     -          0         -       358,523
+r43  1e9cf5a  detailed route, cut            -         -         -          0         0       358,523
+r43  1e9cf5a  ECO pass 1 input, cut          -0.176    -         +0.058     -         0       358,523
+r43  1e9cf5a  ECO pass 2 input, cut          +0.106    -         +0.058     -         0       358,523
+r43  1e9cf5a  ECO round end, cut             +0.105    -         +0.056     -         0       358,523
+r43  1e9cf5a  sign-off, cut                  +0.395    0.000     +0.056     0         0       358,523
+r44  trial    clock tree (judge), base       -         0.000     -          0         -       358,523
+r44  trial    clock tree (judge), cut        -         0.000     -          0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -223,6 +234,14 @@ r41's rows are the tree stage of fd7f2f5 on copies of r40's placed
 databases, judged by ``scripts/clock_judge.tcl`` on a fresh global route;
 r42 ran the pass session's placement on r37's pass inputs and has no row
 (record of both: r41_r42_tree_and_eco_placement.rst).
+
+r43 is ``make signoff`` begun empty of 1e9cf5a, nothing in its clone
+changed during the run (record: r43_r44_cut_round_clean.rst). Its cut
+went through a clean ECO round to sign-off; its base was still in
+detailed routing at landing and has no rows past global route. The ECO
+rows are the round's own extraction, the sign-off row sign-off's. r44's
+rows are the tree stage of 03b7c95 on copies of r43's placed databases,
+judged as r41's were.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

@@ -91,7 +91,7 @@ first two:
   longer had), and the split was taken out again. Such nets are to be split
   before routing, where they have neither; that is not done yet.
 
-The last antenna net, ``net8517`` of lag group 1's cell 3 (met3 side-area
+The last antenna net, ``net8517`` of lag group 1's cell 3 (met1 side-area
 ratio 454.73 against 400), kept its violation through five rounds.
 
 Sign-off of the base

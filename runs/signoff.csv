@@ -20,16 +20,16 @@ xcor_cut,bench_cycles,13021
 xcor_cut,bench_lag_products_per_cycle,24
 xcor_cut,bench_pair_latency_cycles,6
 xcor_cut,bench_pairs_per_cycle,1
-xcor_cut,cell_area_um2,477143
+xcor_cut,cell_area_um2,474618
 xcor_cut,core_area_um2,2.62051e+06
 xcor_cut,die_area_um2,2.65747e+06
-xcor_cut,excepted_endpoints,4084
+xcor_cut,excepted_endpoints,4106
 xcor_cut,exceptions,20
-xcor_cut,hold_slack_ns,0.05488
+xcor_cut,hold_slack_ns,0.055552
 xcor_cut,max_delays_ns,13.333
 xcor_cut,period_ns,13.333
-xcor_cut,power_mw,93.1391
-xcor_cut,setup_slack_ns,0.340718
+xcor_cut,power_mw,93.0237
+xcor_cut,setup_slack_ns,0.395355
 xcor_cut,synth_cells,50840
-xcor_cut,timed_endpoints,31081
-xcor_cut,wire_length_um,2.33601e+06
+xcor_cut,timed_endpoints,31092
+xcor_cut,wire_length_um,2.31369e+06

@@ -18,7 +18,8 @@ final databases. Cells are coloured by top-level unit. The delay macros
 stand west and the banks east, with the lag array, tracker and
 sub-integration table in the middle region. The cut loses a strip of 13 rows
 (35.36 um) along its south edge; its rows under banks 2 and 3 are the full
-red band along the bottom edge (r38).*
+red band along the bottom edge (r38). r43 built only the cut's final
+database before landing, so the picture stays r37's.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -29,31 +30,34 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off of the base is r40 and of the cut r37; neither is a run of
-one commit begun empty. Every run and its figures are listed in
-[runs/README.rst](runs/README.rst).
+latest sign-off of the cut is r43 and of the base r40; r43 is a run of
+one commit (1e9cf5a) begun empty, r40 is not. Every run and its figures
+are listed in [runs/README.rst](runs/README.rst).
 
-r40 ([runs/r40_screens_eco.rst](runs/r40_screens_eco.rst)) is
-`make signoff` begun empty of a62c5cf, with the density screens of r38 and
-r39, whose clone was moved to 926be18 (a new ECO legalization) before its
-ECO stages. The screens shortened the base's detailed route from r33's
-3 h 16 min to 2 h 00 min (no tail in the bank channel) and took the routed
-base's data-net slew pins from 75 to 19; the base's ECO passes then went
-19, 0, 0 and 3. The base's sign-off (`xcor` SIGNOFF FAIL) failed grid,
-routing, DRC, LVS and IR on five cells that the round had put back on
-their rows flipped, and antenna on one net; clocks (2 pins, 449.92 ps) and
-electrical (3 pins, all on one tie net) stay open. The cut's round stopped
-in its second pass (RSZ-3006), so the cut has no final database in r40.
-7016421 fixes two of the round's defects (the orientation of the cells it
-puts back, and the hold that stopped the cut), judged on r40's pass inputs
-at placement only (r42); the tie net is still open.
+r43 ([runs/r43_r44_cut_round_clean.rst](runs/r43_r44_cut_round_clean.rst))
+is `make signoff` begun empty of 1e9cf5a, which gives every tie load a tie
+cell of its own before placement and runs the tree stage of fd7f2f5 and
+the ECO round of 7016421 from an empty build folder for the first time.
+The routed cut had 20 data-net slew pins where r33 and r40 had 156, and
+its ECO round ended clean at its third pass, the first clean round of
+either revision. `xcor_cut` then passed every check but two: clocks, on
+port skew (0.778 ns at ss against 0.5; clock slew at tt passes at
+111.67 ps), and the committed views, which do not exist yet. Its
+electrical check reports a failure only because its pending row, now
+removed, was still listed. The base's detailed route had not ended at
+landing (649 router markers at its seventeenth iteration), so r43 has no
+base sign-off.
 
-Two causes of clock pins over 150 ps at tt were found on r37 and r40 and
-fixed in the tree stage (fd7f2f5, r41): registers that share a leaf with
-an SRAM clock pin (all nine of the cut's misses in r37), and registers that
-the tree builder leaves on branch nets (the base's `u_bank_1/done`, r40's
-worst). At the tree stage the judge then counts 0 pins over 150 ps in
-both revisions (16 and 6 before); routing has not yet confirmed it.
+The cut's port skew came from one level-5 clock buffer that the tree
+builder had left west of bank 0 while its loads stood at the east edge:
+the ECO round buffered that 1,100 um net for its slew, and the readout's
+45 port registers came one buffer late. 03b7c95 moves such branch buffers
+between their parent and their loads; judged at the tree stage on r43's
+placements (r44) it leaves no clock net over 0.75 ns at ss in either
+revision (1 and 2 before) and the cut's worst port register at +0.428 ns.
+6c00025 upsizes a gate that two antenna diode rounds leave over its
+ratio, which cleared r40's one antenna net on its final database. Neither
+has been routed in a run.
 
 Closed:
 
@@ -63,50 +67,62 @@ Closed:
 - the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
   coverage (99.7% and 98.9%), mutants (30 of 30, and 18 of 20 in control
   logic), and the workload's lag-product rate of 24.000 per cycle over the
-  sustained window (bench run of branch bench-window);
+  sustained window (r43, and the bench run of branch bench-window);
 - global routing with no overflow and no congested edge in both revisions
-  (r23 to r33, r38 to r40); the stage stops on any;
-- setup and hold at sign-off: base +0.163 and +0.062 ns (r40), cut +0.341
-  and +0.055 ns (r37); port skew 0.369 ns (base, r40) and 0.405 ns (cut,
-  r37) at ss;
-- the cut through the ECO round to GDS in r37, with DRC, LVS, antenna,
-  routing, IR drop, power, gate-level simulation, equivalence, the
+  (r23 to r33, r38 to r40, r43); the stage stops on any;
+- setup and hold at sign-off: cut +0.395 and +0.056 ns (r43), base +0.163
+  and +0.062 ns (r40); port skew of the base 0.369 ns at ss (r40);
+- the cut from an empty build folder to GDS in one run of one commit
+  (r43): its ECO round clean, and electrical (0 slew and 0 capacitance
+  pins over), clock slew at tt (111.67 ps), DRC, LVS, antenna, routing,
+  IR drop (0.383%), power, gate-level simulation, equivalence, the
   RTL-to-netlist comparison, crossings, the frozen netlist, placement,
-  macros, the grid, constraints and exceptions passing; in r40's base, all
-  of these but grid, routing, DRC, LVS, antenna and IR;
-- the project's own checks: scan shift (9 of 9 chains), four-state and
-  the floorplan check on the base's final netlist and database, and the
-  scan-shift and four-state checks with their bad inputs (r40); the
-  kept-edge comparison and the LEF pin comparison with its bad case on
-  both final databases (r37);
+  macros, the grid, slack, constraints and exceptions passing; in r40's
+  base, all of these but electrical, clocks, grid, routing, DRC, LVS,
+  antenna and IR;
+- the project's own checks: the ECO step, the floorplan check on the
+  final database, and the scan-shift and four-state checks with their bad
+  inputs (cut, r43; base, r40); the kept-edge comparison and the LEF pin
+  comparison with its bad case on both final databases (r37);
 - the hand-off views of both revisions (`make views`: GDS, abstract LEF,
   Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
   byte-identical when rebuilt from the same database, and the LEF pin
   comparison (7 of 7 on r30's databases, with its bad case);
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  fd7f2f5).
+  6ebde66).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
+- port skew of the cut: 0.778 ns at ss against 0.5 in r43, 9 port
+  registers over (0.405 ns in r37). Cause: a level-5 clock buffer west of
+  bank 0 drove the readout's leaves at the east edge over 1,100 um, and
+  the ECO round's buffer on that net made the readout one buffer late.
+  03b7c95 moves such buffers at the tree stage (r44, judged only). Earlier
+  cut misses of the same limit: r25 (0.556 ns) and r31 (0.525 ns);
 - clock slew at tt on the base: 2 of 6,763 clock pins over 150 ps in r40,
   the worst 449.92 ps on `u_bank_1/done` (24 pins and 732.5 ps in r37).
   Three different attempts missed it (r26, r28, r31); fd7f2f5's tree stage
-  (r41) is judged at the tree stage only;
-- clock slew at tt on the cut: 9 pins over, the worst 162.66 ps (r37);
-  cause found (SRAM clock pins on register leaves), fix in fd7f2f5, not yet
-  routed;
-- slew at ss (electrical): base 3 pins on one tie net (r40), cut 53 pins
-  (r37). r30, r33 and r37 missed with three different ECO repairs; r40's
-  round converged on the base's data nets until its antenna rounds loaded
-  the tie net, and stopped in the cut. Splitting spread tie nets inside
-  the round stopped it (EST-0104); they are to be split before routing;
+  is in r43, whose base had not reached sign-off at landing;
+- slew at ss on the base (electrical): 3 pins on one tie net in r40; r30,
+  r33 and r37 missed with three different ECO repairs. 1e9cf5a gives each
+  tie load a tie cell of its own before placement, and with it the cut's
+  routed database had 20 data-net pins instead of 156 and its round ended
+  clean (r43); the base is not yet through sign-off with it;
 - the base's grid, routing, DRC, LVS and IR failures of r40, from the
-  round's flipped cells, fixed in 7016421 but not yet rerun;
-- one antenna net in r40's base (`net8517` of lag group 1's cell 3, met3
+  round's flipped cells, fixed in 7016421 (the cut of r43 passed all five
+  with it); the base not yet rerun;
+- one antenna net in r40's base (`net8517` of lag group 1's cell 3, met1
   side-area ratio 454.73 against 400) kept its violation through the
-  round's five antenna rounds; no fix yet;
-- run time: r40 reached the base's final database in 4 h 22 min; the cut's
-  round did not finish;
+  round's five diode rounds. 6c00025 upsizes such gates from the third
+  round on; on r40's final base it cleared the net, not yet in a run;
+- the base's detailed route in r43: 649 markers at its seventeenth
+  iteration, far slower than r40's (441 at its tenth), with its markers by
+  the north-west corner of bank 0; cause not yet found. The base's
+  sign-off thus could not come within the session, and the run of
+  record still needs both revisions within six hours;
+- a base port register over the limit at the tree stage: `u_bank_0/busy`,
+  on bank 0's gated engine tree, judged +0.585 ns at ss in r43 and
+  +0.558 ns with 03b7c95 (r44); sign-off has not measured it yet;
 - release 1.0 and its views: the Liberty, LEF and SDC views are committed
   from a complete run of main's flow and then rebuilt by the release
   commit's own `make signoff` begun empty (`rebuilt` stands in
@@ -143,11 +159,11 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.163 ns (r40), cut +0.341 ns (r37) | r40, r37 |
-| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.062 ns (r40), cut +0.055 ns (r37) | r40, r37 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r37, r40 (base) |
-| clock slew at tt | 150 ps | base 449.92 ps, 2 of 6,763 pins over (r40); cut 162.66 ps, 9 over (r37); port skew at ss: base 0.369 ns (r40), cut 0.405 ns (r37) against 0.5 | r40, r37 |
-| slew at ss | 0.75 ns (the SDC's) | base 3 pins over, worst 1.435 ns, 0 capacitance pins (r40); cut 53 over, worst 1.632 ns (r37) | r40, r37 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.163 ns (r40), cut +0.395 ns (r43) | r40, r43 |
+| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.062 ns (r40), cut +0.056 ns (r43) | r40, r43 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r43 (cut), r40 (base) |
+| clock slew at tt | 150 ps | base 449.92 ps, 2 of 6,763 pins over (r40); cut 111.67 ps, 0 over (r43); port skew at ss against 0.5: base 0.369 ns (r40), cut 0.778 ns, 9 port registers over (r43) | r40, r43 |
+| slew at ss | 0.75 ns (the SDC's) | base 3 pins over, worst 1.435 ns, 0 capacitance pins (r40); cut 0 over, worst 0.595 ns, 0 capacitance pins (r43) | r40, r43 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window |
@@ -158,10 +174,10 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
 | kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30 |
 | signal layers | met1 to met4 | met1 to met4 | r30 |
-| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40 |
-| DRC, LVS, antenna | clean | cut: DRC, LVS, antenna (0 nets) and routing pass (r37); base: 108 DRC markers, 2 LVS opens and 2 shorts, 1 VDD to VSS short, all at five flipped ECO cells, and 1 antenna net (r40; r37 passed) | r37, r40 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.349% (6.29 mV), not measured in r40 (grid in pieces); cut 0.377% | r37 |
-| power, workload at tt | - | base 92.50 mW (r40; 93.58 in r37), cut 93.14 mW (r37) | r40, r37 |
+| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40, r43 |
+| DRC, LVS, antenna | clean | cut: DRC, LVS, antenna (0 nets) and routing pass (r43); base: 108 DRC markers, 2 LVS opens and 2 shorts, 1 VDD to VSS short, all at five flipped ECO cells, and 1 antenna net (r40; r37 passed) | r43, r40 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.349% (6.29 mV, r37), not measured in r40 (grid in pieces); cut 0.383% (6.90 mV, r43) | r37, r43 |
+| power, workload at tt | - | base 92.50 mW (r40; 93.58 in r37), cut 93.02 mW (r43) | r40, r43 |
 | cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,205 placed in the final base with taps, diodes, tree and repair | r30 |
 
 ## Building and testing
