@@ -237,8 +237,8 @@ r42 ran the pass session's placement on r37's pass inputs and has no row
 
 r43 is ``make signoff`` begun empty of 1e9cf5a, nothing in its clone
 changed during the run (record: r43_r44_cut_round_clean.rst). Its cut
-went through a clean ECO round to sign-off; its base was still in
-detailed routing at landing and has no rows past global route. The ECO
+went through a clean ECO round to sign-off; the run was stopped in the
+base's detailed route, which has no rows past global route. The ECO
 rows are the round's own extraction, the sign-off row sign-off's. r44's
 rows are the tree stage of 03b7c95 on copies of r43's placed databases,
 judged as r41's were.

@@ -33,7 +33,7 @@ global route done                       10:32             10:30
 setup at detailed placement (ns)        +1.204            +0.443
 global-route overflow, congested edges  0, 0              0, 0
 global-route wire length (um)           3,161,097         3,058,521
-routed (0 router markers)               not at landing    12:39 (2 h 03)
+routed (0 router markers)               stopped 14:35     12:39 (2 h 03)
 ECO round                               -                 12:39 to 13:37
 final database                          -                 13:41
 ======================================  ================  ================
@@ -46,9 +46,22 @@ shorts and spacing, between ``u_bank_0``, ``u_subint_table`` and lag
 group 1's nets) lay at ``x`` 1,300 to 1,500 um, ``y`` 900 to 1,100 um, by
 the north-west corner of bank 0. The placed cell density there is
 within a few per cent of r40's in every 50 um bin, and no tie cell
-stands there, so the cause is not yet known.
-The base was still routing at landing; it has no ECO round, final
-database or sign-off in this record.
+stands there. On the global-route databases a window of 120 x 140 um at
+that corner (``x`` 1,340 to 1,460 um, ``y`` 950 to 1,090 um) holds 67% of
+its area in cells against r40's 63%, with 111 antenna diodes against 43
+and 291 of bank 0's cells against 224. That is where the fifteenth
+iteration's markers lay (737 of 762). r43's 111 diodes there hang on 38
+nets, up to 13 on one (lag group 1's ``net9789``, a buf_4 with 19
+loads; 10 on ``net9975``, 9 and 7 on two nets of lag group 0); r40's 43
+hang on 18 nets, at most 9 on one. Both global routes placed about as
+many diodes in all (2,221 and 2,339). Why the cells and diodes gathered
+at that corner in r43 and not in r40 is not yet known.
+
+The run was stopped at 14:35, when the base's eighteenth iteration went
+from 649 to 1,836 markers: its ECO round and sign-off could no longer
+finish within the session.
+The base has no routed database, ECO round, final database or sign-off
+in this record.
 
 The cut's ECO round
 -------------------
@@ -170,13 +183,19 @@ group 3's ``dump_clk`` leaf net): the first moved every such buffer (17
 in the base), the second had the rule for the longer reach but not the
 macro-side rule. The base's
 one port register over 0.5 ns, ``u_bank_0/busy``, is on bank 0's gated
-engine tree, which 03b7c95 does not move. r44 is not routed.
+engine tree, which 03b7c95 does not move.
+
+The global-route stage then ran on both new trees (``make grt-base`` and
+``make grt-cut`` in the same work tree): overflow 0 and 0 congested edges
+in both, TNS 0 after the stage's repair, wire length 3,159,137 um (base)
+and 3,064,310 um (cut), and 2,133 and 1,853 antenna diodes (r43: 2,221
+and 1,762). r44 is not routed in detail.
 
 What these runs do not show
 ---------------------------
 
-- r43 has no base sign-off: the base's detailed route had not ended at
-  landing. Nothing here shows the base's clocks, electrical and antenna
+- r43 has no base sign-off: the run was stopped in the base's detailed
+  route. Nothing here shows the base's clocks, electrical and antenna
   items of r40 fixed or not.
 - No views are committed: the views come from a run that reaches both
   final databases.

@@ -19,7 +19,7 @@ stand west and the banks east, with the lag array, tracker and
 sub-integration table in the middle region. The cut loses a strip of 13 rows
 (35.36 um) along its south edge; its rows under banks 2 and 3 are the full
 red band along the bottom edge (r38). r43 built only the cut's final
-database before landing, so the picture stays r37's.*
+database, so the picture stays r37's.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -44,9 +44,9 @@ either revision. `xcor_cut` then passed every check but two: clocks, on
 port skew (0.778 ns at ss against 0.5; clock slew at tt passes at
 111.67 ps), and the committed views, which do not exist yet. Its
 electrical check reports a failure only because its pending row, now
-removed, was still listed. The base's detailed route had not ended at
-landing (649 router markers at its seventeenth iteration), so r43 has no
-base sign-off.
+removed, was still listed. The base's detailed route did not converge
+(649 router markers at its seventeenth iteration, 1,836 at its
+eighteenth), and the run was stopped there, so r43 has no base sign-off.
 
 The cut's port skew came from one level-5 clock buffer that the tree
 builder had left west of bank 0 while its loads stood at the east edge:
@@ -102,7 +102,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - clock slew at tt on the base: 2 of 6,763 clock pins over 150 ps in r40,
   the worst 449.92 ps on `u_bank_1/done` (24 pins and 732.5 ps in r37).
   Three different attempts missed it (r26, r28, r31); fd7f2f5's tree stage
-  is in r43, whose base had not reached sign-off at landing;
+  is in r43, which was stopped in the base's detailed route;
 - slew at ss on the base (electrical): 3 pins on one tie net in r40; r30,
   r33 and r37 missed with three different ECO repairs. 1e9cf5a gives each
   tie load a tie cell of its own before placement, and with it the cut's
@@ -116,10 +116,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   round's five diode rounds. 6c00025 upsizes such gates from the third
   round on; on r40's final base it cleared the net, not yet in a run;
 - the base's detailed route in r43: 649 markers at its seventeenth
-  iteration, far slower than r40's (441 at its tenth), with its markers by
-  the north-west corner of bank 0; cause not yet found. The base's
-  sign-off thus could not come within the session, and the run of
-  record still needs both revisions within six hours;
+  iteration and 1,836 at its eighteenth, far slower than r40's (441 at
+  its tenth), with its markers by the north-west corner of bank 0, where
+  the global route had placed 111 antenna diodes (r40: 43); cause not yet
+  found. The run was stopped there, and the run of record still needs
+  both revisions within six hours;
 - a base port register over the limit at the tree stage: `u_bank_0/busy`,
   on bank 0's gated engine tree, judged +0.585 ns at ss in r43 and
   +0.558 ns with 03b7c95 (r44); sign-off has not measured it yet;
