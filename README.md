@@ -50,8 +50,8 @@ eighteenth), and the run was stopped there, so r43 has no base sign-off.
 
 The cut's port skew came from one level-5 clock buffer that the tree
 builder had left west of bank 0 while its loads stood at the east edge:
-the ECO round buffered that 1,100 um net for its slew, and the readout's
-45 port registers came one buffer late. 03b7c95 moves such branch buffers
+the ECO round buffered that 1,100 um net for its slew, and the 45
+registers on the readout's four leaves came one buffer late. 03b7c95 moves such branch buffers
 between their parent and their loads; judged at the tree stage on r43's
 placements (r44) it leaves no clock net over 0.75 ns at ss in either
 revision (1 and 2 before) and the cut's worst port register at +0.428 ns.
