@@ -267,6 +267,13 @@ if {$revision eq "base"} {
     create_blockage -max_density 60 -region [list [expr {$bank_right + $halo}] [expr {$y - $halo}] \
       $core_x1 [expr {$y + $bank_height + $halo}]]
   }
+  # The middle region's rows by bank 0's north-west corner, held to 55%. In r43 the placer put
+  # 67% of a 120 x 140 um window there in cells (lag group 1, bank 0's port logic and the
+  # sub-integration table), the global route hung 111 antenna diodes there (r40: 43), and 737 of
+  # the base's 762 detailed-route markers at its fifteenth iteration lay in it; the route had not
+  # converged after eighteen iterations.
+  create_blockage -max_density 55 -region [list [expr {$middle_right - 100.0}] \
+    [expr {$bank_north_y + $bank_height - 80.0}] $middle_right $core_y1]
 }
 
 # The cut's bank cluster keeps r15's single screen. Any screen on its edge rows or mouths spread lag
