@@ -163,6 +163,8 @@ r43  1e9cf5a  ECO round end, cut             +0.105    -         +0.056     -   
 r43  1e9cf5a  sign-off, cut                  +0.395    0.000     +0.056     0         0       358,523
 r44  trial    clock tree (judge), base       -         0.000     -          0         -       358,523
 r44  trial    clock tree (judge), cut        -         0.000     -          0         -       358,523
+r45  0c21aa9  detailed placement, base       +1.474    0.000     -          -         -       358,523
+r45  0c21aa9  global route, base             -         0.000     -          0         -       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -241,7 +243,10 @@ went through a clean ECO round to sign-off; the run was stopped in the
 base's detailed route, which has no rows past global route. The ECO
 rows are the round's own extraction, the sign-off row sign-off's. r44's
 rows are the tree stage of 03b7c95 on copies of r43's placed databases,
-judged as r41's were.
+judged as r41's were. r45 ran the floorplan to global route of 0c21aa9's
+base (a density screen at bank 0's north-west corner) from r43's
+synthesis in a work tree of its own; its TNS is after the stage's repair
+(record: r45_base_corner_screen.rst).
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

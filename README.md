@@ -118,9 +118,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the base's detailed route in r43: 649 markers at its seventeenth
   iteration and 1,836 at its eighteenth, far slower than r40's (441 at
   its tenth), with its markers by the north-west corner of bank 0, where
-  the global route had placed 111 antenna diodes (r40: 43); cause not yet
-  found. The run was stopped there, and the run of record still needs
-  both revisions within six hours;
+  the global route had placed 111 antenna diodes (r40: 43); why they
+  gathered there is not known. The run was stopped there, and the run of
+  record still needs both revisions within six hours. 0c21aa9 holds the
+  base's middle rows at that corner to 55%; at global route (r45) the
+  corner window then holds 38% cells and 46 diodes (67% and 111 before),
+  not yet routed in detail;
 - a base port register over the limit at the tree stage: `u_bank_0/busy`,
   on bank 0's gated engine tree, judged +0.585 ns at ss in r43 and
   +0.558 ns with 03b7c95 (r44); sign-off has not measured it yet;
