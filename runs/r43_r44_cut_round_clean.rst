@@ -33,7 +33,7 @@ global route done                       10:32             10:30
 setup at detailed placement (ns)        +1.204            +0.443
 global-route overflow, congested edges  0, 0              0, 0
 global-route wire length (um)           3,161,097         3,058,521
-routed (0 router markers)               stopped 14:35     12:39 (2 h 03)
+routed (0 router markers)               stopped 15:10     12:39 (2 h 03)
 ECO round                               -                 12:39 to 13:37
 final database                          -                 13:41
 ======================================  ================  ================
@@ -57,9 +57,12 @@ hang on 18 nets, at most 9 on one. Both global routes placed about as
 many diodes in all (2,221 and 2,339). Why the cells and diodes gathered
 at that corner in r43 and not in r40 is not yet known.
 
-The run was stopped at 14:35, when the base's eighteenth iteration went
-from 649 to 1,836 markers: its ECO round and sign-off could no longer
-finish within the session.
+The base's eighteenth iteration went from 649 to 1,836 markers at 14:35,
+when its ECO round and sign-off could no longer finish within the
+session. The stop given then ended only ``make signoff``'s outer script;
+the base's router went on until 15:10, when it was stopped with its
+nineteenth iteration unfinished. From 14:40 r45 and two CI runs shared
+the machine with it.
 The base has no routed database, ECO round, final database or sign-off
 in this record.
 
