@@ -853,7 +853,14 @@ for {set attempt 1} {1} {incr attempt} {
     restore $inst
     lappend held $inst
   }
-  puts "ECO placement: [llength $far] resized cells back to their masters and places, held; repair again"
+  # The legalization moved the other new and resized cells off the places where their nets' wires
+  # end, and the resizer builds a net's tree from its routed wire where it has one: in r46's base
+  # the third pass's second repair stopped on RSZ-0074 at u_delay_nco/_1429_ (the wire reached one
+  # of its two loads). Those nets lose their wires here instead of after the last legalization, so
+  # that the repair takes them at the placement estimate, as it takes every new net.
+  set stale [changed_nets $before]
+  destroy_wires $stale
+  puts "ECO placement: [llength $far] resized cells back to their masters and places, held; [dict size $stale] nets of moved cells lose their wires; repair again"
   repair
 }
 
