@@ -793,6 +793,27 @@ proc legalize {} {
   }
 }
 
+# The repair after a legalization
+# A net without a wire is taken from its incremental global route, which the legalization's moves
+# have left behind: in r46's base the third pass's second repair stopped on RSZ-0074 at
+# u_delay_nco/_1429_ ("found route to 1 pins, expected 2"), with the wires of the moved cells' nets
+# already taken away. On that error the changed nets are routed globally again (the incremental
+# session is closed and opened), and the repair runs once more, up to three times. A round that
+# does not meet the error runs as before.
+proc repair_again {} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {repair} message]} {
+      return
+    }
+    if {$attempt >= 3 || ![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO placement: the repair stopped on RSZ-0074 (attempt $attempt); the changed nets routed globally again"
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
+}
+
 # resized cells that found no room near their place
 # In r37 the legalizer took resized cells in full rows up to 212 um from where they stood: in the
 # base's bank channel seven of lag group 1's and 3's sum_i and product_i flops (sdfxtp_1 to _2, 96 to
@@ -854,14 +875,12 @@ for {set attempt 1} {1} {incr attempt} {
     lappend held $inst
   }
   # The legalization moved the other new and resized cells off the places where their nets' wires
-  # end, and the resizer builds a net's tree from its routed wire where it has one: in r46's base
-  # the third pass's second repair stopped on RSZ-0074 at u_delay_nco/_1429_ (the wire reached one
-  # of its two loads). Those nets lose their wires here instead of after the last legalization, so
-  # that the repair takes them at the placement estimate, as it takes every new net.
+  # end, and the resizer builds a net's tree from its routed wire where it has one. Those nets lose
+  # their wires here instead of after the last legalization.
   set stale [changed_nets $before]
   destroy_wires $stale
   puts "ECO placement: [llength $far] resized cells back to their masters and places, held; [dict size $stale] nets of moved cells lose their wires; repair again"
-  repair
+  repair_again
 }
 
 # wires of changed nets
