@@ -794,24 +794,27 @@ proc legalize {} {
 }
 
 # The repair after a legalization
-# A net without a wire is taken from its incremental global route, which the legalization's moves
-# have left behind: in r46's base the third pass's second repair stopped on RSZ-0074 at
-# u_delay_nco/_1429_ ("found route to 1 pins, expected 2"), with the wires of the moved cells' nets
-# already taken away. On that error the changed nets are routed globally again (the incremental
-# session is closed and opened), and the repair runs once more, up to three times. A round that
-# does not meet the error runs as before.
-proc repair_again {} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {repair} message]} {
-      return
-    }
-    if {$attempt >= 3 || ![string match *RSZ-0074* $message]} {
-      error $message
-    }
-    puts "ECO placement: the repair stopped on RSZ-0074 (attempt $attempt); the changed nets routed globally again"
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
+# A net without a wire is taken from its global route, and a short net's route from the routed
+# database's guides can miss a load: the resizer then stops (RSZ-0074). In r46's base the third
+# pass's second repair stopped at u_delay_nco/_1429_ (a nand2 driving two loads within 10 um,
+# "found route to 1 pins, expected 2"), a net of a cell that the legalization had moved, and
+# routing the changed nets globally again gave it the same route. On that error the nets that
+# lost their wires are set dont_touch and the repair runs once more: it can still size their cells,
+# but it buffers none of them. They are free again after it. A round that does not meet the error
+# runs as before.
+proc repair_again {stale} {
+  if {![catch {repair} message]} {
+    return
   }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "ECO placement: the repair stopped on RSZ-0074; the [dict size $stale] nets without wires are left unbuffered and the repair runs again"
+  set nets [lmap name [dict keys $stale] {get_nets -quiet $name}]
+  set nets [lsearch -all -inline -not -exact $nets {}]
+  set_dont_touch $nets
+  repair
+  unset_dont_touch $nets
 }
 
 # resized cells that found no room near their place
@@ -880,7 +883,7 @@ for {set attempt 1} {1} {incr attempt} {
   set stale [changed_nets $before]
   destroy_wires $stale
   puts "ECO placement: [llength $far] resized cells back to their masters and places, held; [dict size $stale] nets of moved cells lose their wires; repair again"
-  repair_again
+  repair_again $stale
 }
 
 # wires of changed nets
