@@ -794,27 +794,26 @@ proc legalize {} {
 }
 
 # The repair after a legalization
-# A net without a wire is taken from its global route, and a short net's route from the routed
-# database's guides can miss a load: the resizer then stops (RSZ-0074). In r46's base the third
-# pass's second repair stopped at u_delay_nco/_1429_ (a nand2 driving two loads within 10 um,
-# "found route to 1 pins, expected 2"), a net of a cell that the legalization had moved, and
-# routing the changed nets globally again gave it the same route. On that error the nets that
-# lost their wires are set dont_touch and the repair runs once more: it can still size their cells,
-# but it buffers none of them. They are free again after it. A round that does not meet the error
-# runs as before.
-proc repair_again {stale} {
+# repair_design builds every driver's net as a tree, and takes a net without a wire from its global
+# route. A short net's route from the routed database's guides can miss a load, and the resizer
+# then stops (RSZ-0074). In r46's base the third pass's second repair stopped at u_delay_nco/_1429_
+# (a nand2 driving two loads within 10 um, "found route to 1 pins, expected 2"), a net of a cell
+# that the legalization had moved; routing the changed nets globally again gave it the same route,
+# and a dont_touch on those nets did not keep repair_design from building it. On that error the
+# repair goes on with repair_timing alone, which builds a net only to buffer it for a violating
+# path; the next pass's extraction judges what is left. A round that does not meet the error runs
+# as before.
+proc repair_again {} {
   if {![catch {repair} message]} {
     return
   }
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
-  puts "ECO placement: the repair stopped on RSZ-0074; the [dict size $stale] nets without wires are left unbuffered and the repair runs again"
-  set nets [lmap name [dict keys $stale] {get_nets -quiet $name}]
-  set nets [lsearch -all -inline -not -exact $nets {}]
-  set_dont_touch $nets
-  repair
-  unset_dont_touch $nets
+  puts "ECO placement: repair_design stopped on RSZ-0074; repair_timing alone"
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+  puts -nonewline "after repair, on extracted and estimated parasitics: "
+  misses
 }
 
 # resized cells that found no room near their place
@@ -883,7 +882,7 @@ for {set attempt 1} {1} {incr attempt} {
   set stale [changed_nets $before]
   destroy_wires $stale
   puts "ECO placement: [llength $far] resized cells back to their masters and places, held; [dict size $stale] nets of moved cells lose their wires; repair again"
-  repair_again $stale
+  repair_again
 }
 
 # wires of changed nets
