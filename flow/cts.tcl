@@ -225,6 +225,42 @@ foreach inst [$block getInsts] {
 }
 puts "registers moved from branch nets to leaves: $lifted, to leaf buffers of their own: $own_leaves"
 
+# registers far from their leaf buffer
+# The builder can hang a lone register on a leaf whose other sinks stand far from it. In r46's base
+# u_bank_3/done, under bank 3 at x 1,953 um, hung on a leaf buffer at x 1,499 um whose three other
+# sinks stood at x 1,340 um: 460 um from the buffer, and 159.8 ps at tt on the tree stage's
+# database (judged with the calibrated clock RC, against 150). The leaf's sinks' centre lay within
+# 100 um of its buffer, so the leaf move above kept it. Such a register is at the far end of a
+# leaf net that a leaf buffer, sized for its whole cluster, drives through a long wire. Each
+# register over 300 um from its leaf buffer gets a buffer of the same cell beside it, driven from
+# that leaf's parent net, so that it stays at the leaf's level of the tree.
+set far_leaves 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || ![is_leaf_buffer $inst]} continue
+  set parent [[$inst findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  set net [[$inst findITerm X] getNet]
+  lassign [[$inst findITerm X] getAvgXY] found buffer_x buffer_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_flop [$iterm getInst]]} continue
+    if {[[$iterm getMTerm] getName] ni {CLK CLK_N}} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance <= [dbu 300.0]} continue
+    set name [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $parent
+    insert_buffer -net [$parent getName] \
+      -load_pins [get_pins -of_objects [get_cells $name] -filter "name==[[$iterm getMTerm] getName]"] \
+      -buffer_cell [[$inst getMaster] getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_far_$far_leaves -net_name clknet_far_$far_leaves
+    incr far_leaves
+    puts [format "register %s: %.1f um from its leaf buffer %s, to a buffer of its own on %s" $name \
+      [microns $distance] [$inst getName] [$parent getName]]
+  }
+}
+puts "registers far from their leaf buffers given buffers of their own: $far_leaves"
+
 # clock roots
 # The clock pins sit on the core's edge and the tree's root lands near its middle, so the port's
 # own driver would carry the trunk (1.5 ns of slew at the slow corner). A strong buffer next to each
