@@ -383,6 +383,139 @@ foreach inst [$block getInsts] {
 }
 puts "branch clock buffers moved between parent and loads: $moved"
 
+# branch buffers whose loads lie in two places
+# Lag group 3's dump registers in r46's base stand both in the rows under bank 3 (y 17 to 42 um)
+# and by the central channel (y 316 to 597 um), and the branch buffer clkbuf_1_1__f of its gated
+# tree drove leaves in both: its farthest load 833 um away, and moving it (above) would have
+# shortened that only to 721 um. The judge gave the net 0.843 ns of slew at ss at the tree stage,
+# and the ECO round, which buffers all of a clock net's far loads behind one buffer, left it over
+# the 0.75 ns limit after its repair. A branch buffer whose farthest load still stands over 600 um
+# away, with four loads or more, has its loads split in two by 2-means on their places. The group
+# farther from it goes to a twin (same master, same input net) at the load nearest that group's
+# centre, so that both groups keep the branch's tree level, where that shortens the largest
+# half-perimeter of the nets concerned (the parent's, with the twin, the buffer's and the twin's)
+# by a fifth. The half-perimeter stands for the net's wire, which sets its slew; the farthest load
+# alone barely changes when one of two groups leaves (833 to 739 um for clkbuf_1_1__f).
+proc reach_from {x y points} {
+  return [tcl::mathfunc::max {*}[lmap point $points {
+    expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
+}
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc centre_of {points} {
+  set n [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($n)}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($n)}]]
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || [$inst isFixed]} continue
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+  set loads {}
+  set branch 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_clock_buffer [$iterm getInst]]} {
+      set branch 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$branch || [llength $loads] < 4} continue
+  set parent ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent $iterm
+    }
+  }
+  # A twin on a net that a clock gate drives loads the gate's weak output: splitting lag group 3's
+  # clkbuf_0 of pair_clk took that gate's net to 0.909 ns at ss. Only clock buffers' nets take twins.
+  if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} continue
+  lassign [$output getAvgXY] found x y
+  set farthest [reach_from $x $y $loads]
+  if {$farthest <= [dbu 600.0]} continue
+  # 2-means, from the two loads farthest apart
+  set seeds {}
+  set apart -1
+  foreach a $loads {
+    foreach b $loads {
+      set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      if {$distance > $apart} {
+        set apart $distance
+        set seeds [list [lrange $a 0 1] [lrange $b 0 1]]
+      }
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach load $loads {
+      set nearest [expr {[reach_from {*}[lindex $seeds 0] [list $load]] <= [reach_from {*}[lindex $seeds 1] [list $load]] ? 0 : 1}]
+      lset groups $nearest [concat [lindex $groups $nearest] [list $load]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
+    set seeds [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
+  }
+  if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
+  # the buffer keeps the group whose centre is nearer it
+  set keep 0
+  if {[reach_from $x $y [list [lindex $seeds 1]]] < [reach_from $x $y [list [lindex $seeds 0]]]} {
+    set keep 1
+  }
+  set kept [lindex $groups $keep]
+  set moved_loads [lindex $groups [expr {1 - $keep}]]
+  lassign [lindex $seeds [expr {1 - $keep}]] centre_x centre_y
+  set twin_at ""
+  foreach load $moved_loads {
+    set distance [reach_from $centre_x $centre_y [list $load]]
+    if {$twin_at eq "" || $distance < [lindex $twin_at 2]} {
+      set twin_at [list [lindex $load 0] [lindex $load 1] $distance]
+    }
+  }
+  lassign $twin_at twin_x twin_y
+  lassign [$parent getAvgXY] found parent_x parent_y
+  set siblings {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found sibling_x sibling_y
+      lappend siblings [list $sibling_x $sibling_y]
+    }
+  }
+  set parent_points [concat [list [list $parent_x $parent_y]] $siblings]
+  set before [tcl::mathfunc::max [half_perimeter $parent_points] [half_perimeter [concat [list [list $x $y]] $loads]]]
+  set after [tcl::mathfunc::max [half_perimeter [concat $parent_points [list [list $twin_x $twin_y]]]] \
+    [half_perimeter [concat [list [list $x $y]] $kept]] [half_perimeter [concat [list [list $twin_x $twin_y]] $moved_loads]]]
+  if {$after > 0.8 * $before} {
+    puts [format "branch buffer %s: farthest load %.0f um away, not split (the largest half-perimeter %.0f um, %.0f um if split)" \
+      [$inst getName] [microns $farthest] [microns $before] [microns $after]]
+    continue
+  }
+  set name clkbuf_split_$split
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block clknet_split_$split]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [$input getNet]
+  [$twin findITerm X] connect $net
+  foreach load $moved_loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $twin setOrient [$inst getOrient]
+  $twin setLocation [expr {round($twin_x)}] [expr {round($twin_y)}]
+  $twin setPlacementStatus PLACED
+  incr split
+  puts [format "branch buffer %s: farthest load %.0f um away, %d of %d loads to its twin %s at %.1f %.1f um (the largest half-perimeter %.0f to %.0f um)" \
+    [$inst getName] [microns $farthest] [llength $moved_loads] [llength $loads] $name [microns $twin_x] \
+    [microns $twin_y] [microns $before] [microns $after]]
+}
+puts "branch clock buffers split in two: $split"
+
 set spacing [dbu 850.0]
 foreach clock {clk ring_clk} {
   set root ""
