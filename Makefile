@@ -198,6 +198,17 @@ placement-picture: $(FINAL_DBS)
 	XCOR_BASE_DB=$(FINAL_FROM)/base/final.odb XCOR_CUT_DB=$(FINAL_FROM)/cut/final.odb XCOR_RUN=$(RUN) \
 		XCOR_PICTURE=runs/placement_$(RUN).png openroad -python -no_init -threads 2 -exit scripts/placement_picture.py
 
+# clock and IR-drop tables of the integration notes, from sign-off's reports of both levels
+# (make signoff writes them under build/signoff/; SIGNOFF_FROM can point at another build's)
+SIGNOFF_FROM ?= build/signoff
+
+integration-figures:
+	@test -n "$(RUN)" || { echo "integration-figures: name the run whose sign-off wrote the reports, as RUN=r30"; exit 1; }
+	python3 scripts/integration_figures.py $(RUN) $(SIGNOFF_FROM)/xcor/report.json \
+		$(SIGNOFF_FROM)/xcor_cut/report.json doc/figures_clocks.rst doc/figures_ir.rst
+
+.PHONY: integration-figures
+
 # the cut's strip, 13 rows of 2.72 um, as flow/floorplan.tcl derives it
 CUT_STRIP_UM := 35.36
 
