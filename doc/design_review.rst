@@ -198,8 +198,10 @@ that covers it. The records named in the last column hold the figures.
      - r31, r35 (judged at the tree stage), r40 (base at sign-off: 2 pins,
        449.92 ps on ``u_bank_1/done``), r41 (judged at the tree stage:
        clock pins over 150 ps at tt, base 16 to 0, cut 6 to 0), r43 (the
-       cut at sign-off: 0 pins over, 111.67 ps; the base not yet through
-       sign-off)
+       cut at sign-off: 0 pins over, 111.67 ps), r46 (the cut at sign-off:
+       0 pins over, 120.3 ps; the base: 1 pin, 155.44 ps on
+       ``u_bank_3/done``, a register 471 um from its leaf buffer, which
+       85ae0b9 gives a leaf buffer of its own, judged only)
    * - CL-2
      - The ``clk`` trunk from the west pin to the macro tree's root was one
        1.7 mm net with 8 antenna diodes and 0.94 ns of slew at ss.
@@ -223,7 +225,9 @@ that covers it. The records named in the last column hold the figures.
        that the balance is set there and not by the round's buffers.
      - r33 (tree stage), r35, r43 (the cut at sign-off: 0.778 ns, open),
        r44 (03b7c95 judged at the tree stage: 0 clock nets over 0.75 ns in
-       either revision, the cut's worst port register +0.428 ns)
+       either revision, the cut's worst port register +0.428 ns), r46 (with
+       03b7c95, the cut at sign-off: 0.312 ns at ss, 0 of 166 port
+       registers over)
    * - CL-4
      - Clock ideas could only be judged on a routed database: the placement
        estimate misses macro detours, takes leaf clock nets as met1
@@ -287,14 +291,20 @@ that covers it. The records named in the last column hold the figures.
        20), r37 (base 75, 16, 69; cut 156, 133, 52), r42 (legalization on
        r37's pass inputs), r40 (base 19, 0, 0, 3; cut 156, 49, stopped),
        r43 (cut 20, 0, clean at the third pass; 0 slew pins at sign-off);
-       the base open
+       r46 (cut 32, 0, 0, clean at the third pass, 0 pins at sign-off; base
+       0, 4, 4 data-net pins and 17, 9, 0 clock pins, its third pass's
+       repair stopped on RSZ-0074 and went on with repair_timing alone, and
+       4 pins at 0.7553 ns at sign-off on a cell put back to its old size:
+       open)
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
      - r31, r32 (0 at sign-off), r33 (cut: 4 buffered, 0 at the second
        pass's extraction), r37 (the cut: 0 capacitance pins at sign-off;
        the base: 6, the worst two flop outputs in the bank channel, EL-2),
-       r40 (the base: 0 capacitance pins at sign-off), r43 (the cut: 0)
+       r40 (the base: 0 capacitance pins at sign-off), r43 (the cut: 0),
+       r46 (one pin buffered in each revision's first pass; the cut: 0 at
+       sign-off)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
@@ -307,10 +317,13 @@ that covers it. The records named in the last column hold the figures.
      - r34 (cause), r36, r33, r37 (every route of both rounds, antenna
        rounds included, in one attempt without DRT-1231), r40 (the same in
        the base's round and the cut's first pass), r43 (every route of the
-       cut's round in one attempt)
+       cut's round in one attempt), r46 (every route of both rounds in one
+       attempt)
    * - RT-2
      - Global routing went on to detailed routing with up to 1,000
        congested edges.
      - The stage stops on any overflow or congested edge, before and after
        its repair.
-     - r33 (0 and 0), r40 (0 and 0 in both revisions), r43 (the same)
+     - r33 (0 and 0), r40 (0 and 0 in both revisions), r43 (the same),
+       r46 (the same; both revisions then routed with 0 router markers, the
+       base in 1 h 23 with 0c21aa9's corner screen)

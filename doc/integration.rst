@@ -42,7 +42,7 @@ The base revision fills the full outline. The cut revision is for the
 stepping in which the tone-extraction block south of us takes a strip along
 our whole south edge. Both keep the same coordinate frame, so a point that
 exists in both has the same coordinates in both. The figures below are from
-the final databases of run r30.
+the final databases of run r46.
 
 ========  ========================  ======================  ==========================
 revision  die (um)                  die lower-left (um)     core (um)
@@ -58,7 +58,7 @@ or 13 rows, and its 40 pins rise with it in the same order and at the same x.
 The south macros (delay macros 2 and 3, banks 2 and 3) move up by the
 same amount. Every west, north and east pin, the supply pins among them,
 keeps its exact shape and coordinates. ``make check-edges``
-(``scripts/compare_edges.tcl``) compares the two final databases, and in r30
+(``scripts/compare_edges.tcl``) compares the two final databases, and in r46
 it gave::
 
     PASS west edge: 97 pin shapes in the base, 97 in the cut, 0 changed
@@ -74,7 +74,7 @@ Pins
 Signal pins are 1.0 um deep and flush with the die edge. They sit on met3 at
 the west and east edges, inside the central channel between the macro rows,
 and on met2 at the north and south edges, over the middle region. The ranges
-below are pin centres in r30 and hold for both revisions, except that the
+below are pin centres in r46 and hold for both revisions, except that the
 cut's south pins are at y = 35.86 um instead of 0.50 um.
 
 =====  ==============================================  =====  =========================  =======
@@ -106,22 +106,13 @@ instead of timing it. The top should treat the two clocks as asynchronous
 as well.
 
 Each clock has its own tree inside the block. The top should take the mean
-arrival at the block's registers as the latency of each clock pin:
+arrival at the block's registers as the latency of each clock pin. Sign-off
+holds every register on a port path within 0.5 ns of that mean for ``clk``
+(3% of the period or 500 ps, with macros) and within 2.4 ns for
+``ring_clk``, at every corner. The tables below are written from the run of
+record's sign-off reports by ``make integration-figures`` and name their run.
 
-========  =============  ===========  ==========
-clock     corner         base (ns)    cut (ns)
-========  =============  ===========  ==========
-clk       ss 100C 1.60V  4.306        4.203
-clk       tt 25C 1.80V   2.432        2.373
-clk       ff -40C 1.95V  1.580        1.545
-ring_clk  ss 100C 1.60V  1.386        1.421
-ring_clk  tt 25C 1.80V   0.785        0.802
-ring_clk  ff -40C 1.95V  0.530        0.540
-========  =============  ===========  ==========
-
-These are r30's sign-off figures, in both modes. Every register on a port
-path lies within 0.427 ns (base) and 0.415 ns (cut) of the mean for
-``clk`` at ss, and within 0.083 ns of it for ``ring_clk``.
+.. include:: figures_clocks.rst
 
 The port budgets below are the time that the top may use outside the
 block. They count from the mean clock arrival at the block's registers, not
@@ -129,7 +120,7 @@ from the clock pin. ``constraints/xcor_func.sdc`` sources the sign-off
 helper, which references every input and output delay to the register whose
 arrival is nearest that mean. So an input on the west edge may arrive up to
 5.3 ns after ``clk`` reaches the block's registers, which at ss in the base
-revision is about 4.31 + 5.3 = 9.6 ns after the edge at the ``clk`` pin. The
+revision of r46 is about 4.16 + 5.3 = 9.5 ns after the edge at the ``clk`` pin. The
 minimum is 0 for every port, so hold is met inside the block for any
 external delay from 0 up.
 
@@ -219,17 +210,12 @@ corner, functional mode) with each SRAM taken at 4 mW, from the supply pins
 to the cells, with every strap fed at both ends. The SRAM figure is an
 assumption, so the drops are estimates.
 
-========  ===================  ===================  =====================
-revision  VDD                  VSS                  share of the 3% budget
-========  ===================  ===================  =====================
-base      0.348% (6.26 mV)     0.345% (6.20 mV)     11.6%
-cut       0.376% (6.77 mV)     0.364% (6.56 mV)     12.5%
-========  ===================  ===================  =====================
+.. include:: figures_ir.rst
 
 The drop inside the block adds to the top's drop up to the strap ends,
 because the block's sign-off holds the pins at the nominal supply. The chip's
-budget is 3% per rail, so the top's grid may drop at most 2.65% (base) and
-2.62% (cut) at the block's met5 pins.
+budget is 3% per rail, so the top's grid may drop at most the last column
+of the table at the block's met5 pins.
 
 Keep-out
 --------

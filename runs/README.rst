@@ -165,6 +165,21 @@ r44  trial    clock tree (judge), base       -         0.000     -          0   
 r44  trial    clock tree (judge), cut        -         0.000     -          0         -       358,523
 r45  0c21aa9  detailed placement, base       +1.474    0.000     -          -         -       358,523
 r45  0c21aa9  global route, base             -         0.000     -          0         -       358,523
+r46  5272433  detailed placement, base       +1.474    0.000     -          -         -       358,523
+r46  5272433  detailed placement, cut        +0.443    0.000     -          -         -       358,523
+r46  5272433  global route, base             -         0.000     -          0         -       358,523
+r46  5272433  global route, cut              -         0.000     -          0         -       358,523
+r46  5272433  detailed route, base           -         -         -          0         0       358,523
+r46  5272433  detailed route, cut            -         -         -          0         0       358,523
+r46  9107f37  ECO pass 1 input, cut          -0.094    -         +0.058     -         0       358,523
+r46  9107f37  ECO pass 2 input, cut          +0.058    -         +0.059     -         0       358,523
+r46  9107f37  ECO round end, cut             +0.006    -         +0.053     -         0       358,523
+r46  9107f37  sign-off, cut                  +0.006    0.000     +0.051     0         0       358,523
+r46  9107f37  ECO pass 1 input, base         +0.064    -         +0.061     -         0       358,523
+r46  9107f37  ECO pass 2 input, base         -0.189    -         +0.057     -         0       358,523
+r46  9107f37  ECO pass 3 input, base         -0.049    -         +0.038     -         0       358,523
+r46  9107f37  ECO round end, base            +0.009    -         +0.072     -         0       358,523
+r46  9107f37  sign-off, base                 +0.604    0.000     -0.0007    0         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -247,6 +262,15 @@ judged as r41's were. r45 ran the floorplan to global route of 0c21aa9's
 base (a density screen at bank 0's north-west corner) from r43's
 synthesis in a work tree of its own; its TNS is after the stage's repair
 (record: r45_base_corner_screen.rst).
+
+r46 is ``make signoff`` begun empty of 5272433 (record:
+r46_base_routed_round_resumed.rst). The base's ECO round stopped on a tool
+error (RSZ-0074) in its third pass, and ``make signoff`` was started again
+three times in the same clone and build folder with ``flow/eco.tcl`` taken
+from later commits of main; only the ECO round, the final views and
+sign-off ran again. Its ECO and sign-off rows are from the last of these,
+with 9107f37's round; the cut's round and sign-off gave the same figures
+with 5272433's round. It is not a run of one commit.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

@@ -3,33 +3,33 @@ xcor,bench_cycles,13021
 xcor,bench_lag_products_per_cycle,24
 xcor,bench_pair_latency_cycles,6
 xcor,bench_pairs_per_cycle,1
-xcor,cell_area_um2,486494
+xcor,cell_area_um2,479599
 xcor,core_area_um2,2.709e+06
 xcor,die_area_um2,2.74628e+06
-xcor,excepted_endpoints,4154
+xcor,excepted_endpoints,4082
 xcor,exceptions,20
-xcor,hold_slack_ns,0.025564
+xcor,hold_slack_ns,-0.000724
 xcor,max_delays_ns,13.333
 xcor,period_ns,13.333
-xcor,power_mw,93.5793
-xcor,setup_slack_ns,0.380881
+xcor,power_mw,92.6642
+xcor,setup_slack_ns,0.603556
 xcor,synth_cells,50840
-xcor,timed_endpoints,31116
-xcor,wire_length_um,2.48686e+06
+xcor,timed_endpoints,31080
+xcor,wire_length_um,2.4052e+06
 xcor_cut,bench_cycles,13021
 xcor_cut,bench_lag_products_per_cycle,24
 xcor_cut,bench_pair_latency_cycles,6
 xcor_cut,bench_pairs_per_cycle,1
-xcor_cut,cell_area_um2,474618
+xcor_cut,cell_area_um2,475642
 xcor_cut,core_area_um2,2.62051e+06
 xcor_cut,die_area_um2,2.65747e+06
-xcor_cut,excepted_endpoints,4106
+xcor_cut,excepted_endpoints,4088
 xcor_cut,exceptions,20
-xcor_cut,hold_slack_ns,0.055552
+xcor_cut,hold_slack_ns,0.051014
 xcor_cut,max_delays_ns,13.333
 xcor_cut,period_ns,13.333
-xcor_cut,power_mw,93.0237
-xcor_cut,setup_slack_ns,0.395355
+xcor_cut,power_mw,92.9691
+xcor_cut,setup_slack_ns,0.005757
 xcor_cut,synth_cells,50840
-xcor_cut,timed_endpoints,31092
-xcor_cut,wire_length_um,2.31369e+06
+xcor_cut,timed_endpoints,31083
+xcor_cut,wire_length_um,2.31761e+06
