@@ -304,30 +304,45 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-set moved 0
-foreach inst [$block getInsts] {
-  if {![is_clock_buffer $inst] || [$inst isFixed]} continue
+# A branch buffer's loads as {x y iterm}: an unfixed clock buffer, with both nets, that drives
+# clock buffers only; none for any other cell.
+proc branch_loads {inst} {
+  if {![is_clock_buffer $inst] || [$inst isFixed]} {
+    return {}
+  }
   set output [$inst findITerm X]
   set input [$inst findITerm A]
-  if {$input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+  if {$input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    return {}
+  }
   set loads {}
-  set branch 1
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     if {![is_clock_buffer [$iterm getInst]]} {
-      set branch 0
-      break
+      return {}
     }
     lassign [$iterm getAvgXY] found x y
-    lappend loads [list $x $y]
+    lappend loads [list $x $y $iterm]
   }
-  if {!$branch || [llength $loads] == 0} continue
-  set parent ""
-  foreach iterm [[$input getNet] getITerms] {
+  return $loads
+}
+# the output pin on a net, or "" for a net that has none
+proc output_iterm {net} {
+  set found ""
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set parent $iterm
+      set found $iterm
     }
   }
+  return $found
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set loads [branch_loads $inst]
+  if {[llength $loads] == 0} continue
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  set parent [output_iterm [$input getNet]]
   if {$parent eq ""} continue
   lassign [$output getAvgXY] found x y
   set farthest [tcl::mathfunc::max {*}[lmap load $loads {
@@ -412,28 +427,11 @@ proc centre_of {points} {
 }
 set split 0
 foreach inst [$block getInsts] {
-  if {![is_clock_buffer $inst] || [$inst isFixed]} continue
+  set loads [branch_loads $inst]
+  if {[llength $loads] < 4} continue
   set output [$inst findITerm X]
   set input [$inst findITerm A]
-  if {$input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
-  set loads {}
-  set branch 1
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![is_clock_buffer [$iterm getInst]]} {
-      set branch 0
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $x $y $iterm]
-  }
-  if {!$branch || [llength $loads] < 4} continue
-  set parent ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent $iterm
-    }
-  }
+  set parent [output_iterm [$input getNet]]
   # A twin on a net that a clock gate drives loads the gate's weak output: splitting lag group 3's
   # clkbuf_0 of pair_clk took that gate's net to 0.909 ns at ss. Only clock buffers' nets take twins.
   if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} continue
