@@ -193,12 +193,17 @@ rebuilt                                  open (no views)         open (no views)
 =======================================  ======================  ======================
 
 The base's hold miss is the input port path ``dm_data[30]`` to
-``u_model_port/word[30]`` at ff, by 0.7 ps. The round's timer had read
-hold +0.072 ns on the same database. The round loads the slow and the fast
-corner in one session, and the port budgets count from the mean clock
-arrival that the SDC measures there; whether that reading is what hides
-the miss was not checked. It is one path, and the base's other 13,864
-endpoints pass.
+``u_model_port/word[30]`` at ff, by 0.7 ps; the base's other 13,864
+endpoints pass. The round's timer had read hold +0.072 ns. It loads the
+slow and the fast corner in one session, and the port budgets count from
+the clock arrival that the SDC's mean-arrival helper sets there. On the
+round's last database with its own extraction (``eco/pass_3.odb`` and the
+fourth pass's SPEF), this path's input delay at ff counted from 1.6247 ns
+with both corners loaded and from 1.5364 ns with the fast corner alone,
+and its hold slack read +0.1526 and +0.0643 ns. So the round reads input
+hold at ff 88 ps too well and left the path alone. Sign-off, with its own
+extraction, read -0.0007 ns. The round is to judge and repair hold in a
+session of the fast corner alone; that is not yet done.
 
 The project's own checks that ``make signoff`` ran after this start: the
 cut's ECO verdict (passed), the floorplan check on both final databases
@@ -209,4 +214,6 @@ bad case (passed); the base's ECO verdict failed, as above.
 
 What r46 does not show: a run of one commit begun empty that reaches both
 sign-offs; the tree-stage changes of 210b0d1 routed; whether a repair that
-does not stop on RSZ-0074 would have cleared the base's 4 slew pins.
+does not stop on RSZ-0074 would have cleared the base's 4 slew pins; why
+the round's fast-corner extraction reads this hold path 65 ps better than
+sign-off's even with one corner loaded.

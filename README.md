@@ -52,8 +52,9 @@ gives a leaf buffer of its own; judged at the tree stage on r46's
 placements it leaves no pin over 150 ps. Its electrical miss is one
 cell that the ECO round resized, could not place within 20 um and put
 back, after which the repair stopped on RSZ-0074 and went on with
-repair_timing alone. The hold miss is not yet explained. None of these
-has been run again.
+repair_timing alone. The hold miss comes from the round's timer, which
+loads both corners in one session and so reads input hold at ff too well.
+None of these has been run again.
 
 Closed:
 
@@ -90,9 +91,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 
 - the base's hold at ff: -0.0007 ns at one of 13,865 endpoints, the input
   port path `dm_data[30]` to `u_model_port/word[30]` (r46; r40 +0.062 ns).
-  The ECO round's own timer read hold +0.072 ns on the same database, with
-  both corners loaded in one session; why it reads the port path better
-  than sign-off is not yet known;
+  The ECO round's own timer read hold +0.072 ns, with both corners loaded
+  in one session: there the fast corner's input delay for this port counts
+  from 1.6247 ns of clock arrival, and with the fast corner alone from
+  1.5364 ns, so the round reads input hold 88 ps too well and left the
+  path alone (measured on r46's last ECO database). The round is to judge
+  hold in a session of the fast corner alone, not yet done;
 - the base's clock slew at tt: 155.44 ps at `u_bank_3/done` (r46; r40
   449.92 ps on 2 pins). 85ae0b9 is judged to fix it at the tree stage,
   not yet routed; three different attempts missed this check before (r26,
