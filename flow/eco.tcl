@@ -29,6 +29,7 @@ set corner_rules {slow max fast min}
 set passes 3
 if {![info exists ::env(XCOR_ECO_STEP)] && ![info exists ::env(XCOR_CORNER)]} {
   set input $work/6_route.odb
+  file delete -force $eco/detour_nets.txt
   for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     set verdict $eco/pass_$pass.verdict
     file delete -force $verdict
@@ -754,6 +755,93 @@ set ::eco_tie_count 0
 # stopped the next buffer insertion on r40's cut with EST-0104 (inconsistent parasitics): the split
 # net keeps its extracted parasitics for pins it no longer has. Such nets are to be split before
 # routing, where they have neither.
+# A clock net's far loads go in groups of at most 400 um half-perimeter, up to four, each on a
+# buffer of its own at the load nearest the group's centre. One buffer halfway between the driver
+# and all far loads' centre failed on r50's base: lag group 3's dump leaves stand round bank 3
+# (x 1968 to 2490 um, y 19 to 520 um), the centre lay on the bank, and three passes chained three
+# clkbuf_16 along the rows under it, the last driving 12 leaves at 0.77 to 0.80 ns at ss.
+proc half_perimeter {loads} {
+  set xs [lmap load $loads {lindex $load 2}]
+  set ys [lmap load $loads {lindex $load 3}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc centre_of {loads} {
+  set n [llength $loads]
+  return [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double($n)}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]] / double($n)}]]
+}
+proc distance {load x y} {
+  return [expr {abs([lindex $load 2] - $x) + abs([lindex $load 3] - $y)}]
+}
+proc two_means {loads} {
+  set apart -1
+  foreach a $loads {
+    foreach b $loads {
+      set d [distance $a [lindex $b 2] [lindex $b 3]]
+      if {$d > $apart} {
+        set apart $d
+        set seeds [list [lrange $a 2 3] [lrange $b 2 3]]
+      }
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach load $loads {
+      set side [expr {[distance $load {*}[lindex $seeds 0]] <= [distance $load {*}[lindex $seeds 1]] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $load]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
+    set seeds [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
+  }
+  return $groups
+}
+proc load_groups {loads} {
+  set groups [list $loads]
+  while {[llength $groups] < 4} {
+    set widest -1
+    set spread 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] < 2} continue
+      set hp [half_perimeter $group]
+      if {$hp > $spread} {
+        set spread $hp
+        set widest $i
+      }
+    }
+    if {$widest < 0 || $spread <= [dbu 400.0]} break
+    set halves [two_means [lindex $groups $widest]]
+    if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} break
+    set groups [lreplace $groups $widest $widest {*}$halves]
+  }
+  return $groups
+}
+
+# A data net whose loads lie within 80 um and that an earlier pass found over its limit too gets
+# a buffer for all its loads beside the driver. On r50's base, repair_design sized the driver of
+# lag group 2 cell 4's sum_i[2] (sdfxtp_1 to _2) in the second and third passes, the legalization
+# took it 87.1 um away both times, so it went back to its old master, and the net, which detoured
+# round its patch to 1.19 ns at ss, stayed on the flop.
+proc load_pins {loads} {
+  set pins {}
+  foreach load $loads {
+    set pin [get_pins -quiet "[[lindex $load 0] getName]/[[lindex $load 1] getName]"]
+    if {$pin eq ""} {
+      error "no timing pin for [[lindex $load 0] getName]/[[lindex $load 1] getName]"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set detoured_before {}
+if {[file exists $eco/detour_nets.txt]} {
+  set file [open $eco/detour_nets.txt]
+  set detoured_before [split [string trim [read $file]] \n]
+  close $file
+}
+set detour_file [open $eco/detour_nets.txt a]
+
 set index 0
 foreach {kind nets} [list data $data_nets clock $clock_nets] {
   foreach name [dict keys $nets] {
@@ -796,31 +884,47 @@ foreach {kind nets} [list data $data_nets clock $clock_nets] {
     # Loads within 80 um and a net over its limit as extracted: its route detours (the cut's bank 2
     # nets of r37, 12 and 30 of them left over their limit after the repair of its second and third
     # passes). repair_design sizes its driver, and the net loses its wires and is routed again.
+    if {[llength $far] == 0 && $kind eq "data" && [$net getName] in $detoured_before} {
+      incr index
+      lassign $driver x y
+      puts "[$net getName]: over its slew limit as extracted again, its loads within 80 um, all [llength $loads] loads buffered beside the driver at [format {%.1f %.1f} [microns $x] [microns $y]] um"
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [load_pins $loads] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_detour_buffer_${pass}_$index -net_name eco_detour_net_${pass}_$index
+      continue
+    }
     if {[llength $far] == 0} {
+      puts $detour_file [$net getName]
       dict set nets_with_new_wires [$net getName] $net
       puts "[$net getName]: over its slew limit as extracted, its loads within 80 um, left to repair_design and routed again"
       continue
     }
-    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]) / 2}]
-    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]) / 2}]
-    set cell sky130_fd_sc_hd__buf_4
-    if {$kind eq "clock"} {
-      set cell [expr {[string match *clkbuf_* $driver_master] ? $driver_master : "sky130_fd_sc_hd__clkbuf_8"}]
+    if {$kind eq "data"} {
+      set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]) / 2}]
+      set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]) / 2}]
+      incr index
+      puts "[$net getName]: data net over its slew limit as extracted, [llength $far] of [llength $loads] loads over 80 um away buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um (sky130_fd_sc_hd__buf_4)"
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [load_pins $far] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
+      continue
     }
-    set pins {}
-    foreach load $far {
-      set pin [get_pins -quiet "[[lindex $load 0] getName]/[[lindex $load 1] getName]"]
-      if {$pin eq ""} {
-        error "no timing pin for [[lindex $load 0] getName]/[[lindex $load 1] getName]"
+    set cell [expr {[string match *clkbuf_* $driver_master] ? $driver_master : "sky130_fd_sc_hd__clkbuf_8"}]
+    foreach group [load_groups $far] {
+      set nearest [lindex $group 0]
+      lassign [centre_of $group] centre_x centre_y
+      foreach load $group {
+        if {[distance $load $centre_x $centre_y] < [distance $nearest $centre_x $centre_y]} {
+          set nearest $load
+        }
       }
-      lappend pins $pin
+      lassign [lrange $nearest 2 3] x y
+      incr index
+      puts "[$net getName]: clock net over its slew limit as extracted, [llength $group] of [llength $loads] loads over 80 um away ([format %.0f [microns [half_perimeter $group]]] um across) buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um ($cell)"
+      insert_buffer -buffer_cell $cell -load_pins [load_pins $group] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
     }
-    incr index
-    puts "[$net getName]: $kind net over its slew limit as extracted, [llength $far] of [llength $loads] loads over 80 um away buffered at [format {%.1f %.1f} [microns $x] [microns $y]] um ($cell)"
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
-      -buffer_name eco_slew_buffer_${pass}_$index -net_name eco_slew_net_${pass}_$index
   }
 }
+close $detour_file
 proc repair {} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
