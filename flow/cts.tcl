@@ -618,6 +618,8 @@ dict for {name inst} $over {
   }
 }
 puts "clock buffers added a level below branches over the slew limit: $deepened"
+# the spine's insert_buffer below stops on the new nets' missing estimate (EST-0104)
+estimate_parasitics -placement
 
 set spacing [dbu 850.0]
 foreach clock {clk ring_clk} {
