@@ -514,113 +514,6 @@ foreach inst [$block getInsts] {
 }
 puts "branch clock buffers split in two: $split"
 
-# branch nets still over the slew limit
-# Lag group 3's dump leaves in r50's base stand round bank 3 (x 1968 to 2490 um, y 19 to 520 um),
-# all 16 on clkbuf_1_1__f of its gated tree. Neither a move nor a twin shortened that net (the
-# largest half-perimeter 1017 um, 1025 um if split), this stage estimated 0.78 ns at ss at the
-# leaves' inputs, and the ECO round's buffers left 0.77 to 0.80 ns after three passes. A branch
-# buffer whose net the placement estimate puts over the slew limit now drives a level more: its
-# loads go in groups of at most 400 um half-perimeter by 2-means, up to four, and each group gets
-# a buffer of the branch's master at the load nearest the group's centre.
-proc two_means {points} {
-  set apart -1
-  foreach a $points {
-    foreach b $points {
-      set distance [reach_from {*}[lrange $a 0 1] [list $b]]
-      if {$distance > $apart} {
-        set apart $distance
-        set seeds [list [lrange $a 0 1] [lrange $b 0 1]]
-      }
-    }
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set groups [list {} {}]
-    foreach point $points {
-      set side [expr {[reach_from {*}[lindex $seeds 0] [list $point]] <= [reach_from {*}[lindex $seeds 1] [list $point]] ? 0 : 1}]
-      lset groups $side [concat [lindex $groups $side] [list $point]]
-    }
-    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
-    set seeds [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
-  }
-  return $groups
-}
-proc load_groups {points} {
-  set groups [list $points]
-  while {[llength $groups] < 4} {
-    set widest -1
-    set spread 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      set group [lindex $groups $i]
-      if {[llength $group] < 2} continue
-      set across [half_perimeter $group]
-      if {$across > $spread} {
-        set spread $across
-        set widest $i
-      }
-    }
-    if {$widest < 0 || $spread <= [dbu 400.0]} break
-    set halves [two_means [lindex $groups $widest]]
-    if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} break
-    set groups [lreplace $groups $widest $widest {*}$halves]
-  }
-  return $groups
-}
-estimate_parasitics -placement
-set report_file $work/reports/cts_branch_slew.rpt
-report_check_types -max_slew -violators > $report_file
-set file [open $report_file]
-set report [read $file]
-close $file
-set over {}
-foreach line [split $report \n] {
-  if {![string match {*(VIOLATED)*} $line]} continue
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    error "unread line in $report_file: $line"
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set driver [output_iterm [sta::sta_to_db_net [get_nets -of_objects $pin]]]
-  if {$driver ne ""} {
-    dict set over [[$driver getInst] getName] [$driver getInst]
-  }
-}
-set deepened 0
-dict for {name inst} $over {
-  set loads [branch_loads $inst]
-  if {[llength $loads] < 2} continue
-  set groups [load_groups $loads]
-  foreach group $groups {
-    lassign [centre_of $group] centre_x centre_y
-    set nearest [lindex $group 0]
-    foreach load $group {
-      if {[reach_from $centre_x $centre_y [list $load]] < [reach_from $centre_x $centre_y [list $nearest]]} {
-        set nearest $load
-      }
-    }
-    lassign $nearest x y
-    set buffer_name clkbuf_level_$deepened
-    set level [odb::dbInst_create $block [$inst getMaster] $buffer_name]
-    set net [odb::dbNet_create $block clknet_level_$deepened]
-    $net setSigType CLOCK
-    [$level findITerm A] connect [[$inst findITerm X] getNet]
-    [$level findITerm X] connect $net
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $level setOrient [$inst getOrient]
-    $level setLocation [expr {round($x)}] [expr {round($y)}]
-    $level setPlacementStatus PLACED
-    incr deepened
-    puts [format "branch buffer %s over the slew limit: %d of its %d loads on %s at %.1f %.1f um (%.0f um across)" \
-      $name [llength $group] [llength $loads] $buffer_name [microns $x] [microns $y] [microns [half_perimeter $group]]]
-  }
-}
-puts "clock buffers added a level below branches over the slew limit: $deepened"
-# the spine's insert_buffer below stops on the new nets' missing estimate (EST-0104)
-estimate_parasitics -placement
-
 set spacing [dbu 850.0]
 foreach clock {clk ring_clk} {
   set root ""
@@ -815,6 +708,118 @@ report_register_latency
 # repair_timing leaves slew alone, so repair_design runs first.
 detailed_placement
 estimate_parasitics -placement
+
+# branch nets still over the slew limit
+# Lag group 3's dump leaves in r50's base stand round bank 3 (x 1968 to 2490 um, y 19 to 520 um),
+# all 16 on clkbuf_1_1__f of its gated tree. Neither a move nor a twin shortened that net (the
+# largest half-perimeter 1017 um, 1025 um if split), this stage estimated 0.78 ns at ss at the
+# leaves' inputs, and the ECO round's buffers left 0.77 to 0.80 ns after three passes. A branch
+# buffer whose net the placement estimate puts over the slew limit now drives a level more: its
+# loads go in groups of at most 400 um half-perimeter by 2-means, up to four, and each group gets
+# a buffer of the branch's master at the load nearest the group's centre. This runs on the
+# legalized tree, whose estimate the stage's last report gives: on the unlegalized tree it also put
+# clkbuf_5_10__f_clk_regs over the limit, which the last report does not, and an estimate made
+# before the SDC is read again for the port budgets changes the register that they count from.
+proc two_means {points} {
+  set apart -1
+  foreach a $points {
+    foreach b $points {
+      set distance [reach_from {*}[lrange $a 0 1] [list $b]]
+      if {$distance > $apart} {
+        set apart $distance
+        set seeds [list [lrange $a 0 1] [lrange $b 0 1]]
+      }
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach point $points {
+      set side [expr {[reach_from {*}[lindex $seeds 0] [list $point]] <= [reach_from {*}[lindex $seeds 1] [list $point]] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $point]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
+    set seeds [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
+  }
+  return $groups
+}
+proc load_groups {points} {
+  set groups [list $points]
+  while {[llength $groups] < 4} {
+    set widest -1
+    set spread 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] < 2} continue
+      set across [half_perimeter $group]
+      if {$across > $spread} {
+        set spread $across
+        set widest $i
+      }
+    }
+    if {$widest < 0 || $spread <= [dbu 400.0]} break
+    set halves [two_means [lindex $groups $widest]]
+    if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} break
+    set groups [lreplace $groups $widest $widest {*}$halves]
+  }
+  return $groups
+}
+set report_file $work/reports/cts_branch_slew.rpt
+report_check_types -max_slew -violators > $report_file
+set file [open $report_file]
+set report [read $file]
+close $file
+set over {}
+foreach line [split $report \n] {
+  if {![string match {*(VIOLATED)*} $line]} continue
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    error "unread line in $report_file: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set driver [output_iterm [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+  if {$driver ne ""} {
+    dict set over [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set deepened 0
+dict for {name inst} $over {
+  set loads [branch_loads $inst]
+  if {[llength $loads] < 2} continue
+  set groups [load_groups $loads]
+  foreach group $groups {
+    lassign [centre_of $group] centre_x centre_y
+    set nearest [lindex $group 0]
+    foreach load $group {
+      if {[reach_from $centre_x $centre_y [list $load]] < [reach_from $centre_x $centre_y [list $nearest]]} {
+        set nearest $load
+      }
+    }
+    lassign $nearest x y
+    set buffer_name clkbuf_level_$deepened
+    set level [odb::dbInst_create $block [$inst getMaster] $buffer_name]
+    set net [odb::dbNet_create $block clknet_level_$deepened]
+    $net setSigType CLOCK
+    [$level findITerm A] connect [[$inst findITerm X] getNet]
+    [$level findITerm X] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $level setOrient [$inst getOrient]
+    $level setLocation [expr {round($x)}] [expr {round($y)}]
+    $level setPlacementStatus PLACED
+    incr deepened
+    puts [format "branch buffer %s over the slew limit: %d of its %d loads on %s at %.1f %.1f um (%.0f um across)" \
+      $name [llength $group] [llength $loads] $buffer_name [microns $x] [microns $y] [microns [half_perimeter $group]]]
+  }
+}
+puts "clock buffers added a level below branches over the slew limit: $deepened"
+if {$deepened} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_design
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -verbose
 
