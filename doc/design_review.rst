@@ -201,7 +201,8 @@ that covers it. The records named in the last column hold the figures.
        cut at sign-off: 0 pins over, 111.67 ps), r46 (the cut at sign-off:
        0 pins over, 120.3 ps; the base: 1 pin, 155.44 ps on
        ``u_bank_3/done``, a register 471 um from its leaf buffer, which
-       85ae0b9 gives a leaf buffer of its own, judged only)
+       85ae0b9 gives a leaf buffer of its own), r50 (with 85ae0b9, the base
+       at sign-off: 0 of 6,763 pins over, 105.52 ps; the cut: 0, 115.66 ps)
    * - CL-2
      - The ``clk`` trunk from the west pin to the macro tree's root was one
        1.7 mm net with 8 antenna diodes and 0.94 ns of slew at ss.
@@ -228,7 +229,8 @@ that covers it. The records named in the last column hold the figures.
        either revision, the cut's worst port register +0.428 ns), r46 (with
        03b7c95, the cut at sign-off: 0.312 ns at ss, 0 of 166 port
        registers over), r47 (with 210b0d1's tree stage, the cut at
-       sign-off: 0.276 ns at ss, 0 of 166 over)
+       sign-off: 0.276 ns at ss, 0 of 166 over), r50 (the base at sign-off:
+       0.312 ns at ss, 0 of 166 over; the cut as r47)
    * - CL-4
      - Clock ideas could only be judged on a routed database: the placement
        estimate misses macro detours, takes leaf clock nets as met1
@@ -293,7 +295,15 @@ that covers it. The records named in the last column hold the figures.
        the repair resizes again stand where the legalization puts it;
        c5ec546 reads the extraction before the SDC, so that the port
        budgets count from the register that sign-off picks (r46's base
-       hold miss).
+       hold miss). In r50 the base's round left two nets. Lag group 3's
+       dump branch drives 16 leaves round bank 3, and the round's one
+       buffer at their centre, which lay on the bank, was legalized under
+       it and chained over three passes. The flop of ``sum_i[2]`` was sized
+       up twice and put back twice, its legalization 87.1 um away, while
+       its net detoured. d32dc1b gives such a branch a level of buffers at
+       the tree stage, groups a clock net's far loads in the round, and
+       buffers a detouring near-load net beside its driver when a second
+       pass finds it again.
      - r36 (cut of r30: 79, 43, 0 data-net misses), r33 (cut: 156, 18,
        20), r37 (base 75, 16, 69; cut 156, 133, 52), r42 (legalization on
        r37's pass inputs), r40 (base 19, 0, 0, 3; cut 156, 49, stopped),
@@ -301,8 +311,10 @@ that covers it. The records named in the last column hold the figures.
        r46 (cut 32, 0, 0, clean at the third pass, 0 pins at sign-off; base
        0, 4, 4 data-net pins and 17, 9, 0 clock pins, its third pass's
        repair stopped on RSZ-0074 and went on with repair_timing alone, and
-       4 pins at 0.7553 ns at sign-off on a cell put back to its old size:
-       open)
+       4 pins at 0.7553 ns at sign-off on a cell put back to its old size),
+       r50 (cut 37, 0, 0, clean at the third pass, 0 pins at sign-off; base
+       19, 7, 7, 5 data-net pins and 17, 10, 6, 5 clock pins, and 10 pins at
+       sign-off on two nets: open)
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).
@@ -311,7 +323,7 @@ that covers it. The records named in the last column hold the figures.
        the base: 6, the worst two flop outputs in the bank channel, EL-2),
        r40 (the base: 0 capacitance pins at sign-off), r43 (the cut: 0),
        r46 (one pin buffered in each revision's first pass; the cut: 0 at
-       sign-off)
+       sign-off), r50 (0 capacitance pins at sign-off in either revision)
    * - RT-1
      - The cut's ECO route stopped on DRT-1231 at two RESET_B pins, which
        cost a second attempt of about an hour.
@@ -341,4 +353,6 @@ that covers it. The records named in the last column hold the figures.
        (117ae19 holds that window to 60%: the base routed with 0 markers
        in 15 and 14 iterations, 1 h 08 and 56 min, with no marker in the
        window at the fifth or tenth iteration; r48's ECO round then ended
-       clean; trials of the base alone, not yet at sign-off)
+       clean; trials of the base alone), r50 (with 117ae19, both revisions
+       0 and 0, then 0 router markers: the base in 14 iterations and
+       1 h 03, the cut in 17 and 1 h 21)

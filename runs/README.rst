@@ -200,6 +200,21 @@ r48  18bd1ae  ECO round end, base            +0.198    -         +0.080     -   
 r49  a4cf9ae  detailed placement, base       +1.164    0.000     -          -         -       358,523
 r49  a4cf9ae  global route, base             -         0.000     -          0         -       358,523
 r49  a4cf9ae  detailed route, base           -         -         -          0         0       358,523
+r50  9edc383  detailed placement, base       +1.164    0.000     -          -         -       358,523
+r50  9edc383  detailed placement, cut        +0.443    0.000     -          -         -       358,523
+r50  9edc383  global route, base             -         0.000     -          0         -       358,523
+r50  9edc383  global route, cut              -         0.000     -          0         -       358,523
+r50  9edc383  detailed route, base           -         -         -          0         0       358,523
+r50  9edc383  detailed route, cut            -         -         -          0         0       358,523
+r50  9edc383  ECO pass 1 input, base         -0.067    -         +0.083     -         0       358,523
+r50  9edc383  ECO pass 2 input, base         +0.138    -         +0.031     -         0       358,523
+r50  9edc383  ECO pass 3 input, base         +0.139    -         +0.059     -         0       358,523
+r50  9edc383  ECO round end, base            +0.138    -         +0.062     -         0       358,523
+r50  9edc383  sign-off, base                 +0.820    0.000     +0.060     0         0       358,523
+r50  9edc383  ECO pass 1 input, cut          -0.147    -         +0.072     -         0       358,523
+r50  9edc383  ECO pass 2 input, cut          +0.087    -         +0.074     -         0       358,523
+r50  9edc383  ECO round end, cut             +0.069    -         +0.078     -         0       358,523
+r50  9edc383  sign-off, cut                  +0.364    0.000     +0.077     0         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -367,3 +382,8 @@ the delay macros' channel and the branch ``stage-sdc-order`` merged
 (record: r48_base_mouth_screen.rst).
 r49 routed the same screen without ``stage-sdc-order`` (a4cf9ae, merged
 as 117ae19), in the same way (same record).
+
+r50 is ``make signoff`` begun empty of 9edc383, one commit. Its cut reached
+SIGNOFF OPEN with only ``rebuilt`` open, at r47's figures; its base met
+setup, hold and clocks and missed electrical on two nets (record:
+r50_base_slack_and_clocks_met.rst).

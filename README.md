@@ -28,45 +28,32 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off of the cut revision is r47 and of the base revision r46
-([runs/r47_cut_open_base_route_stopped.rst](runs/r47_cut_open_base_route_stopped.rst),
-[runs/r46_base_routed_round_resumed.rst](runs/r46_base_routed_round_resumed.rst)).
-r47 is `make signoff` begun empty of bdac37a, into whose clone the ECO
-and final-view scripts of main up to 95d336c were pulled before either
-ECO stage began; r46 is `make signoff` begun empty of 5272433 whose base
-ECO round was started again three times with later scripts. Neither is a
-run of one commit. Every run and its figures are listed in
-[runs/README.rst](runs/README.rst).
+latest sign-off of both revisions is r50, `make signoff` begun empty of
+9edc383 ([runs/r50_base_slack_and_clocks_met.rst](runs/r50_base_slack_and_clocks_met.rst)).
+Every run and its figures are listed in [runs/README.rst](runs/README.rst).
 
-- `xcor_cut`: SIGNOFF OPEN in r47. All 30 checks that ran passed; only
+- `xcor_cut`: SIGNOFF OPEN in r50. All 30 checks that ran passed; only
   `rebuilt` is open, since no views are committed. Setup +0.364 ns, hold
-  +0.077 ns, port skew 0.276 ns at ss, clock slew at tt 115.66 ps.
-- `xcor`: SIGNOFF FAIL in r46, 27 checks passed. Three checks miss, each
-  by a little, and `rebuilt` is open:
-  - slack: hold at ff -0.0007 ns on one input port path (`dm_data[30]`);
-  - clocks: clock slew at tt 155.44 ps on one pin (`u_bank_3/done`);
-  - electrical: 4 pins at 0.7553 ns on one net, against 0.75.
-- In r47 the base's detailed route did not converge: 3 markers on one
-  spot from its thirty-ninth iteration, at the east mouth of the delay
-  macros' channel, where the placer fills a 50 um square to 93% cells. It
-  was stopped in its fifty-third iteration, so the base has no r47
-  sign-off. r46's route cleared the same spot at its twentieth iteration.
+  +0.077 ns, port skew 0.276 ns at ss, clock slew at tt 115.66 ps. The
+  figures equal r47's, since the cut's flow did not change in between.
+- `xcor`: SIGNOFF FAIL in r50. Setup (+0.820 ns), hold (+0.060 ns) and
+  clocks (port skew 0.312 ns, clock slew at tt 105.52 ps) now pass, so r46's
+  hold and clock-slew misses are closed. Electrical misses with 10 pins over
+  the 0.75 ns slew limit at ss on two nets, and `rebuilt` is open:
+  - `sum_i[2]` of lag group 2's cell 4, 5 pins at 1.192 ns: a flop whose
+    route detoured, and which the ECO round sized up twice and put back
+    twice after the legalization took it 87.1 um away;
+  - lag group 3's dump branch, 5 leaf-buffer inputs at 0.757 to 0.803 ns:
+    16 leaves round bank 3 on one branch buffer, which the ECO round's one
+    buffer at the leaves' centre (on the bank) could not mend.
 
-The changes made for the base's three r46 misses are in main and not yet
-judged at sign-off: 85ae0b9 gives `u_bank_3/done` a leaf buffer of its
-own (0 pins over 150 ps at the tree stage on r46's placements); 715227a
-repairs once more after RSZ-0074 and lets a held cell that the repair
-resizes again stand; c5ec546 reads the extraction before the SDC in the
-ECO round, so that its port budgets count from sign-off's register (r46's
-round read the missed hold path 154 ps too well). For the route, 95d336c
-lets the ECO round route again the nets of a route stage's last markers,
-and 117ae19 holds that window to 60%: with it the base routed with 0
-markers in 14 iterations and 56 min (r49, a trial of the base alone; record
-[runs/r48_base_mouth_screen.rst](runs/r48_base_mouth_screen.rst)). r48, the
-same screen with the tree and global-route stages reading the SDC after a
-wire estimate, routed in 1 h 08, and its ECO round ended clean on its fourth
-extraction (setup +0.198 ns, hold +0.080 ns, no slew miss on data or
-clock nets). Neither went to sign-off.
+d32dc1b addresses both at their causes and is not yet judged at sign-off.
+The tree stage gives a branch net that its estimate puts over the slew
+limit a level of buffers, one for each group of loads (on r50's placement
+the base's stage then ends with no slew miss, and the cut's stage is
+unchanged). The ECO round groups a clock net's far loads, each group on a
+buffer at one of its own loads, and buffers a near-load data net beside
+its driver when a second pass finds it over the limit again.
 
 Closed:
 
@@ -76,73 +63,41 @@ Closed:
 - the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
   coverage (99.7% and 98.9%), mutants (30 of 30, and 18 of 20 in control
   logic), and the workload's lag-product rate of 24.000 per cycle over the
-  sustained window (r46, and the bench run of branch bench-window);
+  sustained window (r50, and the bench run of branch bench-window);
 - global routing with no overflow and no congested edge in both revisions
-  (r23 to r33, r38 to r40, r43, r46); the stage stops on any;
-- detailed routing of both revisions with 0 router markers (r46: base
-  1 h 23, cut 1 h 26; r47: cut 1 h 07);
-- the cut at sign-off (r47): every check but `rebuilt`, among them setup
-  +0.364 ns and hold +0.077 ns, port skew 0.276 ns, clock slew at tt
+  (r23 to r33, r38 to r40, r43, r46, r50); the stage stops on any;
+- detailed routing of both revisions with 0 router markers (r50: base
+  1 h 03, cut 1 h 21);
+- the cut at sign-off (r50, as r47): every check but `rebuilt`, among them
+  setup +0.364 ns and hold +0.077 ns, port skew 0.276 ns, clock slew at tt
   115.66 ps, electrical (0 slew, capacitance or fanout pins over), DRC,
   LVS, antenna, IR drop (0.384%), power, gate-level simulation,
   equivalence, crossings and the frozen netlist;
-- the base at sign-off (r46): every check but slack (hold), clocks,
-  electrical and `rebuilt`, among them setup +0.604 ns, port skew
-  0.373 ns, DRC, LVS, antenna, the grid, routing and IR drop (0.353%);
-- the project's own checks on r46's final databases: the floorplan check
-  of both, the cut's ECO verdict, scan shift and four-state with their bad
-  inputs, the kept-edge comparison (6 of 6) and the LEF pin comparison with
-  its bad case; on r47's cut, its ECO verdict (clean at the third pass),
-  its final-database check, and scan shift and four-state with their bad
-  inputs;
+- the base at sign-off (r50): every check but electrical and `rebuilt`,
+  among them setup +0.820 ns, hold +0.060 ns, port skew 0.312 ns, clock
+  slew at tt 105.52 ps (0 of 6,763 pins over), DRC, LVS, antenna, the grid,
+  routing and IR drop (0.352%);
+- the project's own checks on r50's final databases: the cut's ECO verdict
+  (clean at the third pass), the final-database check of both, scan shift
+  and four-state with their bad inputs, the kept-edge comparison (6 of 6)
+  and the LEF pin comparison with its bad case;
 - the hand-off views of both revisions (`make views`: GDS, abstract LEF,
   Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
-  built in r46, each corner's timing view in a session of its own;
+  built in r50, each corner's timing view in a session of its own;
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  5ad3b5c, a5aa5e6 and the landing commit).
+  5ad3b5c, a5aa5e6 and 9edc383).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- the base's hold at ff: -0.0007 ns at one of 13,865 endpoints, the input
-  port path `dm_data[30]` to `u_model_port/word[30]` (r46; r40 +0.062 ns).
-  The ECO round read its SDC before its extraction, so the register that
-  the port budgets count from was picked on a tree with no wire delay: the
-  fast corner's input delays counted from 1.6247 ns of early clock arrival
-  instead of 1.4711 ns, and the round read this path at +0.1526 ns and
-  left it alone. c5ec546 reads the parasitics first; the same database
-  then reads -0.0010 ns. Not yet judged at sign-off;
-- the base's clock slew at tt: 155.44 ps at `u_bank_3/done` (r46; r40
-  449.92 ps on 2 pins). 85ae0b9 is judged to fix it at the tree stage,
-  not yet routed; three different attempts missed this check before (r26,
-  r28, r31);
-- the base's slew at ss (electrical): 4 pins at 0.7553 ns on the net of
-  lag group 0's cell 5 gate `_0914_` (r46). The ECO round resized the gate
-  for that slew, the legalization took it 26.8 um away, and it was held at
-  its old size; the repair after the legalization stopped on RSZ-0074
-  (a short net, `u_delay_nco/_1429_`, whose global route from the routed
-  guides misses a load) and went on with repair_timing alone, which
-  resized the gate again, and it was put back with no repair after it.
-  715227a repairs once more on a fresh estimate after RSZ-0074 and lets
-  such a cell stand where the legalization puts it; on r46's third-pass
-  input the repair then went through and the gate stands as o21ai_2. Not
-  yet judged at sign-off. r30, r33 and r37 missed this check with three
-  different ECO repairs;
-- the base's detailed route in r47: 3 markers on met1 between
-  `u_interpolator/_1296_` and `_1681_` from its thirty-ninth iteration to
-  its fifty-third, where it was stopped after 3 h 29 min. 117ae19's screen
-  routed the base in 56 min in the trial r49, and 95d336c lets the ECO
-  round finish a route that ends with a few markers; neither has been to
-  sign-off;
-- the base's ECO round is not clean in r46 (its fourth extraction: the
-  same 4 pins), so `make signoff`'s own ECO step fails for the base;
+- the base's slew at ss (electrical): 10 pins over 0.75 ns on two nets in
+  r50 (above). d32dc1b is judged at the tree stage only. r30, r33, r37
+  and r46 missed this check with different repairs;
+- the base's ECO round is not clean in r50 (its fourth extraction: the
+  same 10 pins), so `make signoff`'s own ECO step fails for the base;
 - release 1.0 and its views: the Liberty, LEF and SDC views are committed
-  from a complete run of main's flow and then rebuilt by the release
-  commit's own `make signoff` begun empty (`rebuilt` stands in
-  `signoff/pending` until then). r46's views are not committed, since the
-  tree stage changed after it;
-- the tree-stage changes 85ae0b9 and 5e4f2a5 (a far register's own leaf
-  buffer, a branch buffer's loads split by 2-means) are judged at the
-  tree stage only;
+  from a run whose two revisions pass every check but `rebuilt`, and then
+  rebuilt by the release commit's own `make signoff` begun empty
+  (`rebuilt` stands in `signoff/pending` until then);
 - two control mutants: the tracker's window bound, which is equivalent, and
   the status snapshot, which no port-level test can catch (reasons in
   doc/verification.rst).
@@ -175,26 +130,26 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.604 ns (r46), cut +0.364 ns (r47) | r46, r47 |
-| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base -0.0007 ns at 1 of 13,865 endpoints (`dm_data[30]`) (r46), cut +0.077 ns (r47) | r46, r47 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r46, r47 |
-| clock slew at tt | 150 ps | base 155.44 ps, 1 of 6,763 pins over (`u_bank_3/done`) (r46); cut 115.66 ps, 0 over (r47); port skew at ss against 0.5: base 0.373 ns (r46), cut 0.276 ns (r47), 0 port registers over in either | r46, r47 |
-| slew at ss | 0.75 ns (the SDC's) | base 4 pins over, all 0.7553 ns on one net, 0 capacitance pins (r46); cut 0 over, worst 0.592 ns, 0 capacitance pins (r47) | r46, r47 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.820 ns, cut +0.364 ns | r50 |
+| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.060 ns, cut +0.077 ns | r50 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r50 |
+| clock slew at tt | 150 ps | base 105.52 ps, cut 115.66 ps, 0 of 6,763 pins over in either; port skew at ss against 0.5: base 0.312 ns, cut 0.276 ns, 0 port registers over in either | r50 |
+| slew at ss | 0.75 ns (the SDC's) | base 10 pins over on two nets, worst 1.192 ns, 0 capacitance pins; cut 0 over, worst 0.592 ns, 0 capacitance pins | r50 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
-| lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window |
+| lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window, r50 |
 | west-to-east latency | at most 6 cycles | 6 | bench workload |
 | outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r30 |
 | die area | at most 2,746,300 um2 (base), 2,657,500 um2 (cut) | 2,746,286 um2 (2,511.60 x 1,093.44 um) and 2,657,474 um2 (2,511.60 x 1,058.08 um) | r30 |
 | utilization, base | 43% at most | 42.91% | r30 |
 | utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
-| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30, r46 |
+| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30, r46, r50 |
 | signal layers | met1 to met4 | met1 to met4 | r30 |
-| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40, r43, r46 |
-| DRC, LVS, antenna | clean | both revisions: DRC (0 markers), LVS, antenna (0 nets) and routing pass (base r46, cut r47) | r46, r47 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.353% (6.36 mV) (r46), cut 0.384% (6.91 mV) (r47) | r46, r47 |
-| power, workload at tt | - | base 92.66 mW (r46), cut 93.01 mW (r47) | r46, r47 |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,205 placed in the final base with taps, diodes, tree and repair | r30 |
+| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40, r43, r46, r50 |
+| DRC, LVS, antenna | clean | both revisions: DRC (0 markers), LVS, antenna (0 nets) and routing pass | r50 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.352% (6.34 mV), cut 0.384% (6.91 mV) | r50 |
+| power, workload at tt | - | base 93.01 mW, cut 93.01 mW | r50 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,454 placed in the final base and 58,178 in the cut, with taps, diodes, tree and repair | r50 |
 
 ## Building and testing
 
