@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs a check on its bad case under tests/cases and passes only if the check rejects it:
-# expect_failure.sh scan_bad | four_state_bad | lef_pins_bad
+# expect_failure.sh scan_bad | four_state_bad | lef_pins_bad | status_snapshot_bad
 set -euo pipefail
 
 name=$1
@@ -47,6 +47,20 @@ case $name in
     # Only the north edge may fail, or the check is failing for some other reason.
     grep '^FAIL north edge:' "$work/check.log"
     grep '^LEF pins: 6 passed, 1 failed$' "$work/check.log"
+    ;;
+  status_snapshot_bad)
+    if FORMAL_WORK=$work/proof "$root/scripts/formal.sh" config_cdc prove \
+        "$cases/status_snapshot_bad/status_load_inverted.patch" > "$work/check.log" 2>&1; then
+      echo "the status snapshot proof passed RTL that loads status_hold during a request"
+      exit 1
+    fi
+    # A trace from reset (FAIL, not UNKNOWN) that breaks the hold window and nothing else.
+    grep '^formal: config_cdc prove FAIL in' "$work/check.log"
+    grep 'failed assertion config_cdc_check.status_window at' "$work/check.log"
+    if grep 'failed assertion' "$work/check.log" | grep -v 'config_cdc_check.status_window at'; then
+      echo "the status snapshot proof failed on more than status_window"
+      exit 1
+    fi
     ;;
   *)
     echo "no bad case named $name"
