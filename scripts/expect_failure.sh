@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs a check on its bad case under tests/cases and passes only if the check rejects it:
-# expect_failure.sh scan_bad | four_state_bad | lef_pins_bad | status_snapshot_bad
+# expect_failure.sh scan_bad | four_state_bad | lef_pins_bad | status_snapshot_bad | tracker_window_bad
 set -euo pipefail
 
 name=$1
@@ -59,6 +59,19 @@ case $name in
     grep 'failed assertion config_cdc_check.status_window at' "$work/check.log"
     if grep 'failed assertion' "$work/check.log" | grep -v 'config_cdc_check.status_window at'; then
       echo "the status snapshot proof failed on more than status_window"
+      exit 1
+    fi
+    ;;
+  tracker_window_bad)
+    if FORMAL_WORK=$work/proof "$root/scripts/formal.sh" tracker_window free_window > "$work/check.log" 2>&1; then
+      echo "the tracker miter passed with cfg_lo free to change during an update"
+      exit 1
+    fi
+    # A trace from reset in which the two copies hold different windows during an update.
+    grep '^formal: tracker_window free_window FAIL in' "$work/check.log"
+    grep 'failed assertion tracker_window_check.same_window at' "$work/check.log"
+    if grep 'failed assertion' "$work/check.log" | grep -v 'tracker_window_check.same_window at'; then
+      echo "the tracker miter failed on more than same_window"
       exit 1
     fi
     ;;
