@@ -176,6 +176,16 @@ check-four-state: $(SYNTH_DB) $(SCAN_DB)
 check-four-state-bad:
 	scripts/expect_failure.sh four_state_bad
 
+# formal proofs on the RTL (tests/formal), one thread each
+check-formal:
+	scripts/formal.sh config_cdc prove
+	scripts/formal.sh config_cdc cover
+	scripts/formal.sh tracker_window equivalence
+
+check-formal-bad:
+	scripts/expect_failure.sh status_snapshot_bad
+	scripts/expect_failure.sh tracker_window_bad
+
 check-edges: $(BUILD)/base/final.odb $(BUILD)/cut/final.odb
 	XCOR_BASE_DB=$(BUILD)/base/final.odb XCOR_CUT_DB=$(BUILD)/cut/final.odb \
 		$(OPENROAD) scripts/compare_edges.tcl
@@ -233,7 +243,7 @@ check-final-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call final_checks,$(revision))))
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-edges check-lef-pins check-lef-pins-bad pin-tables placement-picture
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-formal check-formal-bad check-edges check-lef-pins check-lef-pins-bad pin-tables placement-picture
 
 # committed views
 # The Liberty, LEF and SDC views of both revisions are copied from the build into views/, where

@@ -23,6 +23,8 @@ step() {
 # signoff exits 0 on PASS, OPEN and PARTIAL, and 1 or 2 on FAIL and ERROR
 step function signoff run signoff/xcor.toml --only lock,design,bench,coverage,mutants
 step model python3 model/xcor_model.py --selftest
+step formal make check-formal
+step formal_bad make check-formal-bad
 step place make ci-place
 step early_base signoff run signoff/xcor.toml --early build/flow/base/4_1_global.odb
 step early_cut signoff run signoff/xcor_cut.toml --early build/flow/orfs/results/sky130hd/xcor/base/1_2_yosys.v
