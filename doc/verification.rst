@@ -8,7 +8,7 @@ generates the expected outputs of each test case. A self-checking testbench
 drives only the ports and compares everything the block sends with the
 model. The ``signoff`` command then judges the bench, coverage, mutants and,
 on the netlists, gate-level simulation. A few scripts of our own cover what
-``signoff`` does not measure.
+``signoff`` does not measure, among them two formal proofs on the RTL.
 
 Model and cases
 ---------------
@@ -178,46 +178,136 @@ From an all-ones start every run but ``reset`` now catches this mutant. The
 the ``centre`` run from all ones, caught it there. Control mutants rose from
 17 to 18 of 20, and line and branch coverage to 99.7% and 98.9%.
 
-Two control mutants survive:
+Two control mutants survive the port-level bench (108 and 110 in the
+mutant report of ``signoff``). Our formal checks (below) now cover both, but
+``signoff`` counts only its own runs, so the figure stays at 18 of 20.
 
 * The tracker's lower window bound (``update_lo``) loaded on every cycle
-  instead of at the start of an update. This one is equivalent. The bound is
-  read only while an update runs, and the window in force changes only at the
-  first pair of a sub-integration, which the plan's tracker budget keeps out
-  of every update. At 24 lags, with the widest window (cells 1 to 22) and a
-  pair on every cycle, an update takes 90 cycles and ends 115 cycles before
-  the next sub-integration starts. Between updates the register holds the
-  current window instead of the last one taken, and nothing reads it there.
+  instead of at the start of an update. This one is equivalent as long as
+  ``cfg_lo`` holds while an update runs. The bound is read only during an
+  update, and between updates the register holds the current window instead
+  of the last one taken, which nothing reads. The tracker miter proves the
+  mutant equivalent at the ports of ``xcor_tracker`` under that condition,
+  and the crossing proof shows that the window changes only on the ``clk``
+  edge after ``subint_start``. What remains an argument is that no
+  sub-integration starts while an update runs. That is the plan's tracker
+  budget: at 24 lags, with the widest window (cells 1 to 22) and a pair on
+  every cycle, an update takes 90 cycles and ends 115 cycles before the next
+  sub-integration starts. It is not proved at the scale of the block, since
+  it depends on the input stage and the bank engines over more than 256
+  cycles.
 * The status snapshot (``status_hold``) loaded on every cycle but the
   intended one. This one is not equivalent, but no port-level test written
   from the specification can catch it. The ring side still takes the snapshot
   from one ``clk`` cycle, so the copy is only a few ring cycles fresher, and
   the specification allows any age up to about 20 ring cycles. What the
   mutant breaks is that the data stays stable while the ring side samples it,
-  and a zero-delay simulation does not show that at the ports. An assertion
-  inside the crossing would catch it, but the sign-off rules keep the
-  testbench at the ports, because the same bench runs on the netlists.
+  and a zero-delay simulation does not show that at the ports. The sign-off
+  rules keep the testbench at the ports, because the same bench runs on the
+  netlists, so the check is a formal proof of the crossing instead. It fails
+  on this mutant with a trace from reset.
+
+Formal checks
+-------------
+
+``scripts/formal.sh`` runs a task of a proof under ``tests/formal`` with
+SymbiYosys on a copy of the RTL in ``build/``, on one thread, and passes only
+on ``PASS``. A failed, undecided or unknown result, a time-out (300 s in the
+task, 600 s around it) or a missing tool fails it. ``make check-formal`` runs
+the three tasks below, and ``make check-formal-bad`` runs each proof on its
+bad input through ``scripts/expect_failure.sh``, which passes only when the
+expected assertion fails with a trace from reset.
+
+The crossing proof (``config_cdc``) takes ``xcor_config_cdc`` with its
+synchronizers and the two reset synchronizers that the top level puts in
+front of it. ``clk`` and ``ring_clk`` are independent, with free phase and
+coinciding edges allowed, and both reset pins are free after power-up. It
+proves:
+
+* ``status_window``: ``status_hold`` does not change from the ``clk`` edge
+  that loads it and raises ``status_req`` until the core has seen
+  ``status_ack`` fall. That is every span in which the ring side can capture,
+  apart from a late capture after a core reset has cleared the request,
+  which the next property covers;
+* ``status_stable``: every value that the ring side copies has stood
+  unchanged through the two ``ring_clk`` edges before the copy, which is the
+  depth of the request synchronizer, also across either reset at any time;
+* ``config_at_start``: the window and gains (``cfg_lo``, ``cfg_hi``,
+  ``cfg_a0``, ``cfg_a1``) change only on the ``clk`` edge after
+  ``subint_start``, or in a core reset.
+
+The proof assumes that every ``ring_clk`` period holds 2 to 10 rising edges
+of ``clk``, where the design runs at 6. The lower bound matters after a ring
+reset. With the bounds at 0 and 15, a bounded run outside ``make`` (100
+steps, the handshake invariants left out, 3 min) found a trace in which both
+clocks run at about the same rate, the ring side samples the old request
+again after its reset, and the core loads a new snapshot one step before the
+copy. The upper bound keeps three ``ring_clk`` edges inside the 32 cycles
+that the core waits after its own reset. Twelve handshake invariants, each
+proved with the rest, make the induction close at 8 steps. The cover task
+shows that a copy, a late copy after a core reset, a second copy and a
+configuration change are reached.
+
+The tracker miter (``tracker_window``) puts ``xcor_tracker`` beside a copy
+that carries mutant 108 (``tests/cases/tracker_window``), with the same
+inputs from reset, and assumes only that ``cfg_lo`` holds while ``trk_busy``
+is high. It proves that the outputs are equal, with every register in
+correspondence and ``update_lo`` equal while an update runs. The copy's MAC
+repeats the outputs of the original's, because the solver cannot show two
+16x16 multipliers equal in reasonable time. That is exact while both MACs see
+the same operands, which the miter proves on every cycle. Without the
+assumption (task ``free_window``) the two copies hold different windows
+during an update three steps after reset, and a longer bounded run outside
+``make`` (60 steps, bank data held at zero, 5 min) found their outputs apart
+at step 39.
+
+Figures of ``make check-formal check-formal-bad`` at 0844e19:
+
+========================================  ===================  =====  ===============================
+task                                      mode and depth       time   result
+========================================  ===================  =====  ===============================
+``config_cdc prove``                      k-induction, 74      91 s   pass, induction closes at 8
+``config_cdc cover``                      cover, 110           47 s   4 of 4 reached (steps 16 to 97)
+``tracker_window equivalence``            k-induction, 6       19 s   pass, induction closes at 2
+``config_cdc prove``, mutant 110          k-induction, 74      43 s   fails ``status_window``, step 70
+``tracker_window free_window``            k-induction, 6       2 s    fails ``same_window``, step 3
+========================================  ===================  =====  ===============================
+
+The crossing proof's depth of 74 lets its base case reach the first load of
+``status_hold`` after power-up (step 70), so that a hold that breaks there
+fails with a trace rather than as an undecided induction. Depths count
+solver steps, and in the crossing proof each step moves one clock or both,
+so a ``clk`` cycle takes at least two. The proof's time varies with the
+load of the machine (60 s to 93 s in our runs). It runs on yices, because z3
+did not finish its base case within the timeout, and the tracker miter runs
+on z3.
 
 Own checks
 ----------
 
-==================================  ==================================================
-script                              what it checks
-==================================  ==================================================
-``scripts/scan_shift.sh``           a pattern shifted through each of the nine chains
-                                    of a netlist arrives after exactly the chain's
-                                    length, with no unknown bit
-``scripts/four_state.sh``           in a four-state Icarus simulation of the RTL or a
-                                    netlist, no control output is unknown at any edge
-                                    after reset
-``scripts/check_floorplan.tcl``     utilization, keep-outs, pin sides, macro
-                                    orientation, chains and routing layers of a placed
-                                    database
-==================================  ==================================================
+======================================  ==================================================
+script                                  what it checks
+======================================  ==================================================
+``scripts/scan_shift.sh``               a pattern shifted through each of the nine chains
+                                        of a netlist arrives after exactly the chain's
+                                        length, with no unknown bit
+``scripts/four_state.sh``               in a four-state Icarus simulation of the RTL or a
+                                        netlist, no control output is unknown at any edge
+                                        after reset
+``scripts/check_floorplan.tcl``         utilization, keep-outs, pin sides, macro
+                                        orientation, chains and routing layers of a placed
+                                        database
+``scripts/formal.sh config_cdc``        the status snapshot holds while the ring side can
+                                        copy it, and the window and gains change only
+                                        after ``subint_start`` (proof and cover)
+``scripts/formal.sh tracker_window``    the tracker with mutant 108 equals the RTL's
+                                        while ``cfg_lo`` holds through each update
+======================================  ==================================================
 
 Each of them is shown to fail on a planted fault by
 ``scripts/expect_failure.sh`` (``tests/cases/scan_bad``,
-``tests/cases/four_state_bad``) and by the floorplan check's bad case
+``tests/cases/four_state_bad``, ``tests/cases/status_snapshot_bad``, the
+tracker miter without its assumption) and by the floorplan check's bad case
 (``tests/cases/floorplan_bad``).
 
 Gate-level simulation of the synthesized netlist (``signoff run --only

@@ -143,9 +143,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the tree-stage changes 85ae0b9 and 5e4f2a5 (a far register's own leaf
   buffer, a branch buffer's loads split by 2-means) are judged at the
   tree stage only;
-- two control mutants: the tracker's window bound, which is equivalent, and
-  the status snapshot, which no port-level test can catch (reasons in
-  doc/verification.rst).
+- two control mutants that `signoff`'s port-level run cannot catch (18 of
+  20). `make check-formal` now proves the status snapshot stable across the
+  crossing, and the mutated snapshot fails that proof. It also proves the
+  tracker's window-bound mutant equivalent while `cfg_lo` holds through each
+  update. That no sub-integration starts during an update is the plan's
+  tracker budget and is not proved (doc/verification.rst).
 
 The branch `cts-far-sinks` (r26) is not taken: its far-sink buffers took
 the base's port registers to 1.21 ns from the mean arrival (r28).
@@ -199,13 +202,15 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 ## Building and testing
 
 The project needs the installed tools OpenROAD, OpenROAD-flow-scripts
-(`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
-Python 3 and the `signoff` command, which is the project's sign-off, and the
-sky130A PDK with its SRAM macros under `PDK_ROOT`.
+(`FLOW_HOME`), Yosys with its slang plugin, SymbiYosys (`sby`) with yices
+and z3, Verilator, Icarus Verilog, KLayout, Magic, Netgen, Python 3 and the
+`signoff` command, which is the project's sign-off, and the sky130A PDK with
+its SRAM macros under `PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks and the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, scan and placement of the base revision through global placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan, scan and four-state checks with their bad inputs |
+| `make ci` | the landing checks and the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, scan and placement of the base revision through global placement with its constraint and supply checks, `signoff run --early` on both levels, the formal proofs, and the floorplan, scan and four-state checks, each with its bad inputs |
+| `make check-formal` | the formal proofs on the RTL (`tests/formal`): the status snapshot and configuration timing of the crossing, and the tracker against its window-bound mutant, 2 to 3 min; `make check-formal-bad` shows each failing on its bad input |
 | `make place` | synthesis, scan, floorplan, power grid and placement of both revisions |
 | `make grt` | clock tree and global routing of both revisions, where routing ideas are judged |
 | `make final` | clock tree, global and detailed routing, the ECO round and the final views of both revisions |
