@@ -181,6 +181,7 @@ check-formal:
 	scripts/formal.sh config_cdc prove
 	scripts/formal.sh config_cdc cover
 	scripts/formal.sh tracker_window equivalence
+	scripts/formal.sh tracker_window cover
 
 check-formal-bad:
 	scripts/expect_failure.sh status_snapshot_bad

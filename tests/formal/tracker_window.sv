@@ -168,6 +168,15 @@ module tracker_window_check #(
     end
   end
 
+  // Reached
+  always @* begin
+    if (!first_cycle) begin
+      windows_apart: cover(!original.busy && !`SAME(update_lo));
+      window_read: cover(original.power_ready && (original.held_cell == original.update_lo));
+      peak_reported: cover(original.state == 4'd8);
+    end
+  end
+
 endmodule
 
 // MAC of the mutant copy
