@@ -214,7 +214,7 @@ Formal checks
 SymbiYosys on a copy of the RTL in ``build/``, on one thread, and passes only
 on ``PASS``. A failed, undecided or unknown result, a time-out (300 s in the
 task, 600 s around it) or a missing tool fails it. ``make check-formal`` runs
-the three tasks below, and ``make check-formal-bad`` runs each proof on its
+the four passing tasks below, and ``make check-formal-bad`` runs each proof on its
 bad input through ``scripts/expect_failure.sh``, which passes only when the
 expected assertion fails with a trace from reset.
 
@@ -255,21 +255,25 @@ is high. It proves that the outputs are equal, with every register in
 correspondence and ``update_lo`` equal while an update runs. The copy's MAC
 repeats the outputs of the original's, because the solver cannot show two
 16x16 multipliers equal in reasonable time. That is exact while both MACs see
-the same operands, which the miter proves on every cycle. Without the
-assumption (task ``free_window``) the two copies hold different windows
-during an update three steps after reset, and a longer bounded run outside
-``make`` (60 steps, bank data held at zero, 5 min) found their outputs apart
-at step 39.
+the same operands, which the miter proves on every cycle. Its cover task
+reaches the two copies' windows apart between updates, a read of
+``update_lo`` in the peak search and an update's error step, so the
+assumption leaves the mutant's difference in play. Without the assumption
+(task ``free_window``) the two copies hold different windows during an
+update three steps after reset, and a longer bounded run outside ``make``
+(60 steps, bank data held at zero, 5 min) found their outputs apart at
+step 39.
 
-Figures of ``make check-formal check-formal-bad`` at 0844e19:
+Figures of ``make check-formal check-formal-bad`` at 2cbaf83:
 
 ========================================  ===================  =====  ===============================
 task                                      mode and depth       time   result
 ========================================  ===================  =====  ===============================
-``config_cdc prove``                      k-induction, 74      91 s   pass, induction closes at 8
-``config_cdc cover``                      cover, 110           47 s   4 of 4 reached (steps 16 to 97)
-``tracker_window equivalence``            k-induction, 6       19 s   pass, induction closes at 2
-``config_cdc prove``, mutant 110          k-induction, 74      43 s   fails ``status_window``, step 70
+``config_cdc prove``                      k-induction, 74      93 s   pass, induction closes at 8
+``config_cdc cover``                      cover, 110           42 s   4 of 4 reached (steps 16 to 97)
+``tracker_window equivalence``            k-induction, 6       16 s   pass, induction closes at 2
+``tracker_window cover``                  cover, 40            4 s    3 of 3 reached (steps 2 to 38)
+``config_cdc prove``, mutant 110          k-induction, 74      48 s   fails ``status_window``, step 70
 ``tracker_window free_window``            k-induction, 6       2 s    fails ``same_window``, step 3
 ========================================  ===================  =====  ===============================
 
@@ -279,8 +283,8 @@ fails with a trace rather than as an undecided induction. Depths count
 solver steps, and in the crossing proof each step moves one clock or both,
 so a ``clk`` cycle takes at least two. The proof's time varies with the
 load of the machine (60 s to 93 s in our runs). It runs on yices, because z3
-did not finish its base case within the timeout, and the tracker miter runs
-on z3.
+did not finish its base case within the timeout. The tracker miter runs on
+z3 (yices also closes it, in 6 s), and its cover on yices.
 
 Own checks
 ----------
@@ -302,6 +306,7 @@ script                                  what it checks
                                         after ``subint_start`` (proof and cover)
 ``scripts/formal.sh tracker_window``    the tracker with mutant 108 equals the RTL's
                                         while ``cfg_lo`` holds through each update
+                                        (proof and cover)
 ======================================  ==================================================
 
 Each of them is shown to fail on a planted fault by
