@@ -251,8 +251,8 @@ configuration change are reached.
 The tracker miter (``tracker_window``) puts ``xcor_tracker`` beside a copy
 that carries mutant 108 (``tests/cases/tracker_window``), with the same
 inputs from reset, and assumes only that ``cfg_lo`` holds while ``trk_busy``
-is high. It proves that the outputs are equal, with every register in
-correspondence and ``update_lo`` equal while an update runs. The copy's MAC
+is high. It proves that the outputs are equal, with every register of the
+two trackers in correspondence and ``update_lo`` equal while an update runs. The copy's MAC
 repeats the outputs of the original's, because the solver cannot show two
 16x16 multipliers equal in reasonable time. That is exact while both MACs see
 the same operands, which the miter proves on every cycle. Its cover task
