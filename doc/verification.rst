@@ -212,8 +212,9 @@ Formal checks
 
 ``scripts/formal.sh`` runs a task of a proof under ``tests/formal`` with
 SymbiYosys on a copy of the RTL in ``build/``, on one thread, and passes only
-on ``PASS``. A failed, undecided or unknown result, a time-out (300 s in the
-task, 600 s around it) or a missing tool fails it. ``make check-formal`` runs
+on ``PASS``. A failed, undecided or unknown result, a time-out (900 s in the
+task, 1,200 s around it) or a missing tool fails it. The crossing proof took
+60 to 93 s on an idle machine and 275 s beside two routing runs. ``make check-formal`` runs
 the four passing tasks below, and ``make check-formal-bad`` runs each proof on its
 bad input through ``scripts/expect_failure.sh``, which passes only when the
 expected assertion fails with a trace from reset.

@@ -35,7 +35,7 @@ cp "$root/tests/formal/$name.sby" "$root/tests/formal/$name.sv" "$work/"
 # sby stops a task at the timeout of the .sby file; the outer limit covers a hang in sby itself.
 start=$(date +%s)
 rc=0
-(cd "$work" && timeout 600 sby -j 1 -f -d run "$name.sby" "$task") > "$work/sby.log" 2>&1 || rc=$?
+(cd "$work" && timeout 1200 sby -j 1 -f -d run "$name.sby" "$task") > "$work/sby.log" 2>&1 || rc=$?
 seconds=$(( $(date +%s) - start ))
 
 status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/sby.log" | tail -n 1)

@@ -202,7 +202,7 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 ## Building and testing
 
 The project needs the installed tools OpenROAD, OpenROAD-flow-scripts
-(`FLOW_HOME`), Yosys with its slang plugin, SymbiYosys (`sby`) with yices
+(`FLOW_HOME`), Yosys with its read_slang frontend, SymbiYosys (`sby`) with yices
 and z3, Verilator, Icarus Verilog, KLayout, Magic, Netgen, Python 3 and the
 `signoff` command, which is the project's sign-off, and the sky130A PDK with
 its SRAM macros under `PDK_ROOT`.
