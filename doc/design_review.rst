@@ -314,7 +314,11 @@ that covers it. The records named in the last column hold the figures.
        4 pins at 0.7553 ns at sign-off on a cell put back to its old size),
        r50 (cut 37, 0, 0, clean at the third pass, 0 pins at sign-off; base
        19, 7, 7, 5 data-net pins and 17, 10, 6, 5 clock pins, and 10 pins at
-       sign-off on two nets: open)
+       sign-off on two nets), r51 and r52 (trials of the base from r50's
+       placement; r51, the round's changes alone: 19, 10, 2, 0 data-net
+       pins and 17, 0, 0, 0 clock pins, 0 slew pins at sign-off, hold
+       missed by 0.55 ps; r52, with the tree stage's level too: 21, 3, 0, 0
+       and no clock pin, clean, and every design check passed at sign-off)
    * - EL-3
      - Three SRAM read-data pins over their load limit on each level.
      - A buffer beside each macro output over its limit (b06bfb9).

@@ -215,6 +215,18 @@ r50  9edc383  ECO pass 1 input, cut          -0.147    -         +0.072     -   
 r50  9edc383  ECO pass 2 input, cut          +0.087    -         +0.074     -         0       358,523
 r50  9edc383  ECO round end, cut             +0.069    -         +0.078     -         0       358,523
 r50  9edc383  sign-off, cut                  +0.364    0.000     +0.077     0         0       358,523
+r51  784a6ed  ECO pass 1 input, base         -0.067    -         +0.083     -         0       358,523
+r51  784a6ed  ECO pass 2 input, base         +0.173    -         +0.006     -         0       358,523
+r51  784a6ed  ECO pass 3 input, base         +0.173    -         -0.000     -         0       358,523
+r51  784a6ed  ECO round end, base            +0.175    -         -0.000     -         0       358,523
+r51  784a6ed  sign-off, base (trial)         +0.820    0.000     -0.0006    0         0       358,523
+r52  d32dc1b  global route, base             -         0.000     -          0         -       358,523
+r52  d32dc1b  detailed route, base           -         -         -          0         0       358,523
+r52  d32dc1b  ECO pass 1 input, base         -0.090    -         +0.074     -         0       358,523
+r52  d32dc1b  ECO pass 2 input, base         +0.203    -         +0.074     -         0       358,523
+r52  d32dc1b  ECO pass 3 input, base         +0.201    -         +0.074     -         0       358,523
+r52  d32dc1b  ECO round end, base            +0.199    -         +0.073     -         0       358,523
+r52  d32dc1b  sign-off, base (trial)         +0.928    0.000     +0.074     0         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -387,3 +399,8 @@ r50 is ``make signoff`` begun empty of 9edc383, one commit. Its cut reached
 SIGNOFF OPEN with only ``rebuilt`` open, at r47's figures; its base met
 setup, hold and clocks and missed electrical on two nets (record:
 r50_base_slack_and_clocks_met.rst).
+
+r51 and r52 are trials of the base alone from r50's placement, each in a
+work tree of its own: r51 the ECO round's changes on r50's routed base,
+r52 d32dc1b from the tree stage on. r52's base passed every design check
+at sign-off (record: r51_r52_base_electrical.rst).

@@ -28,8 +28,12 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off of both revisions is r50, `make signoff` begun empty of
-9edc383 ([runs/r50_base_slack_and_clocks_met.rst](runs/r50_base_slack_and_clocks_met.rst)).
+latest sign-off run of one commit is r50, `make signoff` begun empty of
+9edc383 ([runs/r50_base_slack_and_clocks_met.rst](runs/r50_base_slack_and_clocks_met.rst)),
+and the base's last misses were closed in the trial r52 (below). The views
+are committed from r52's base and r50's cut (9b5a1de), and `signoff/pending`
+is empty: the next `make signoff` begun empty of main is the release
+candidate, and must pass every check on both levels, `rebuilt` included.
 Every run and its figures are listed in [runs/README.rst](runs/README.rst).
 
 - `xcor_cut`: SIGNOFF OPEN in r50. All 30 checks that ran passed; only
@@ -47,13 +51,21 @@ Every run and its figures are listed in [runs/README.rst](runs/README.rst).
     16 leaves round bank 3 on one branch buffer, which the ECO round's one
     buffer at the leaves' centre (on the bank) could not mend.
 
-d32dc1b addresses both at their causes and is not yet judged at sign-off.
-The tree stage gives a branch net that its estimate puts over the slew
-limit a level of buffers, one for each group of loads (on r50's placement
-the base's stage then ends with no slew miss, and the cut's stage is
-unchanged). The ECO round groups a clock net's far loads, each group on a
-buffer at one of its own loads, and buffers a near-load data net beside
-its driver when a second pass finds it over the limit again.
+d32dc1b addresses both at their causes. The tree stage gives a branch net
+that its estimate puts over the slew limit a level of buffers, one for each
+group of loads, and the cut's stage is unchanged by it. The ECO round
+groups a clock net's far loads, each group on a buffer at one of its own
+loads, and buffers a near-load data net beside its driver when a second
+pass finds it over the limit again. Two trials of the base alone, from
+r50's placement, judge it ([runs/r51_r52_base_electrical.rst](runs/r51_r52_base_electrical.rst)):
+
+- r51, the ECO round's changes alone on r50's routed base: electrical and
+  clocks passed at sign-off, and hold missed by 0.55 ps at one scan hop;
+- r52, d32dc1b from the tree stage on: every design check of `xcor`
+  passed at sign-off (setup +0.928 ns, hold +0.073 ns, port skew 0.367 ns,
+  clock slew at tt 110.08 ps, 0 slew pins over at ss, worst 0.631 ns), and
+  its ECO round was clean at the fourth extraction. Only `rebuilt` was
+  open, and the pending rows of its commit no longer covered a miss.
 
 Closed:
 
@@ -87,17 +99,15 @@ Closed:
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
   5ad3b5c, a5aa5e6 and 9edc383).
 
-Open (the sign-off items stand in `signoff/pending` with their figures):
+Open (`signoff/pending` is empty, since r52 left no design miss):
 
-- the base's slew at ss (electrical): 10 pins over 0.75 ns on two nets in
-  r50 (above). d32dc1b is judged at the tree stage only. r30, r33, r37
-  and r46 missed this check with different repairs;
-- the base's ECO round is not clean in r50 (its fourth extraction: the
-  same 10 pins), so `make signoff`'s own ECO step fails for the base;
-- release 1.0 and its views: the Liberty, LEF and SDC views are committed
-  from a run whose two revisions pass every check but `rebuilt`, and then
-  rebuilt by the release commit's own `make signoff` begun empty
-  (`rebuilt` stands in `signoff/pending` until then);
+- a sign-off run of one commit with d32dc1b: r52 closed the base's
+  electrical miss as a trial of the base alone from r50's placement, and
+  r51 (the ECO changes alone) missed hold by 0.55 ps at a scan hop whose
+  hold repair changed nothing (cause not traced);
+- release 1.0: the committed views (r52's base, r50's cut) must equal what
+  the release commit's own `make signoff` begun empty builds, which no run
+  has shown yet;
 - two control mutants that `signoff`'s port-level run cannot catch (18 of
   20). `make check-formal` now proves the status snapshot stable across the
   crossing, and the mutated snapshot fails that proof. It also proves the
@@ -137,7 +147,7 @@ Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
 | hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.060 ns, cut +0.077 ns | r50 |
 | register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r50 |
 | clock slew at tt | 150 ps | base 105.52 ps, cut 115.66 ps, 0 of 6,763 pins over in either; port skew at ss against 0.5: base 0.312 ns, cut 0.276 ns, 0 port registers over in either | r50 |
-| slew at ss | 0.75 ns (the SDC's) | base 10 pins over on two nets, worst 1.192 ns, 0 capacitance pins; cut 0 over, worst 0.592 ns, 0 capacitance pins | r50 |
+| slew at ss | 0.75 ns (the SDC's) | base 10 pins over on two nets, worst 1.192 ns (r50), 0 over, worst 0.631 ns (r52, a trial); cut 0 over, worst 0.592 ns (r50); 0 capacitance pins in each | r50, r52 |
 | scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
 | throughput | 1 pair per cycle | 1.0 | bench workload |
 | lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window, r50 |
