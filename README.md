@@ -37,7 +37,7 @@ candidate, and must pass every check on both levels, `rebuilt` included.
 Every run and its figures are listed in [runs/README.rst](runs/README.rst).
 
 - `xcor_cut`: SIGNOFF OPEN in r50. All 30 checks that ran passed; only
-  `rebuilt` is open, since no views are committed. Setup +0.364 ns, hold
+  `rebuilt` was open, since 9edc383 held no views. Setup +0.364 ns, hold
   +0.077 ns, port skew 0.276 ns at ss, clock slew at tt 115.66 ps. The
   figures equal r47's, since the cut's flow did not change in between.
 - `xcor`: SIGNOFF FAIL in r50. Setup (+0.820 ns), hold (+0.060 ns) and
@@ -97,7 +97,10 @@ Closed:
   Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
   built in r50, each corner's timing view in a session of its own;
 - a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  5ad3b5c, a5aa5e6 and 9edc383).
+  9edc383; 12 passed, 0 failed at 119f5c9 with the formal checks);
+- the formal checks of the status snapshot's crossing and of the tracker's
+  window-bound mutant (`make check-formal`), each failing on its bad input
+  (`make check-formal-bad`).
 
 Open (`signoff/pending` is empty, since r52 left no design miss):
 
