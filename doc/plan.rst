@@ -346,31 +346,36 @@ is given with the floorplan.
 Floorplan
 ---------
 
-The core is 2,502.40 x 1,082.56 um (398 rows of 2.72 um), inside a die of
-2,511.60 x 1,093.44 um. Its height is set by the west column: two delay
+The core is 2,589.80 x 1,085.28 um (399 rows of 2.72 um), inside a die of
+2,599.00 x 1,096.16 um. Its height is set by the west column: two delay
 macros (446.5 um each), rows along the north and south edges for their write
 ports, and a central channel that must still be 60 um wide after the cut.
-That gives an aspect of 2.32 rather than 2.5, and the width then follows from
+That gives an aspect of 2.39 rather than 2.5, and the width then follows from
 the area.
 
-Utilization is the synthesized cell area over the core less the macros and
-their 20 um halos. ``flow/floorplan.tcl`` derives the core from the
-synthesized netlist, and for the frozen RTL (0b1ca52) that netlist has 50,840
-cells of 358,523 um2 (floorplan log of r29, whose databases r30 finished).
-With macros of 1,575,943 um2 and halos of 297,446 um2:
+Utilization is the cell area of the stitched netlist (after scan, without
+taps, fill or later buffers) over the core less the macros and their 20 um
+halos. ``flow/floorplan.tcl`` derives the core from that netlist, which for
+the frozen RTL has 50,892 cells of 402,102 um2. With macros of 1,575,943 um2
+and halos of 297,446 um2:
 
-* base: free area 2,708,998 - 1,575,943 - 297,446 = 835,609 um2, so
-  358,523 / 835,609 = 42.91% (at most 43.0%),
-* cut: the strip must remove at least 83,561 um2, a tenth of the base free
-  area. At 2,502.4 um wide that is 12.3 rows, so the strip is 13 rows
-  (35.36 um, 88,485 um2) and the cut has 747,124 um2 free, or 47.99% (at
+* base: free area 2,810,658 - 1,575,943 - 297,446 = 937,269 um2, so
+  402,102 / 937,269 = 42.90% (at most 43.0%),
+* cut: the strip must remove at least 93,727 um2, a tenth of the base free
+  area. At 2,589.8 um wide that is 13.3 rows, so the strip is 14 rows
+  (38.08 um, 98,620 um2) and the cut has 838,649 um2 free, or 47.95% (at
   most 48.0%).
 
+Whole rows make the strip more than a tenth, so the width is the larger of
+what each limit needs, on the 4.6 um grid. Here both come to 2,589.8 um. In
+general the cut's limit can be the tighter one, since 43% in the base with a
+strip of 10.5% would put the cut at 48.07%.
+
 The delay macros stand as a 2x2 cluster at the west end (x = 46.00 and
-561.66 um) and the banks at the east end (x = 1,445.78 and 1,985.82 um),
+561.66 um) and the banks at the east end (x = 1,533.18 and 2,073.22 um),
 north rows in MX and south rows in R0, so port 1 of every macro faces the
 central channel. The middle region between the clusters (x = 1,036.96 to
-1,425.78 um) holds the lag array, the tracker, the NCO and interpolator, the
+1,513.18 um) holds the lag array, the tracker, the NCO and interpolator, the
 sub-integration table and the ring node. The cut keeps the base's
 coordinate frame, rows, tracks and met5 straps, and its south macros move up
 with the edge.
@@ -381,7 +386,7 @@ row or a side gap to the middle region has to run along those narrow rows.
 Global placement therefore works under density screens. Every row west of
 the middle region is held to a fifth of its area, which leaves room for the
 input registers, write path, capture flops and address drivers, and in the
-cut, whose bank channel is 35 um narrower, the bank channel's rows are held
+cut, whose bank channel is 38 um narrower, the bank channel's rows are held
 to half. The middle region, with no macro in the way, routes at about 65%
 (runs r10 to r15). Placed densities (cell area over region area) of r14
 (base) and r15 (cut):
