@@ -98,8 +98,12 @@ Clocks
 
 ``clk`` (75 MHz, west edge) clocks the core. ``ring_clk`` (12.5 MHz, south
 edge) clocks the ring node and the ring half of each crossing. The two are
-asynchronous, so the top can take ``ring_clk`` from any source and needs no
-phase or frequency relation to ``clk``. Configuration and status cross by
+asynchronous. ``ring_clk`` may have any phase to ``clk``, but every
+``ring_clk`` period must be 2 to 10 ``clk`` periods long (7.5 to 37.5 MHz with
+``clk`` at 75 MHz). Below that range a status capture that a core reset cut off
+can land after the core has loaded its next snapshot, and the copy can then
+hold half of one snapshot and half of the next until it is refreshed.
+Configuration and status cross by
 four-phase handshakes behind two-flop synchronizers, and the block's SDC
 bounds each crossing path with ``set_max_delay -ignore_clock_latency``
 instead of timing it. The top should treat the two clocks as asynchronous

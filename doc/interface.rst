@@ -94,13 +94,15 @@ The port holds one complete record. ``dm_ready`` is high while the port can take
 a word, which is whenever no complete record is waiting. A record whose last
 word is taken in cycle t is complete for pairs presented from cycle t + 1 on.
 It is applied at the first pair of the next sub-integration presented from
-then, and the port then takes words again. The only exception is the first
+then. A record applied at a pair presented in cycle c frees the port from
+cycle c + 2, so ``dm_ready`` stays low in cycle c + 1. The only exception is the first
 record after ``rst_n``: it is applied at once, from the first pair presented
 from cycle t + 1, and it always loads delay and rate whatever its ``LOAD`` bit
 says. Its delay rate is its own rate with no correction. When it is applied in
 the middle of a sub-integration, that sub-integration's header keeps the
 values of its first pair. Before that record no pair is driven east and
-every sub-integration is marked not valid.
+every sub-integration is marked not valid. Its packet has 0 in words 1 and 2
+and in bits 3 to 0 of word 0, since there is no delay or rate to report.
 
 A record with ``LOAD`` = 1 also clears the tracker's loop state (the
 correction and the stored error are set to 0) at the same boundary. A record
@@ -165,8 +167,8 @@ first pair of its sub-integration until the last word of its packet is taken.
 When the next slot is still in use at the first pair of a sub-integration, the
 whole sub-integration is dropped and takes no slot, so the one after it asks
 for the same slot again. A slot whose last word is taken in the cycle in which
-the first pair of a sub-integration is at the input register still counts as
-in use there. A dropped sub-integration is not accumulated or sent, the drop
+the first pair of a sub-integration is presented, or later, still counts as in
+use for it, and one taken in the cycle before is free. A dropped sub-integration is not accumulated or sent, the drop
 count is incremented (saturating at 65,535) and the sticky bit ``DROP`` is set.
 Data that has not been read out is never overwritten. A dropped
 sub-integration still takes a sequence number, and the tracker runs its
@@ -234,11 +236,31 @@ cell is above LAGS-2, or whose first cell is above its last. ``GAIN_A0`` and
 ``GAIN_A1`` take bits [15:0] and ignore the rest.
 
 ``COMMIT`` bit 0 reads 1 from a commit write until the ring side has seen the
-core take the shadows, a few ring cycles later. A commit written while one is
-busy is ignored. Bit 1 of a ``COMMIT`` write clears the sticky status bits and
-both counts in the core when it arrives there, at once, and reads as busy in
-bit 0 until then. Both bits may be set in one write, and a write with neither
-does nothing.
+core take the shadows. A write to ``COMMIT`` while bit 0 reads 1 is ignored, a
+clear too. Bit 1 of a ``COMMIT`` write clears the sticky status bits and both
+counts in the core when it arrives there, and reads as busy in bit 0 until
+then. Both bits may be set in one write, and a write with neither does
+nothing. A ring reset clears bit 0, and a commit that it cut off is applied
+whole or not at all.
+
+With R a ``ring_clk`` period and T a ``clk`` period, and times counted from the
+``ring_clk`` edge that takes the write's last byte, the transfer follows the
+handshake of the configuration crossing:
+
+=======================================================  ================  ========
+event                                                    later than        by
+=======================================================  ================  ========
+core takes the shadows or the clear (one ``clk`` edge)   R + 2T            3R + 8T
+sticky bits and counts cleared in the core               R + 3T            3R + 9T
+``COMMIT`` bit 0 falls                                   3R + 2T           7R + 8T
+=======================================================  ================  ========
+
+The latest times apply to a write that follows the previous transfer's fall
+of bit 0 at once, whose own handshake is still closing; otherwise the core
+takes it by R + 4T and bit 0 falls by 5R + 4T. At 12.5 and 75 MHz, 3R + 8T is
+347 ns and 7R + 8T is 667 ns. A sub-integration that starts after the core
+has taken the shadows uses them, so once bit 0 reads 0 the next first pair
+uses the committed setting. One that starts earlier may take either setting.
 
 ``STATUS`` bits, all from the core:
 
@@ -254,8 +276,14 @@ bit   meaning
 ====  ===================================================================
 
 The registers ``STATUS`` to ``SEQUENCE`` are a copy of core values that the
-block refreshes continuously, about every 20 ring cycles. Their values may be
-that many cycles old and are taken together in one snapshot.
+block refreshes continuously by the handshake of the status crossing, every
+4R + 4T to 8R + 8T (R and T as above). All of them come from one snapshot,
+taken in the core at most 12R + 8T before byte 1 of the read arrives (1,067
+ns, or 13.3 ring cycles, at 12.5 and 75 MHz). While the core is in reset the
+copy keeps its last snapshot. The core loads its next snapshot on the 32nd
+``clk`` edge after it leaves reset, or once the ring side has dropped its
+acknowledge of the snapshot that the reset cut off if that is later, and the
+copy takes it within 4R of the load.
 
 Where requests meet
 -------------------
@@ -295,6 +323,11 @@ clock after the pin rises. While a reset is asserted and until that release no
 port behind it accepts a transfer: ``dm_ready``, ``ro_tvalid`` and
 ``pair_valid`` are low and the station streams are ignored under ``rst_n``,
 and ``ring_out_valid`` is low and ring bytes are ignored under ``ring_rst_n``.
+The first pair taken is the one sampled on the third rising edge of ``clk``
+after ``rst_n`` rises (pair 0), and the first ring byte the one sampled on the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. ``dm_ready``
+rises one cycle after the release, so the first ``dm_*`` word is taken on the
+fourth rising edge of ``clk`` at the earliest.
 
 =====================  ==============  ====================================================
 reset                  minimum length  what it does alone

@@ -287,6 +287,15 @@ correction takes effect on the NCO at the first pair of s + 2. A loop gain
 per update of K = a0 x 256 N / 2^24 is a useful guide: K = 0.25 at N = 1
 needs a0 = 16,384.
 
+The loop needs integral action, a0 + a1 > 0 (Ki > 0). In this velocity form
+only the change of the error enters Y, so with a1 = -a0 a step that the Y
+limit cuts is never made up and the loop can rest off the peak. For example,
+with a true delay of 60.37 samples, N = 1, window 1 to 22, a0 = 16,384,
+a1 = -16,384 and a first record at 52.77 samples with rate 0, the first step
+(about 16,384 x 1,946) is held to 2^24 and the delay comes to rest at 56.76
+samples, with E near 913 on every update. With a1 = -15,000 the same start
+locks within 0.03 sample.
+
 The peak j and the error E of the last full update are kept for the
 ``PEAK`` register. A skipped update changes nothing, E1 included, and a
 ``LOAD`` record clears Y and E1 but not ``PEAK``.
