@@ -83,7 +83,7 @@ scan: $(SCAN_DB)
 
 # floorplan, pins, power grid and placement, once for each revision
 define revision_rules
-$(BUILD)/$(1)/floorplan.sha: FORCE $(SYNTH_DB) $(SCAN_DB) flow/setup.tcl flow/floorplan.tcl
+$(BUILD)/$(1)/floorplan.sha: FORCE $(SCAN_DB) flow/setup.tcl flow/floorplan.tcl
 	$$(call write_stamp,$(1))
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
@@ -220,8 +220,8 @@ integration-figures:
 
 .PHONY: integration-figures
 
-# the cut's strip, 13 rows of 2.72 um, as flow/floorplan.tcl derives it
-CUT_STRIP_UM := 35.36
+# the cut's strip, 14 rows of 2.72 um, as flow/floorplan.tcl derives it
+CUT_STRIP_UM := 38.08
 
 check-lef-pins: $(BUILD)/base/views/xcor.lef $(BUILD)/cut/views/xcor.lef
 	python3 scripts/compare_lef_pins.py $^ --strip $(CUT_STRIP_UM)

@@ -148,8 +148,8 @@ numbers shows a drop.
 A packet is streamed once its sub-integration is finished and the tracker has
 read it. A sub-integration is finished when LAGS/2 + 1 pairs of the next one
 have arrived. The lags below the centre use A samples up to LAGS/2 pairs after
-its last B sample, and the lag array moves the sums out on the pair after
-that. The words of a packet need not be consecutive in time. ``ro_tvalid``
+its last B sample, and the pair after that closes the sub-integration in the
+lag array, which then moves the sums out without waiting for more pairs. The words of a packet need not be consecutive in time. ``ro_tvalid``
 may fall between words only where the tracker holds the bank port, and never
 while a word waits for ``ro_tready``. Once ``ro_tvalid`` is high it stays high
 with the same word until it is taken.

@@ -197,11 +197,16 @@ A shifts along the cells on each pair and B is broadcast to a group, after a
 delay of C pairs that advances only on pairs. Each group adds one register
 on B, on A and on the block strobe, so group g works one cycle after group
 g - 1. A cell's accumulators are 17 bits: a block of 256 pairs lies in -28,672
-to 32,768 for I and -30,720 to 30,720 for Q. On the first pair of a block each
-cell moves its sums into its dump registers and restarts from that pair's
-product, so no pair is lost. The sums of cell k < C use A up to C pairs after
-n1, and the dump happens on the pair after that, so a sub-integration is
-finished only when C + 1 pairs of the next one have arrived.
+to 32,768 for I and -30,720 to 30,720 for Q. A cell registers a pair's
+product one cycle after it loads the pair and adds it one cycle later, each
+stage on a gated clock of its own, so neither stage waits for a later pair.
+When the first product of a block is added, each cell moves its sums into its
+dump registers and restarts from that product, so no pair is lost. The sums
+of cell k < C use A up to C pairs after n1, and the block strobe of the next
+sub-integration reaches the groups with the pair after that, so a
+sub-integration is finished when C + 1 pairs of the next one have arrived,
+and the groups dump it within seven cycles of that pair entering the lag
+array, with or without more pairs.
 
 Banks and slots
 ---------------

@@ -5,20 +5,16 @@ read_db $::env(XCOR_NETLIST_DB)
 set block [ord::get_db_block]
 
 # measured cell area
-# The outline is sized from the synthesized netlist, before scan, as the utilization target
-# defines it; the layout itself is built from the stitched netlist.
-set synthesized [odb::dbDatabase_create]
-odb::read_db $synthesized $::env(XCOR_SYNTH_DB)
+# The stitched netlist's cells, before taps, fill or later buffers
 set cell_area 0.0
 set cell_count 0
-foreach inst [[[$synthesized getChip] getBlock] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     incr cell_count
   }
 }
-odb::dbDatabase_destroy $synthesized
 
 # macros
 set delays [macros_of $delay_master]
@@ -53,7 +49,8 @@ set aspect 2.5
 # halos), then take a full-width strip of whole rows from the south edge for the cut revision,
 # covering a tenth of the base free area. The height is set by the west cluster: two delay
 # macros, the rows along both core edges, and a central channel that holds the strip too, so
-# that the cut's channel keeps channel_min.
+# that the cut's channel keeps channel_min. Whole rows make the strip a little over a tenth,
+# so the width is also held to the cut's 48%, which can need more than the base's 43%.
 proc ring_area {width height margin} {
   return [expr {($width + 2 * $margin) * ($height + 2 * $margin) - $width * $height}]
 }
@@ -66,7 +63,8 @@ for {set pass 0} {$pass < 10} {incr pass} {
   set stack [expr {2 * ceil(($edge + $delay_height) / $row) * $row + $channel_min + $strip_rows * $row}]
   set height [expr {max($stack, sqrt($core_needed / $aspect))}]
   set height [expr {ceil($height / $row - 1e-9) * $row}]
-  set width [expr {max($core_needed / $height, $width_min)}]
+  set cut_needed [expr {$cell_area / $cut_util_limit + $macro_area + $halo_area}]
+  set width [expr {max($core_needed / $height, $cut_needed / ($height - $strip_rows * $row), $width_min)}]
   set width [expr {ceil($width / $x_grid - 1e-9) * $x_grid}]
   set free [expr {$width * $height - $macro_area - $halo_area}]
   set rows_needed [expr {int(ceil(0.1 * $free / ($width * $row) - 1e-9))}]

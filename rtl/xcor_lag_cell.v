@@ -1,10 +1,13 @@
 // One complex lag: A times the conjugate of B, summed over a block of pairs.
-// Both clocks are gated copies of clk. pair_clk ticks on every pair at the
-// group and dump_clk only on the pair that closes a block. The product of the
-// pair held in a is registered on the next pair and added one pair later, and
-// restart (the delayed block strobe) makes that add start a new sum.
+// Every clock is a gated copy of clk. pair_clk ticks on every pair at the
+// group, product_clk one cycle and sum_clk two cycles after it, and dump_clk
+// with sum_clk on the add of a block's first product. A pair's product is
+// therefore registered and added without waiting for later pairs, and restart
+// (the block strobe of the pair being added) makes that add start a new sum.
 module xcor_lag_cell (
   input pair_clk,
+  input product_clk,
+  input sum_clk,
   input dump_clk,
   input [7:0] a_in,
   input [7:0] b,
@@ -74,8 +77,14 @@ module xcor_lag_cell (
 
   always @(posedge pair_clk) begin
     a <= a_in;
+  end
+
+  always @(posedge product_clk) begin
     product_i <= next_product_i;
     product_q <= next_product_q;
+  end
+
+  always @(posedge sum_clk) begin
     sum_i <= next_sum_i;
     sum_q <= next_sum_q;
   end

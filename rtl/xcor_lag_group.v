@@ -1,9 +1,10 @@
 // One group of LAGS/4 lag cells with its own B register and clock gates.
-// The group loads a pair on the edge after in_valid, and its cells register
-// the product of that pair on the next pair and add it on the one after, so
-// everything moves on pairs and the group clock runs only when a pair
-// arrives. The block strobe follows the product, and the add of a block's
-// first product also dumps every cell and restarts it from that product.
+// The group loads A and B only on pairs, and each later stage has its own
+// gated clock that follows the load by one cycle (product) or two (sum), so a
+// pair's product is added two cycles after it arrives whether or not more
+// pairs follow. The block strobe travels with the pair, and the add of a
+// block's first product also dumps every cell and restarts it from that
+// product.
 module xcor_lag_group #(
   parameter LAGS = 32
 ) (
@@ -24,17 +25,21 @@ module xcor_lag_group #(
   localparam CELLS = LAGS / 4;
 
   wire pair_clk;
+  wire product_clk;
+  wire sum_clk;
   wire dump_clk;
 
   reg [7:0] b;
   reg block_start;
   reg restart;
+  reg product_valid;
+  reg sum_valid;
   reg started;
   reg dump_pulse;
   reg [6:0] current_info;
   reg [6:0] dumped_info;
 
-  wire dump_now = in_valid & restart;
+  wire dump_now = sum_valid & restart;
 
   // clock gates
   xcor_clock_gate u_pair_gate (
@@ -42,6 +47,20 @@ module xcor_lag_group #(
     .enable(in_valid),
     .test_enable(test_mode),
     .gated_clk(pair_clk)
+  );
+
+  xcor_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(test_mode),
+    .gated_clk(product_clk)
+  );
+
+  xcor_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .test_enable(test_mode),
+    .gated_clk(sum_clk)
   );
 
   xcor_clock_gate u_dump_gate (
@@ -56,14 +75,30 @@ module xcor_lag_group #(
     b <= in_b;
   end
 
-  always @(posedge pair_clk or negedge rst_n) begin
+  // stage valids
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_start <= 1'b0;
-      restart <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      block_start <= in_block_start;
-      restart <= block_start;
+      product_valid <= in_valid;
+      sum_valid <= product_valid;
     end
+  end
+
+  // block strobe, with the pair and then with its product
+  always @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n)
+      block_start <= 1'b0;
+    else
+      block_start <= in_block_start;
+  end
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n)
+      restart <= 1'b0;
+    else
+      restart <= block_start;
   end
 
   // block bookkeeping
@@ -95,6 +130,8 @@ module xcor_lag_group #(
     for (k = 0; k < CELLS; k = k + 1) begin : g_cell
       xcor_lag_cell u_cell (
         .pair_clk(pair_clk),
+        .product_clk(product_clk),
+        .sum_clk(sum_clk),
         .dump_clk(dump_clk),
         .a_in(a_chain[8*k +: 8]),
         .b(b),

@@ -1,5 +1,5 @@
 # Holds a placed database to the floorplan and scan targets; exits 1 on any miss.
-# Run as openroad -exit scripts/check_floorplan.tcl with REVISION, XCOR_SYNTH_DB and XCOR_PLACED_DB
+# Run as openroad -exit scripts/check_floorplan.tcl with REVISION, XCOR_NETLIST_DB and XCOR_PLACED_DB
 # set. XCOR_CHECK_STAGE=global checks a database from before legalization, whose cells may still
 # overlap halos.
 
@@ -144,12 +144,12 @@ foreach row [$block getRows] {
 }
 
 # utilization
-# Synthesized cell area, without taps, fill or later buffers, over the core less the macros
-# and their halos.
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $::env(XCOR_SYNTH_DB)
+# Cell area of the stitched netlist, without taps, fill or later buffers, over the core less
+# the macros and their halos
+set netlist_db [odb::dbDatabase_create]
+odb::read_db $netlist_db $::env(XCOR_NETLIST_DB)
 set cell_area 0.0
-foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
