@@ -218,7 +218,12 @@ integration-figures:
 	python3 scripts/integration_figures.py $(RUN) $(SIGNOFF_FROM)/xcor/report.json \
 		$(SIGNOFF_FROM)/xcor_cut/report.json doc/figures_clocks.rst doc/figures_ir.rst
 
-.PHONY: integration-figures
+# setup and hold slack through the SRAM macros, from the final databases and their extraction
+sram-figures: $(FINAL_DBS)
+	@test -n "$(RUN)" || { echo "sram-figures: name the run that built the databases, as RUN=r30"; exit 1; }
+	python3 scripts/sram_figures.py $(RUN) $(FINAL_FROM) $(FINAL_FROM)/kit doc/figures_sram.rst
+
+.PHONY: integration-figures sram-figures
 
 # the cut's strip, 14 rows of 2.72 um, as flow/floorplan.tcl derives it
 CUT_STRIP_UM := 38.08
