@@ -28,6 +28,14 @@ for revision in base cut; do
     done
 done
 
+# the cut's origin and size, as its abstract gives them
+origin=$(sed -n 's/^  ORIGIN 0 \(-[0-9.]*\) ;$/\1/p' views/cut/xcor.lef)
+size=$(sed -n 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;$/\1 by \2/p' views/cut/xcor.lef)
+if [ -z "$origin" ] || [ -z "$size" ]; then
+    echo "no ORIGIN or SIZE line in views/cut/xcor.lef"
+    exit 1
+fi
+
 cat > views/README.md <<END
 # Hand-off views
 
@@ -37,12 +45,13 @@ flow/final.tcl from that revision's final database and opens with a line saying 
 \`rebuilt\` check compares them with the views of the current build under
 \`build/flow/<revision>/views/\`, so they are never edited by hand. GDS, netlists and SPEF are built
 by \`make views\` and not committed. The SRAM macros have a typical Liberty view only, which every
-corner uses, so the ss and ff arcs through them are estimates.
+corner uses with a 10% derate, so the ss and ff arcs through them, and the setup and hold that
+they give at the top, are estimates.
 
 Both abstracts give their pins in die coordinates, so the west, north and east pins have the same
-coordinates in both revisions, and the cut's south pins lie 35.36 um higher. The cut's LEF has
-\`ORIGIN 0 -35.36\` and \`FOREIGN xcor 0 -35.36\`, so its macro origin is the die's lower-left
-corner and its SIZE (2511.6 by 1058.08 um) leaves the strip out.
+coordinates in both revisions, and the cut's south pins lie ${origin#-} um higher. The cut's LEF has
+\`ORIGIN 0 $origin\` and \`FOREIGN xcor 0 $origin\`, so its macro origin is the die's lower-left
+corner and its SIZE ($size um) leaves the strip out.
 
 | file | view |
 |---|---|
