@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=gaps +seed=2",
-      "+test=centre +seed=3",
+      "+test=centre +seed=3 +then=tail",
       "+test=pullin +seed=4",
       "+test=fraction +seed=5",
       "+test=stall +seed=6",

@@ -72,6 +72,11 @@ run              what it covers
                  clipped values, and a ``LOAD`` = 0 record must leave the
                  delay alone. It runs in the ``records`` run, after that
                  case
+``tail``         both stations stopped for a while once LAGS/2 + 1 pairs of
+                 the next sub-integration are in, after sub-integrations 2
+                 to 6 at N = 1 and N = 2, each time requiring the finished
+                 packet, equal to the model's, within the tracker's deadline
+                 plus one cycle a word, in the ``centre`` run after that case
 ``ring``         every register, refusals (N = 0, illegal windows), busy
                  commits, status clear, hop counts, replies, cut and long
                  frames, record-port timing, readout stalls that meet the

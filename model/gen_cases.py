@@ -493,8 +493,32 @@ def case_clip():
                          f"21: 1, 4080 + 2^-32, -2^-2 - 2^-32; 22: 1, 0.0, -2^-2 - 2^-32; N = 1, gains 0")
 
 
+def case_tail():
+    total = 2880
+    delay = 17
+    offsets = np.full(total, float(delay))
+    a, b = station_streams(1212, offsets)
+    records = [(None, xm.Record(1, delay * xm.ONE, 0))]
+
+    # The testbench writes this commit while the stations are stopped inside sub-integration 4.
+    commits = [(5, xm.Config(intlen=2, lags=LAGS))]
+    result = xm.run(a, b, records, commits, lags=LAGS)
+
+    lengths = [s.last_pair - s.first_pair + 1 for s in result.subs]
+    require(lengths[:8] == [256] * 5 + [512] * 3, f"tail: lengths {lengths}")
+    require(len(result.finished) == 8 and all(s.valid for s in result.finished[1:]), "tail: VALID")
+    require(all(u[2] == CENTRE for u in updates_of(result)), "tail: peak off centre")
+    return dict(name="tail", a=a, b=b, records=records, commits=commits, result=result, stopped=1,
+                summary="the testbench stops both stations once LAGS/2 + 1 pairs of the next "
+                        "sub-integration have arrived, after sub-integrations 2 to 6, and waits for "
+                        "the finished one's packet. N goes from 1 to 2 at sub-integration 5, committed "
+                        "while the stations are stopped",
+                scenario=f"seed 1212, {total} pairs, true and model delay {delay}.0, rate 0, N = 1 up to "
+                         f"sub-integration 4 and 2 from 5, gains 0")
+
+
 CASES = [case_workload, case_gaps, case_centre, case_pullin, case_fraction, case_stall,
-         case_stall_edge, case_clamp, case_records, case_commit, case_clip]
+         case_stall_edge, case_clamp, case_records, case_commit, case_clip, case_tail]
 
 
 # Files
@@ -513,7 +537,7 @@ def check_timing(case):
         if sigma is not None:
             require(starts[sigma] - 96 > starts[sigma - 1] + 8 + 3, f"{case['name']}: no room for record {sigma}")
     for sigma, _ in case["commits"]:
-        if sigma is not None:
+        if sigma is not None and not case.get("stopped"):
             previous = result.subs[sigma - 1]
             require(previous.last_pair - previous.first_pair + 1 >= 512,
                     f"{case['name']}: commit {sigma} after a short sub-integration")
@@ -590,6 +614,9 @@ In stall_edge the testbench chooses the stalls, so the model assumes no drops.
 The DROP bit and drop count in its expect_status.hex must be replaced by what
 the testbench counted, and PEAK holds only when the last finished
 sub-integration was not dropped. Its gains are 0, so drops change nothing else.
+
+The tail case is not run to its last pair, because the testbench stops the
+stations in it, so its expect_status.hex is not used.
 """
 
 

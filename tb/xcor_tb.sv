@@ -277,6 +277,9 @@ module xcor_tb;
   int last_sequence = -1;
   bit received [MAX_SUBINTS];
   logic [3:0] received_flags [MAX_SUBINTS];
+  longint word_zero_cycle = 0;
+  longint packet_first_cycle [MAX_SUBINTS];
+  longint packet_last_cycle [MAX_SUBINTS];
   int packets_taken = 0;
   logic [31:0] computed_packets [2][PACKET_WORDS];
   int computed_words [2];
@@ -417,6 +420,8 @@ module xcor_tb;
     if (serial < MAX_SUBINTS) begin
       received[serial] = 1'b1;
       received_flags[serial] = packet_words[0][3:0];
+      packet_first_cycle[serial] = word_zero_cycle;
+      packet_last_cycle[serial] = core_cycle - 1;
       if (packet_words[0][0] && packet_length == 3 + 2 * int'(packet_words[0][15:8]))
         delivered_lags[serial] = int'(packet_words[0][15:8]);
     end
@@ -447,6 +452,8 @@ module xcor_tb;
                        hold_data, hold_last, ro_tdata, ro_tlast));
     end
     if (ro_tvalid === 1'b1 && ro_tready === 1'b1) begin
+      if (packet_length == 0)
+        word_zero_cycle = core_cycle - 1;
       if (packet_length < 128)
         packet_words[packet_length] = ro_tdata;
       packet_length = packet_length + 1;
@@ -2219,6 +2226,91 @@ module xcor_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // directed run: stations stopped just after a sub-integration finishes
+  // ---------------------------------------------------------------------------
+
+  // Both stations stop once LAGS/2 + 1 pairs of sub-integration s + 1 are in, which finishes s, and stay
+  // silent until the bound below has passed. The lag count comes from ID, so the stop points follow the design.
+  task automatic run_tail();
+    logic [31:0] value;
+    int lags;
+    int finishing;
+    int length;
+    int last_stop;
+    longint bound;
+    longint deadline;
+    load_case("tail");
+    check_model_sums();
+    gaps_on = 1'b0;
+    alternate_on = 1'b0;
+    errors_injected = 0;
+    ready_mode = READY_HIGH;
+    power_up(1'b0);
+
+    ring_read(REG_ID, value);
+    lags = int'(value[15:8]);
+    if (lags != LAGS)
+      fail($sformatf("ID gives %0d lags, but the bench and its cases are built for %0d", lags, LAGS));
+
+    begin_fresh(PACKETS_CASE);
+    packet_strict = 1'b1;
+    dm_send_record(case_records[1], case_records[2], case_records[3]);
+
+    last_stop = case_nstart - 3;
+    for (int s = 2; s <= last_stop; s++) begin
+      finishing = int'(case_starts[s + 1]) + lags / 2;
+      start_pairs(finishing + 1);
+      wait_pairs(finishing + 1);
+
+      // A commit for s + 2 lands while the stations are stopped inside s + 1.
+      for (int c = 0; c < case_nc; c++)
+        if (case_commits[6 * c] == 32'(s + 2)) begin
+          write_commit_shadows(c);
+          ring_write(REG_COMMIT, 32'd1);
+          wait_not_busy("commit while the stations are stopped");
+        end
+
+      // Bound on the last word, in cycles after the finishing pair was presented. The tracker must be
+      // done before the first pair of s + 2 reaches the NCO, which with a pair on every cycle is
+      // length - LAGS/2 + 1 cycles after the finishing pair. The packet follows at one word per cycle.
+      length = int'(case_starts[s + 2] - case_starts[s + 1]);
+      bound = longint'(length - lags / 2 + 1 + PACKET_WORDS);
+      deadline = pair_cycle[finishing] + bound;
+      while (core_cycle <= deadline + 2)
+        @(negedge clk);
+
+      if (!received[s]) begin
+        fail($sformatf("packet %0d not complete %0d cycles after pair %0d, the last of %0d pairs of sub-integration %0d",
+                       s, bound, finishing, lags / 2 + 1, s + 1));
+      end else begin
+        $display("tail: packet %0d from %0d to %0d cycles after pair %0d, bound %0d", s,
+                 packet_first_cycle[s] - pair_cycle[finishing], packet_last_cycle[s] - pair_cycle[finishing],
+                 finishing, bound);
+        if (packet_last_cycle[s] > deadline)
+          fail($sformatf("packet %0d complete %0d cycles after pair %0d, bound %0d", s,
+                         packet_last_cycle[s] - pair_cycle[finishing], finishing, bound));
+        if (packet_last_cycle[s] - packet_first_cycle[s] != PACKET_WORDS - 1)
+          fail($sformatf("packet %0d took %0d cycles with ro_tready high and the tracker idle", s,
+                         packet_last_cycle[s] - packet_first_cycle[s] + 1));
+      end
+      if (last_sequence > s)
+        fail($sformatf("packet %0d streamed before its sub-integration finished", last_sequence));
+    end
+
+    for (int s = 0; s <= last_stop; s++)
+      if (!received[s])
+        fail($sformatf("packet %0d never arrived", s));
+    $display("case tail: %0d pairs, stops after sub-integrations 2 to %0d", next_pair, last_stop);
+  endtask
+
+  task automatic run_short();
+    if (test_name == "tail")
+      run_tail();
+    else
+      run_case();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // verdict
   // ---------------------------------------------------------------------------
 
@@ -2361,10 +2453,10 @@ module xcor_tb;
       "ring": run_ring();
       "reset": run_reset();
       default: begin
-        run_case();
+        run_short();
         // Sign-off takes twelve runs at most, so a short case can follow another one after a fresh power-up.
         if ($value$plusargs("then=%s", test_name))
-          run_case();
+          run_short();
       end
     endcase
     finish_bench();
