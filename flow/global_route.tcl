@@ -29,14 +29,17 @@ proc report_routed_timing {stage} {
 # met1 and met2 carry the cells' pins and rails, so the global router is held below their track
 # counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed routing
 # then ended with tens of thousands of met1 shorts (r08). The cut routed in detail without a marker
-# with 30% of met1 and 25% of met2 in reserve (r22), so both revisions keep that. met3 and met4
+# with 30% of met1 and 25% of met2 in reserve (r22), and the base keeps that. met3 and met4
 # carry no pins and had 10% in reserve: the base's remaining congested edges (95 in r17, one with
 # met3 and met4 still at 0.1) are horizontal and vertical edges over the bank cluster's channel
 # and east side gap, and the cut's (34 in r21) horizontal edges in its bank channel, so met3
-# gives up its reserve in both, and met4 in the base. With these the global route of both
-# revisions has no congested edge (r23).
+# gives up its reserve in both, and met4 in the base (r23). The cut keeps 25% of met1: at 30% its
+# global route left 5 congested edges (overflow 98, 84 of it on met3) in the west mouth of its bank
+# channel and along bank 0's corner, where 184 tracker nets cross against 74 in the base (r54).
+# In trials on r54's cut, neither giving up met4's reserve (12 edges) nor a 15% screen on the mouth
+# (26 edges, the tracker moved further into the channel) cleared them, and 25% of met1 left none.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set adjustments [expr {$revision eq "cut" ? {met1 0.3 met2 0.25 met3 0.0 met4 0.1} : {met1 0.3 met2 0.25 met3 0.0 met4 0.0}}]
+set adjustments [expr {$revision eq "cut" ? {met1 0.25 met2 0.25 met3 0.0 met4 0.1} : {met1 0.3 met2 0.25 met3 0.0 met4 0.0}}]
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
