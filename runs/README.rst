@@ -227,6 +227,8 @@ r52  d32dc1b  ECO pass 2 input, base         +0.203    -         +0.074     -   
 r52  d32dc1b  ECO pass 3 input, base         +0.201    -         +0.074     -         0       358,523
 r52  d32dc1b  ECO round end, base            +0.199    -         +0.073     -         0       358,523
 r52  d32dc1b  sign-off, base (trial)         +0.928    0.000     +0.074     0         0       358,523
+r53  5fdfdc0  ECO round end, base            +0.199    -         +0.073     -         0       358,523
+r53  5fdfdc0  ECO round end, cut             +0.069    -         +0.078     -         0       358,523
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -318,6 +320,12 @@ from later commits of main; only the ECO round, the final views and
 sign-off ran again. Its ECO and sign-off rows are from the last of these,
 with 9107f37's round; the cut's round and sign-off gave the same figures
 with 5272433's round. It is not a run of one commit.
+
+r53 is ``make signoff`` begun empty of 5fdfdc0. Its placement, tree and
+route logs equalled those of r50 (cut) and r52 (base), and both ECO rounds
+were clean, the base's at the fourth extraction and the cut's at the third.
+The session ended while the final views were written, and its build folder
+was lost with the machine, so it has no sign-off rows and no record.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with
