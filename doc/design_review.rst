@@ -92,7 +92,7 @@ limit or after a reset.
      - moderate
      - The base outline is sized from the measured area to at most 43.0%,
        and the cut must stay at or below 48.0%.
-     - ``scripts/check_floorplan.tcl`` on both placed revisions (42.91% and 47.99% for the netlist of 0b1ca52, r17 and r20) and on both final databases in ``make signoff`` (r30; in r25 the cut's final database missed only the scan rule, which then did not count the kit's delay buffers)
+     - ``scripts/check_floorplan.tcl`` on both placed revisions and on both final databases in ``make signoff``, with utilization on the stitched netlist: 42.90% and 47.95% for the netlist of a1dfbb9 (r55). Before the change it measured the netlist before scan (42.91% and 47.99% for 0b1ca52, r17, r20 and r30), which understated utilization by about 5 points
    * - DR-11
      - The first record waits a whole sub-integration, the taps read
        unwritten words, and X enters the NCO for good.

@@ -25,6 +25,12 @@ parasitics             ``views/xcor_<corner>.spef``, OpenRCX max, nom and min
 constraints            ``views/xcor_func.sdc`` and ``views/xcor_shift.sdc``
 =====================  ======================================================
 
+The SRAM macros have a typical Liberty view only, which the constraints and
+the timing views use at every corner with a 10% derate. Setup and hold
+through the macros, and so every setup and hold figure of the block, are
+therefore estimates, and the margins of those paths are given apart under
+Timing margins.
+
 The LEF, Liberty and SDC views of the run of record are committed under
 ``views/base/`` and ``views/cut/`` by ``make views-commit``, and sign-off
 checks that they equal the views that it rebuilds. GDS, netlists and SPEF are
@@ -42,29 +48,29 @@ The base revision fills the full outline. The cut revision is for the
 stepping in which the tone-extraction block south of us takes a strip along
 our whole south edge. Both keep the same coordinate frame, so a point that
 exists in both has the same coordinates in both. The figures below are from
-the final databases of run r46.
+the final databases of run r55.
 
 ========  ========================  ======================  ==========================
 revision  die (um)                  die lower-left (um)     core (um)
 ========  ========================  ======================  ==========================
-base      2,511.60 x 1,093.44       (0.00, 0.00)            (4.60, 5.44) to
-                                                            (2,507.00, 1,088.00)
-cut       2,511.60 x 1,058.08       (0.00, 35.36)           (4.60, 40.80) to
-                                                            (2,507.00, 1,088.00)
+base      2,599.00 x 1,096.16       (0.00, 0.00)            (4.60, 5.44) to
+                                                            (2,594.40, 1,090.72)
+cut       2,599.00 x 1,058.08       (0.00, 38.08)           (4.60, 43.52) to
+                                                            (2,594.40, 1,090.72)
 ========  ========================  ======================  ==========================
 
-In the cut only the south edge moves. It rises by exactly the strip, 35.36 um
-or 13 rows, and its 40 pins rise with it in the same order and at the same x.
+In the cut only the south edge moves. It rises by exactly the strip, 38.08 um
+or 14 rows, and its 40 pins rise with it in the same order and at the same x.
 The south macros (delay macros 2 and 3, banks 2 and 3) move up by the
 same amount. Every west, north and east pin, the supply pins among them,
 keeps its exact shape and coordinates. ``make check-edges``
-(``scripts/compare_edges.tcl``) compares the two final databases, and in r46
+(``scripts/compare_edges.tcl``) compares the two final databases, and in r55
 it gave::
 
     PASS west edge: 97 pin shapes in the base, 97 in the cut, 0 changed
     PASS north edge: 34 pin shapes in the base, 34 in the cut, 0 changed
     PASS east edge: 129 pin shapes in the base, 129 in the cut, 0 changed
-    PASS outline: cut south edge raised by 35.36 um, other edges kept
+    PASS outline: cut south edge raised by 38.08 um, other edges kept
     PASS south edge order: 40 pin shapes, same order in both revisions
     PASS south edge: every pin raised by exactly the strip depth
 
@@ -74,16 +80,16 @@ Pins
 Signal pins are 1.0 um deep and flush with the die edge. They sit on met3 at
 the west and east edges, inside the central channel between the macro rows,
 and on met2 at the north and south edges, over the middle region. The ranges
-below are pin centres in r46 and hold for both revisions, except that the
-cut's south pins are at y = 35.86 um instead of 0.50 um.
+below are pin centres in r55 and hold for both revisions, except that the
+cut's south pins are at y = 38.58 um instead of 0.50 um.
 
 =====  ==============================================  =====  =========================  =======
 edge   pins                                            layer  centres (um)               pitch
 =====  ==============================================  =====  =========================  =======
-west   ``sta_a_*``, ``sta_b_*``, ``clk``, ``rst_n``    met3   y = 550.46 to 576.30       1.36 um
-east   ``pair_*``, ``ro_*``                            met3   y = 528.70 to 598.06       1.36 um
-north  ``dm_*``                                        met2   x = 1,200.83 to 1,261.55   1.84 um
-south  ``ring_*``, ``ring_clk``, ``ring_rst_n``,       met2   x = 1,195.31 to 1,267.07   1.84 um
+west   ``sta_a_*``, ``sta_b_*``, ``clk``, ``rst_n``    met3   y = 553.18 to 579.02       1.36 um
+east   ``pair_*``, ``ro_*``                            met3   y = 531.42 to 600.78       1.36 um
+north  ``dm_*``                                        met2   x = 1,244.53 to 1,305.25   1.84 um
+south  ``ring_*``, ``ring_clk``, ``ring_rst_n``,       met2   x = 1,239.01 to 1,310.77   1.84 um
        ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
 =====  ==============================================  =====  =========================  =======
@@ -124,7 +130,7 @@ from the clock pin. ``constraints/xcor_func.sdc`` sources the sign-off
 helper, which references every input and output delay to the register whose
 arrival is nearest that mean. So an input on the west edge may arrive up to
 5.3 ns after ``clk`` reaches the block's registers, which at ss in the base
-revision of r46 is about 4.16 + 5.3 = 9.5 ns after the edge at the ``clk`` pin. The
+revision of r55 is about 4.50 + 5.3 = 9.8 ns after the edge at the ``clk`` pin. The
 minimum is 0 for every port, so hold is met inside the block for any
 external delay from 0 up.
 
@@ -147,6 +153,18 @@ ports                                                      edge   clock     dire
 In scan shift both clocks run at 25 MHz. The scan ports, ``scan_en``,
 ``test_mode`` and the ring ports then have 16.0 ns of the 40 ns period, and
 the other ports keep the budgets above (``constraints/xcor_shift.sdc``).
+
+Timing margins
+--------------
+
+Sign-off times the block at ss for setup and at ff for hold, in both modes,
+on its own extraction. The SRAM arcs come from the macros' typical view with
+a 10% derate, so these are estimates, and the paths into the macros' inputs
+and out of their clock pins are listed apart. ``make sram-figures RUN=<run>``
+writes the table below from the final databases with the constraints of
+each mode and the flow's own extraction of each corner.
+
+.. include:: figures_sram.rst
 
 Resets
 ------
@@ -227,12 +245,12 @@ Keep-out
 The block uses met1 to met5 over its whole outline, so the top must route
 around it and place nothing over it. Pins must be reached from outside the
 die edge on their own layer. The west and east pins all lie between
-y = 528.70 and 598.06 um, so the top's station and east-side buses should
+y = 531.42 and 600.78 um, so the top's station and east-side buses should
 arrive at that height.
 
-In the cut, the strip from y = 0 to 35.36 um along the full width of
-2,511.60 um belongs to the tone-extraction block. Our south edge, with its
-40 ring, reset, clock and scan pins at x = 1,195.31 to 1,267.07 um, then
+In the cut, the strip from y = 0 to 38.08 um along the full width of
+2,599.00 um belongs to the tone-extraction block. Our south edge, with its
+40 ring, reset, clock and scan pins at x = 1,239.01 to 1,310.77 um, then
 faces that block directly. The top must bring those nets to the pins through
 or around it.
 

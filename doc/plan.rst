@@ -418,21 +418,19 @@ middle region   433.4 x 1,082.6    58.3%         1,047.2 um     67.1%
 Known items
 -----------
 
-The frozen RTL (0b1ca52) and release 1.0 keep the items below as they are.
-An RTL change needs a reason of its own, so each is taken up with the next
-change that has one.
+The frozen RTL (a1dfbb9) keeps the items below as they are. An RTL change
+needs a reason of its own, and the lag-array change took neither of these
+up, so each waits for a change whose reason covers it.
 
 ``xcor_delay_nco`` still has the inputs ``record_at_high`` and
 ``record_at_low``, which ``xcor_model_port`` drives. Since 6526f69 the NCO
 reads the limit flags of a loaded delay back from D, so both inputs are
-unused and carry a Verilator lint waiver (``UNUSEDSIGNAL``). They are to be
-removed, with their drivers in the model port, at the next RTL change.
+unused and carry a Verilator lint waiver (``UNUSEDSIGNAL``). They carry no
+logic after synthesis.
 
-The sub-integration table is the first area-recovery candidate after
-release 1.0. It takes about 7,500 cells (7,537 at the first synthesis), which
+The sub-integration table is the first area-recovery candidate. It takes about 7,500 cells (7,537 at the first synthesis), which
 are its 1,344 flops for 16 slots with their write enables and read
 multiplexers. At 24 lags a slot uses 12 words of each bank and 16 slots use
 192, so every bank has 64 spare words (2,048 bits), more than the whole table
 needs. Moving the table into those words means fitting its writes and reads
-into the bank ports' schedule, so it needs a review of its own. Nothing
-changes before the release.
+into the bank ports' schedule, so it needs a review of its own.

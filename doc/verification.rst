@@ -338,3 +338,10 @@ passed again on both final netlists: gate-level simulation 24 of 24 items
 on each level, equivalence 61 of 61 outputs and 6,771 of 6,771 register
 next states, crossings, and the scan-shift and four-state checks
 (runs/r30_release_eco.rst).
+
+The latest run is r55, ``make signoff`` begun empty of e77830e, with the
+lag-array change and the ``tail`` run. There the bench passed 16 of 16 items
+on the RTL, gate-level simulation 24 of 24 items on each final netlist, and
+equivalence, crossings, coverage (99.7% of lines, 98.9% of branches) and
+mutants passed on both levels, as did the scan-shift and four-state checks
+on each final netlist (runs/r54_r55_new_outline.rst).

@@ -229,6 +229,29 @@ r52  d32dc1b  ECO round end, base            +0.199    -         +0.073     -   
 r52  d32dc1b  sign-off, base (trial)         +0.928    0.000     +0.074     0         0       358,523
 r53  5fdfdc0  ECO round end, base            +0.199    -         +0.073     -         0       358,523
 r53  5fdfdc0  ECO round end, cut             +0.069    -         +0.078     -         0       358,523
+r54  119fe06  detailed placement, base       +1.191    0.000     -          -         -       359,783
+r54  119fe06  detailed placement, cut        +1.674    0.000     -          -         -       359,783
+r54  119fe06  global route, base             -         0.000     -          0         -       359,783
+r54  119fe06  global route, cut              -         -         -          98        -       359,783
+r54  119fe06  cut, met4 reserve 0 (trial)    -         -         -          61        -       359,783
+r54  119fe06  cut, mouth screen (trial)      -         -         -          111       -       359,783
+r54  119fe06  cut, met1 reserve 25% (trial)  -         -         -          0         -       359,783
+r54  119fe06  detailed route, base           -         -         -          0         0       359,783
+r55  e77830e  detailed placement, base       +1.191    0.000     -          -         -       359,783
+r55  e77830e  detailed placement, cut        +1.674    0.000     -          -         -       359,783
+r55  e77830e  global route, base             -         0.000     -          0         -       359,783
+r55  e77830e  global route, cut              -         0.000     -          0         -       359,783
+r55  e77830e  detailed route, base           -         -         -          0         0       359,783
+r55  e77830e  detailed route, cut            -         -         -          0         0       359,783
+r55  e77830e  ECO pass 1 input, base         +0.032    -         +0.027     -         0       359,783
+r55  e77830e  ECO pass 2 input, base         +0.057    -         +0.064     -         0       359,783
+r55  e77830e  ECO pass 3 input, base         +0.057    -         +0.052     -         0       359,783
+r55  e77830e  ECO round end, base            +0.057    -         +0.052     -         0       359,783
+r55  e77830e  sign-off, base                 +1.072    0.000     +0.050     0         0       359,783
+r55  e77830e  ECO pass 1 input, cut          +0.269    -         +0.033     -         0       359,783
+r55  e77830e  ECO pass 2 input, cut          +0.300    -         +0.032     -         0       359,783
+r55  e77830e  ECO round end, cut             +0.298    -         +0.037     -         0       359,783
+r55  e77830e  sign-off, cut                  +0.541    0.000     +0.036     0         0       359,783
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -326,6 +349,19 @@ route logs equalled those of r50 (cut) and r52 (base), and both ECO rounds
 were clean, the base's at the fourth extraction and the cut's at the third.
 The session ended while the final views were written, and its build folder
 was lost with the machine, so it has no sign-off rows and no record.
+
+r54 is ``make signoff`` begun empty of 119fe06, the first run of the
+outline sized on the stitched netlist and of the lag-array change (record:
+r54_r55_new_outline.rst). Its cut stopped at global route, and it was
+stopped in the base's ECO round once the fix was found. Its trial rows ran
+the cut's global-route stage (and, for the mouth screen, the floorplan to
+global route) on its databases in scratch folders. From r54 on, the area
+column is the synthesized area of the lag-array change's netlist before scan.
+
+r55 is ``make signoff`` begun empty of e77830e, nothing in its clone
+changed during the run (record: r54_r55_new_outline.rst). Its ECO rows are
+the round's own extraction at each pass's input, and its sign-off rows
+sign-off's figures on the final databases.
 
 r23 ran the global-route stage alone on the clock-tree databases of r17
 (base) and r20 (cut) with four layer adjustments, in scratch folders with

@@ -10,14 +10,14 @@ flat on sky130hd at 75 MHz, with eight SRAM macros, and is laid out twice
 from one frozen netlist: a base revision and a cut revision whose outline
 loses a strip along the south edge.
 
-![final placement of the base and cut revisions, r46](runs/placement_r46.png)
+![final placement of the base and cut revisions, r55](runs/placement_r55.png)
 
-*Final placement of r46, base revision above and cut revision below, drawn
-by scripts/placement_picture.py (`make placement-picture RUN=r46`) from the
+*Final placement of r55, base revision above and cut revision below, drawn
+by scripts/placement_picture.py (`make placement-picture RUN=r55`) from the
 final databases. Cells are coloured by top-level unit. The delay macros
 stand west and the banks east, with the lag array, tracker and
-sub-integration table in the middle region. The cut loses a strip of 13 rows
-(35.36 um) along its south edge, which the tone-extraction block takes.*
+sub-integration table in the middle region. The cut loses a strip of 14 rows
+(38.08 um) along its south edge, which the tone-extraction block takes.*
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, arithmetic,
 floorplan) with [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -28,144 +28,126 @@ keeps the review findings and what covers them, and
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest sign-off run of one commit is r50, `make signoff` begun empty of
-9edc383 ([runs/r50_base_slack_and_clocks_met.rst](runs/r50_base_slack_and_clocks_met.rst)),
-and the base's last misses were closed in the trial r52 (below). The views
-are committed from r52's base and r50's cut (9b5a1de), and `signoff/pending`
-is empty: the next `make signoff` begun empty of main is the release
-candidate, and must pass every check on both levels, `rebuilt` included.
-Every run and its figures are listed in [runs/README.rst](runs/README.rst).
+run of record is r55, `make signoff` begun empty of e77830e
+([runs/r54_r55_new_outline.rst](runs/r54_r55_new_outline.rst)). It is the
+first complete run of the current outline, which is sized on the stitched
+netlist, and of the lag array whose dump no longer waits for later pairs.
+The views are committed from it. Every run is listed in
+[runs/README.rst](runs/README.rst).
 
-- `xcor_cut`: SIGNOFF OPEN in r50. All 30 checks that ran passed; only
-  `rebuilt` was open, since 9edc383 held no views. Setup +0.364 ns, hold
-  +0.077 ns, port skew 0.276 ns at ss, clock slew at tt 115.66 ps. The
-  figures equal r47's, since the cut's flow did not change in between.
-- `xcor`: SIGNOFF FAIL in r50. Setup (+0.820 ns), hold (+0.060 ns) and
-  clocks (port skew 0.312 ns, clock slew at tt 105.52 ps) now pass, so r46's
-  hold and clock-slew misses are closed. Electrical misses with 10 pins over
-  the 0.75 ns slew limit at ss on two nets, and `rebuilt` is open:
-  - `sum_i[2]` of lag group 2's cell 4, 5 pins at 1.192 ns: a flop whose
-    route detoured, and which the ECO round sized up twice and put back
-    twice after the legalization took it 87.1 um away;
-  - lag group 3's dump branch, 5 leaf-buffer inputs at 0.757 to 0.803 ns:
-    16 leaves round bank 3 on one branch buffer, which the ECO round's one
-    buffer at the leaves' centre (on the bank) could not mend.
+- `xcor_cut`: every design check passed in r55 (30 checks passed, 2 not applicable). `rebuilt` was
+  open, since the committed views were then of the previous outline, and
+  `record` failed on a pending row that should not have been listed (the
+  run records its figures and compares none). Setup +0.541 ns, hold
+  +0.036 ns, port skew 0.398 ns at ss, clock slew at tt 148.85 ps.
+- `xcor`: every design check but `clocks` passed in r55 (29 checks passed), with
+  `rebuilt` open and `record` failed as for the cut. Setup +1.072 ns, hold
+  +0.050 ns. `clocks` misses twice:
+  - port skew at ss 0.638 ns against 0.5, on two flops of lag group 0's
+    cell 1 A register, one of which ends scan chain 1 (`scan_out[1]`).
+    Function mode times the scan ports, but the tree stage's port-register
+    step leaves them out, so the flops stay on the group's gated tree;
+  - clock slew at tt 154.77 ps against 150 on 15 pins of lag group 3's
+    `product_clk` tree, one of the trees that the lag-array change added.
 
-d32dc1b addresses both at their causes. The tree stage gives a branch net
-that its estimate puts over the slew limit a level of buffers, one for each
-group of loads, and the cut's stage is unchanged by it. The ECO round
-groups a clock net's far loads, each group on a buffer at one of its own
-loads, and buffers a near-load data net beside its driver when a second
-pass finds it over the limit again. Two trials of the base alone, from
-r50's placement, judge it ([runs/r51_r52_base_electrical.rst](runs/r51_r52_base_electrical.rst)):
-
-- r51, the ECO round's changes alone on r50's routed base: electrical and
-  clocks passed at sign-off, and hold missed by 0.55 ps at one scan hop;
-- r52, d32dc1b from the tree stage on: every design check of `xcor`
-  passed at sign-off (setup +0.928 ns, hold +0.073 ns, port skew 0.367 ns,
-  clock slew at tt 110.08 ps, 0 slew pins over at ss, worst 0.631 ns), and
-  its ECO round was clean at the fourth extraction. Only `rebuilt` was
-  open, and the pending rows of its commit no longer covered a miss.
+Setup and hold figures are estimates throughout, because the SRAM arcs come
+from the macros' typical view with a 10% derate. The integration notes give
+the paths through the macros apart (Timing margins).
 
 Closed:
 
 - every unit of the plan at full size, with LAGS = 24 set from the first
   synthesis count (no legal lag count reaches the planned 36,000, see the
   plan's Sizes section);
-- the testbench on the RTL under `signoff` (12 of 12 runs), line and branch
-  coverage (99.7% and 98.9%), mutants (30 of 30, and 18 of 20 in control
-  logic), and the workload's lag-product rate of 24.000 per cycle over the
-  sustained window (r50, and the bench run of branch bench-window);
-- global routing with no overflow and no congested edge in both revisions
-  (r23 to r33, r38 to r40, r43, r46, r50); the stage stops on any;
-- detailed routing of both revisions with 0 router markers (r50: base
-  1 h 03, cut 1 h 21);
-- the cut at sign-off (r50, as r47): every check but `rebuilt`, among them
-  setup +0.364 ns and hold +0.077 ns, port skew 0.276 ns, clock slew at tt
-  115.66 ps, electrical (0 slew, capacitance or fanout pins over), DRC,
-  LVS, antenna, IR drop (0.384%), power, gate-level simulation,
+- a finished sub-integration is dumped once LAGS/2 + 1 pairs of the next
+  one have arrived, as the interface specifies: the bench's `tail` run
+  stops the station streams there and requires the packet (it failed on the
+  previous lag array, and passed at 24 and, in a scratch copy, 40 lags);
+- the testbench under `signoff` (16 of 16 items of its 12 runs on the RTL,
+  24 of 24 items of the gate-level runs), line and branch coverage (99.7% and 98.9%),
+  mutants (all, and 90% of those in control logic), the workload's
+  lag-product rate of 24.000 per cycle (r55);
+- utilization on the stitched netlist, the cells that the floorplan starts
+  from: 42.90% in the base and 47.95% in the cut, in the floorplan's sizing,
+  the plan's definition and the CI check;
+- global routing with no overflow and no congested edge in both
+  revisions, and detailed routing with 0 router markers (r55: base 27 min,
+  cut 37 min);
+- the cut at sign-off (r55): every design check, among them setup and
+  hold, clocks, electrical (0 slew, capacitance or fanout pins over), DRC,
+  LVS, antenna, IR drop (0.378%), power, gate-level simulation,
   equivalence, crossings and the frozen netlist;
-- the base at sign-off (r50): every check but electrical and `rebuilt`,
-  among them setup +0.820 ns, hold +0.060 ns, port skew 0.312 ns, clock
-  slew at tt 105.52 ps (0 of 6,763 pins over), DRC, LVS, antenna, the grid,
-  routing and IR drop (0.352%);
-- the project's own checks on r50's final databases: the cut's ECO verdict
-  (clean at the third pass), the final-database check of both, scan shift
-  and four-state with their bad inputs, the kept-edge comparison (6 of 6)
-  and the LEF pin comparison with its bad case;
-- the hand-off views of both revisions (`make views`: GDS, abstract LEF,
-  Liberty at ss, tt and ff, netlist, SPEF at each corner, SDC of each mode),
-  built in r50, each corner's timing view in a session of its own;
-- a clean-clone `.ci/run` with an empty home folder (10 passed, 0 failed at
-  9edc383; 12 passed, 0 failed at 119f5c9 with the formal checks);
+- the base at sign-off (r55): every design check but `clocks`;
+- the project's own checks on r55's final databases: both ECO verdicts
+  (clean at the fourth and third pass), the final-database checks, scan
+  shift and four-state with their bad inputs, the kept-edge comparison
+  (6 of 6) and the LEF pin comparison with its bad case;
+- the hand-off views of both revisions, built in r55 and committed
+  (`make views-commit RUN=r55`);
 - the formal checks of the status snapshot's crossing and of the tracker's
-  window-bound mutant (`make check-formal`), each failing on its bad input
-  (`make check-formal-bad`).
+  window-bound mutant (`make check-formal`), each failing on its bad input.
 
-Open (`signoff/pending` is empty, since r52 left no design miss):
+Open (`signoff/pending`):
 
-- a sign-off run of one commit with d32dc1b: r52 closed the base's
-  electrical miss as a trial of the base alone from r50's placement, and
-  r51 (the ECO changes alone) missed hold by 0.55 ps at a scan hop whose
-  hold repair changed nothing (cause not traced);
-- release 1.0: the committed views (r52's base, r50's cut) must equal what
-  the release commit's own `make signoff` begun empty builds, which no run
-  has shown yet;
-- two control mutants that `signoff`'s port-level run cannot catch (18 of
-  20). `make check-formal` now proves the status snapshot stable across the
-  crossing, and the mutated snapshot fails that proof. It also proves the
-  tracker's window-bound mutant equivalent while `cfg_lo` holds through each
-  update. That no sub-integration starts during an update is the plan's
-  tracker budget and is not proved (doc/verification.rst).
+- the base's `clocks` (above). The tree stage must take the scan ports'
+  registers among the port registers, and lag group 3's `product_clk`
+  tree must meet 150 ps at tt. A fix changes the base's tree, and so its
+  views;
+- `rebuilt` in both levels: the views are r55's, and no `make signoff`
+  begun empty of a commit that holds them has rebuilt them;
+- two control mutants that `signoff`'s port-level run cannot catch.
+  `make check-formal` proves the status snapshot stable across the
+  crossing, and the tracker's window-bound mutant equivalent while `cfg_lo`
+  holds through each update. That no sub-integration starts during an
+  update is the plan's tracker budget and is not proved
+  (doc/verification.rst).
 
-The branch `cts-far-sinks` (r26) is not taken: its far-sink buffers took
-the base's port registers to 1.21 ns from the mean arrival (r28).
-
-RTL freeze is declared at 0b1ca52, the commit that registers the NCO's step
-of the next pair. No report of these runs calls for an RTL change: the
-misses are in the clock tree and in the repair of long nets. From here on
-an RTL change needs a reason from a report, a review finding or a failing
-test, recorded with the change, and coverage stays in the landing checks.
+RTL freeze is declared at a1dfbb9, the lag-array change. An RTL change
+needs a reason from a report, a review finding or a failing test, recorded
+with the change. No script or patch of an ECO or metal change lies outside
+the flow: the ECO round (`flow/eco.tcl`) is a stage of every run.
 
 ## Known items
 
-The frozen RTL keeps these, and release 1.0 ships with them. Each goes with
-the next RTL change, which needs a reason of its own
-([doc/plan.rst](doc/plan.rst), Known items).
+The frozen RTL keeps these. Each goes with an RTL change that has a reason
+of its own ([doc/plan.rst](doc/plan.rst), Known items).
 
 - `xcor_delay_nco`'s inputs `record_at_high` and `record_at_low` are unused
-  since 6526f69 and carry a Verilator lint waiver. They are to be removed at
-  the next RTL change.
+  since 6526f69 and carry a Verilator lint waiver. They carry no logic.
 - The sub-integration table takes about 7,500 cells of flops, while at 24
   lags each bank has 64 spare words. It is the first area-recovery
-  candidate after release 1.0.
+  candidate.
 
 ## Targets and measured results
 
-Figures name the run in [runs/README.rst](runs/README.rst) that produced them.
+Figures name the run in [runs/README.rst](runs/README.rst) that produced
+them. Setup and hold rest on the SRAMs' typical view with a 10% derate, so
+they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off: base +0.820 ns, cut +0.364 ns | r50 |
-| hold at ff, 50 ps uncertainty | met | sign-off (worst corner): base +0.060 ns, cut +0.077 ns | r50 |
-| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r50 |
-| clock slew at tt | 150 ps | base 105.52 ps, cut 115.66 ps, 0 of 6,763 pins over in either; port skew at ss against 0.5: base 0.312 ns, cut 0.276 ns, 0 port registers over in either | r50 |
-| slew at ss | 0.75 ns (the SDC's) | base 10 pins over on two nets, worst 1.192 ns (r50), 0 over, worst 0.631 ns (r52, a trial); cut 0 over, worst 0.592 ns (r50); 0 capacitance pins in each | r50, r52 |
-| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 802 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r30 |
-| throughput | 1 pair per cycle | 1.0 | bench workload |
-| lag products | at least 24 per cycle | 24.000 over the sustained window (23.119 over the whole run) | bench run of branch bench-window, r50 |
-| west-to-east latency | at most 6 cycles | 6 | bench workload |
-| outline | about 2.5:1 | 2,502.40 x 1,082.56 um core, 2.31:1 | r30 |
-| die area | at most 2,746,300 um2 (base), 2,657,500 um2 (cut) | 2,746,286 um2 (2,511.60 x 1,093.44 um) and 2,657,474 um2 (2,511.60 x 1,058.08 um) | r30 |
-| utilization, base | 43% at most | 42.91% | r30 |
-| utilization, cut | 48% at most | 47.99%, strip of 13 rows (35.36 um) | r30 |
-| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (35.36 um) in the same order | r30, r46, r50 |
-| signal layers | met1 to met4 | met1 to met4 | r30 |
-| global route | no overflow | overflow 0 and 0 congested edges in both revisions, before and after the stage's repair | r23, r25, r29, r33, r40, r43, r46, r50 |
-| DRC, LVS, antenna | clean | both revisions: DRC (0 markers), LVS, antenna (0 nets) and routing pass | r50 |
-| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.352% (6.34 mV), cut 0.384% (6.91 mV) | r50 |
-| power, workload at tt | - | base 93.01 mW, cut 93.01 mW | r50 |
-| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,840 at 24 lags (0b1ca52); 59,454 placed in the final base and 58,178 in the cut, with taps, diodes, tree and repair | r50 |
+| core clock, setup at ss 1.60 V 100 C with 5% OCV, 0.4 ns uncertainty | 75 MHz (13.333 ns) | sign-off, estimate: base +1.072 ns, cut +0.541 ns; through the SRAMs +1.618 and +2.085 ns (flow's extraction) | r55 |
+| hold at ff, 50 ps uncertainty | met | sign-off, estimate (worst corner): base +0.050 ns, cut +0.036 ns; through the SRAMs +0.060 and +0.081 ns (flow's extraction) | r55 |
+| register-ring clock | 12.5 MHz, asynchronous | sign-off: met in both revisions (crossings and slack on ring_clk) | r55 |
+| clock slew at tt | 150 ps | base **154.77 ps, 15 of 6,771 pins over (miss)**; cut 148.85 ps, 0 over | r55 |
+| port skew at ss | 0.5 ns (with macros) | base **0.638 ns, 2 of 166 port registers over (miss)**; cut 0.398 ns | r55 |
+| slew at ss | 0.75 ns (the SDC's) | base 0 over, worst 0.613 ns; cut 0 over, worst 0.566 ns; 0 capacitance pins in each | r55 |
+| scan shift | 25 MHz, 9 chains | 9 chains (8 on clk of 803 flops each, 1 on ring_clk of 347); shift simulation passes on both final netlists (9 of 9 chains each) | r55 |
+| throughput | 1 pair per cycle | 1.0 | bench workload, r55 |
+| lag products | at least 24 per cycle | 24.000 over the sustained window | bench workload, r55 |
+| west-to-east latency | at most 6 cycles | 6 | bench workload, r55 |
+| sub-integration finished | LAGS/2 + 1 pairs of the next one | packet streamed with the valids low from there on | bench run `tail`, r55 |
+| outline | about 2.5:1 | 2,589.80 x 1,085.28 um core, 2.39:1 | r55 |
+| die area | at most 2,849,000 um2 (base), 2,750,000 um2 (cut) | 2,848,920 um2 (2,599.00 x 1,096.16 um) and 2,749,950 um2 (2,599.00 x 1,058.08 um) | r55 |
+| utilization, base | 43% at most, stitched netlist | 42.90% (402,102 um2 of cells over 937,269 um2 free) | r55 |
+| utilization, cut | 48% at most, stitched netlist | 47.95% (838,649 um2 free), strip of 14 rows (38.08 um) | r55 |
+| kept edges in the cut | unchanged coordinates | 6 of 6 checks pass on the final databases: 97 west, 34 north and 129 east pin shapes unchanged, the outline kept but for the south edge, and its 40 pins raised by exactly the strip (38.08 um) in the same order | r55 |
+| signal layers | met1 to met4 | met1 to met4 | r55 |
+| global route | no overflow | overflow 0 and 0 congested edges in both revisions | r55 |
+| DRC, LVS, antenna | clean | both revisions: DRC (0 markers), LVS, antenna (0 nets) and routing pass | r55 |
+| static IR drop per rail, SRAMs at 4 mW | 3% | base 0.367% (6.60 mV), cut 0.378% (6.80 mV) | r55 |
+| power, workload at tt | - | base 94.32 mW, cut 93.96 mW | r55 |
+| cell count | about 36,000 (lag count 24 to 40 sets it) | 50,901 at 24 lags (a1dfbb9); 59,490 placed in the final base and 58,818 in the cut, with taps, diodes, tree and repair | r55 |
 
 ## Building and testing
 
@@ -188,6 +170,7 @@ its SRAM macros under `PDK_ROOT`.
 | `make pin-tables RUN=r30` | rewrites the pin tables of the integration notes (`doc/pins_base.rst`, `doc/pins_cut.rst`) from the final databases, naming the run that built them |
 | `make placement-picture RUN=r30` | draws the placement picture of both revisions (`runs/placement_r30.png`) from the final databases |
 | `make integration-figures RUN=r30` | rewrites the clock and IR tables of the integration notes (`doc/figures_clocks.rst`, `doc/figures_ir.rst`) from sign-off's reports of both levels, naming the run |
+| `make sram-figures RUN=r30` | rewrites the integration notes' table of setup and hold slack through the SRAM macros beside the worst of all paths (`doc/figures_sram.rst`), from the final databases, one openroad session for each revision, mode and corner |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 Results of long runs live under `build/`, which is meant to be a link to a
