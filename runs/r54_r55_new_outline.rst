@@ -66,9 +66,12 @@ neighbour a[6] ends scan chain 1 and drives ``scan_out[1]``. Function mode
 times the scan ports like the station streams, so these flops count as port
 registers, but the tree stage's port-register step looks only at the
 ``sta_``, ``ro_``, ``dm_``, ``ring_`` and ``pair_`` ports, so it never tried
-to hang them nearer the mean. They sit on lag group 0's gated ``pair_clk``
-tree, and whether another leaf of that tree is near enough the mean was not
-checked, nor where r50's chains ended. The slew misses are on
+to hang them nearer the mean. That step could not have mended it, though.
+In a session on r55's final base with the flow's extraction at ss, every one
+of the eight leaves of lag group 0's gated ``pair_clk`` tree arrives within
+0.06 ns of a[7], and the same group's ``dump_clk`` leaves about 0.64 ns
+earlier, near the mean, so the whole ``pair_clk`` tree stands late. Where
+r50's chains ended was not checked. The slew misses are on
 lag group 3's ``product_clk`` tree, one of the eight that the lag-array
 change added. Neither was fixed in this session.
 
