@@ -46,7 +46,8 @@ The views are committed from it. Every run is listed in
   - port skew at ss 0.638 ns against 0.5, on two flops of lag group 0's
     cell 1 A register, one of which ends scan chain 1 (`scan_out[1]`).
     Function mode times the scan ports, but the tree stage's port-register
-    step leaves them out, so the flops stay on the group's gated tree;
+    step leaves them out, and the group's gated `pair_clk` tree stands late
+    as a whole;
   - clock slew at tt 154.77 ps against 150 on 15 pins of lag group 3's
     `product_clk` tree, one of the trees that the lag-array change added.
 
@@ -89,10 +90,12 @@ Closed:
 
 Open (`signoff/pending`):
 
-- the base's `clocks` (above). The tree stage must take the scan ports'
-  registers among the port registers, and lag group 3's `product_clk`
-  tree must meet 150 ps at tt. A fix changes the base's tree, and so its
-  views;
+- the base's `clocks` (above). Lag group 0's whole gated `pair_clk` tree
+  stands about 0.6 ns after the group's `dump_clk` leaves, so moving the
+  flops to another leaf of it cannot help: the tree's insertion delay must
+  come down, and the tree stage should count the scan ports' registers
+  among the port registers. Lag group 3's `product_clk` tree must meet
+  150 ps at tt. A fix changes the base's tree, and so its views;
 - `rebuilt` in both levels: the views are r55's, and no `make signoff`
   begun empty of a commit that holds them has rebuilt them;
 - two control mutants that `signoff`'s port-level run cannot catch.
