@@ -61,8 +61,9 @@ every design check, and the base every one but ``clocks``::
         fail slew/func/tt_025C_1v80: 154.77 ps (at most 150),
           u_lag_array/g_group[3].u_group/g_cell[3].u_cell/product_q[3]$_DFF_P_/CLK; 15 of 6771 pins over
 
-The port register is in the A register of lag group 0's cell 1, whose
-neighbour a[6] ends scan chain 1 and drives ``scan_out[1]``. Function mode
+The worst port register, a[7] of lag group 0's cell 1 A register, starts
+scan chain 2 (``scan_in[2]`` on its scan input), and its neighbour a[6]
+ends chain 1 and drives ``scan_out[1]``. Function mode
 times the scan ports like the station streams, so these flops count as port
 registers, but the tree stage's port-register step looks only at the
 ``sta_``, ``ro_``, ``dm_``, ``ring_`` and ``pair_`` ports, so it never tried

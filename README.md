@@ -43,8 +43,9 @@ The views are committed from it. Every run is listed in
 - `xcor`: every design check but `clocks` passed in r55 (29 checks passed), with
   `rebuilt` open and `record` failed as for the cut. Setup +1.072 ns, hold
   +0.050 ns. `clocks` misses twice:
-  - port skew at ss 0.638 ns against 0.5, on two flops of lag group 0's
-    cell 1 A register, one of which ends scan chain 1 (`scan_out[1]`).
+  - port skew at ss 0.638 ns against 0.5 (2 of 166 port registers), the
+    worst a[7] of lag group 0's cell 1 A register, which starts scan chain 2
+    (`scan_in[2]`), while its neighbour a[6] ends chain 1 (`scan_out[1]`).
     Function mode times the scan ports, but the tree stage's port-register
     step leaves them out, and the group's gated `pair_clk` tree stands late
     as a whole;
