@@ -612,6 +612,9 @@ report_timing_corners cts
 # the cut's worst port register went from 0.553 to 0.442 ns at ss and the base's from 0.612 to
 # 0.521 ns on placement parasitics (r28): the base's west input registers have no leaf nearer the
 # mean within reach, and r25's base passed at sign-off with 0.491 ns where this estimate gave 0.615.
+# Port registers are those on paths from the sta_, ro_, dm_, ring_in_ and scan_in ports and to the
+# pair_, ro_, dm_, ring_out_ and scan_out ports: function mode times the scan ports too, so the
+# registers that start and end the scan chains count, as at sign-off.
 proc tree_source {net} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -635,8 +638,8 @@ proc net_driver_xy {net} {
 }
 proc port_registers {} {
   set registers {}
-  set inputs [get_ports -quiet {sta_* ro_* dm_* ring_in_*} -filter "direction==input"]
-  set outputs [get_ports -quiet {pair_* ro_* dm_* ring_out_*} -filter "direction==output"]
+  set inputs [get_ports -quiet {sta_* ro_* dm_* ring_in_* scan_in*} -filter "direction==input"]
+  set outputs [get_ports -quiet {pair_* ro_* dm_* ring_out_* scan_out*} -filter "direction==output"]
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$pin ne "NULL"} {
@@ -651,6 +654,224 @@ proc port_registers {} {
   }
   return $registers
 }
+# gated trees toward the mean
+# The builder balances a gated tree against the free one only by where it hangs the gate's clock
+# pin, and coarsely: whole gated trees of the lag array can stand 0.8 ns from the mean, and it
+# puts delay buffers ahead of gates whose trees are already late. Sign-off holds every port
+# register within 0.5 ns of the mean, and the scan chains start and end on registers of gated
+# trees. So each gate of the lag array, and each gate that clocks a port register, whose
+# registers' mean lies over 0.25 ns from the mean of all the clock's registers at ss has its
+# clock pin moved to the net of the free tree, within 250 um of it, at which its registers would
+# come nearest that mean. A candidate net is judged at its pin nearest the gate, where the gate
+# would hang: that pin's arrival, less the gate's own now, gives the move, and a pin over 0.18 ns
+# of slew at ss is no candidate, as the gate's pin would come in over the slew limit too. The
+# three best candidates that gain over 0.1 ns are tried in turn, each measured on a fresh
+# estimate: a move stands if it brings the gate's registers 0.05 ns nearer the mean and leaves the
+# worst port register no more than 0.02 ns farther from it, since the gate's pin also loads the
+# net that it joins and delays the rest of that net's tree.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    return ""
+  }
+  return ""
+}
+proc slow_arrival {sta_pin} {
+  set times [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [dict get $times clk slow]
+}
+proc inst_pin {inst name} {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "name==$name"]
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} continue
+    set pin [inst_pin $inst [[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set clk_pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all_times {}
+set gate_times {}
+dict for {pin corners} $clk_pins {
+  set time [dict get $corners slow]
+  lappend all_times $time
+  set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+  if {$gate ne ""} {
+    dict lappend gate_times [$gate getName] $time
+  }
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+# the free tree's nets, each with its pins' places
+set clk_source [tree_source [[$block findBTerm clk] getNet]]
+set free_nets {}
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [tree_source $net] ne $clk_source} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  lappend free_nets [list $net $points]
+}
+# the gates that clock a port register
+set port_gates {}
+dict for {name flag} [port_registers] {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  set gate [clock_gate_of $iterm]
+  if {$gate ne ""} {
+    dict set port_gates [$gate getName] 1
+  }
+}
+# The clock's state at ss on this estimate: the mean, the worst port register's distance from it,
+# and each named gate's registers' distance from it.
+proc clock_state {names ports} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set all {}
+  set by_gate {}
+  set port_times {}
+  dict for {pin corners} $pins {
+    set time [dict get $corners slow]
+    lappend all $time
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $ports [[$iterm getInst] getName]]} {
+      lappend port_times $time
+    }
+    set gate [clock_gate_of $iterm]
+    if {$gate ne "" && [$gate getName] in $names} {
+      dict lappend by_gate [$gate getName] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set worst [tcl::mathfunc::max {*}[lmap time $port_times {expr {abs($time - $mean)}}]]
+  return [list $mean $worst [dict map {name times} $by_gate {expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}}]]
+}
+set clk_ports [port_registers]
+set balanced {}
+foreach name [lsort [dict keys $gate_times]] {
+  if {![string match u_lag_array/* $name] && ![dict exists $port_gates $name]} continue
+  set times [dict get $gate_times $name]
+  if {abs([tcl::mathop::+ {*}$times] / [llength $times] - $clk_mean) > 0.25e-9} {
+    lappend balanced $name
+  }
+}
+set rehung_gates 0
+if {[llength $balanced]} {
+  lassign [clock_state $balanced $clk_ports] state_mean state_worst state_gates
+  puts [format "clock gates to balance: %d; worst port register %.3f ns from the mean" [llength $balanced] [expr {$state_worst * 1e9}]]
+}
+foreach name $balanced {
+  set offset [dict get $state_gates $name]
+  if {abs($offset) <= 0.25e-9} continue
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set now [slow_arrival [inst_pin $gate CLK]]
+  lassign [$clock_pin getAvgXY] found x y
+  # Each candidate net is judged at its pin nearest the gate: the gate would hang there, with that
+  # pin's arrival and slew.
+  set ranked {}
+  foreach candidate $free_nets {
+    lassign $candidate other points
+    if {$other eq $net} continue
+    set nearest ""
+    set reach 1e30
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $reach} {
+        set reach $distance
+        set nearest [lindex $point 2]
+      }
+    }
+    if {$reach > [dbu 250.0]} continue
+    set pin [inst_pin [$nearest getInst] [[$nearest getMTerm] getName]]
+    if {[get_property $pin slew_max] > 0.18} continue
+    set arrival [slow_arrival $pin]
+    if {$arrival eq ""} continue
+    set moved_offset [expr {$offset + $arrival - $now}]
+    if {abs($moved_offset) < abs($offset) - 0.1e-9} {
+      lappend ranked [list [expr {abs($moved_offset)}] $other $moved_offset]
+    }
+  }
+  set moved 0
+  foreach try [lrange [lsort -real -index 0 $ranked] 0 2] {
+    lassign $try distance other estimate
+    $clock_pin disconnect
+    $clock_pin connect $other
+    estimate_parasitics -placement
+    lassign [clock_state $balanced $clk_ports] mean worst gates
+    set after [dict get $gates $name]
+    if {abs($after) < abs($offset) - 0.05e-9 && $worst <= $state_worst + 0.02e-9} {
+      puts [format "clock gate %s: from %s to %s, its registers %+.3f to %+.3f ns from the mean (%+.3f estimated), worst port register %.3f to %.3f ns" \
+        $name [$net getName] [$other getName] [expr {$offset * 1e9}] [expr {$after * 1e9}] [expr {$estimate * 1e9}] \
+        [expr {$state_worst * 1e9}] [expr {$worst * 1e9}]]
+      lassign [list $mean $worst $gates] state_mean state_worst state_gates
+      set moved 1
+      incr rehung_gates
+      break
+    }
+    puts [format "clock gate %s: not to %s, its registers %+.3f to %+.3f ns from the mean, worst port register %.3f to %.3f ns" \
+      $name [$other getName] [expr {$offset * 1e9}] [expr {$after * 1e9}] [expr {$state_worst * 1e9}] [expr {$worst * 1e9}]]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  if {!$moved} {
+    puts [format "clock gate %s: its registers %+.3f ns from the mean, left on %s" $name [expr {$offset * 1e9}] [$net getName]]
+  }
+}
+puts "clock gates moved to another net: $rehung_gates"
+# The builder's delay buffers ahead of a gate that moved can be left driving nothing: they go, up
+# the chain, with their nets.
+set removed 1
+set dropped 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    puts "clock buffer [$inst getName] drives nothing now: removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set removed 1
+    incr dropped
+  }
+}
+puts "clock buffers removed: $dropped"
+estimate_parasitics -placement
+report_register_latency
+
 set ports [port_registers]
 set rehung 0
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -816,6 +1037,81 @@ dict for {name inst} $over {
 }
 puts "clock buffers added a level below branches over the slew limit: $deepened"
 if {$deepened} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# leaf nets that the clock-slew limit binds
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, and a leaf buffer that
+# drives its sinks over a long net brings all of them, the near ones too, close to that limit. On
+# this stage's estimate, leaves under 0.18 ns at ss stay under 140 ps at sign-off. A leaf net over
+# 300 um across (half-perimeter, with its buffer) whose sinks this estimate puts over 0.18 ns at
+# ss is split in two by 2-means on their places: the buffer keeps the group whose centre is
+# nearer it and moves to that group's sink nearest the centre, and a twin (same master, same
+# input net) takes the other group at its sink nearest the centre, so that both keep the leaf's
+# tree level. Only a leaf whose parent is a clock buffer is split, as a twin on a gate's net loads
+# the gate's weak output (see the branch split above).
+set leaf_split 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || ![is_leaf_buffer $inst]} continue
+  set input [$inst findITerm A]
+  set parent [output_iterm [$input getNet]]
+  if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} continue
+  set net [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {[llength $sinks] < 2} continue
+  lassign [[$inst findITerm X] getAvgXY] found x y
+  set across [half_perimeter [concat [list [list $x $y]] $sinks]]
+  if {$across <= [dbu 300.0]} continue
+  set slew [worst_load_slew $net]
+  if {$slew <= 0.18} continue
+  set groups [two_means $sinks]
+  if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
+  set centres [lmap group $groups {centre_of $group}]
+  set keep [expr {[reach_from $x $y [list [lindex $centres 0]]] <= [reach_from $x $y [list [lindex $centres 1]]] ? 0 : 1}]
+  set places {}
+  foreach group $groups centre $centres {
+    lassign $centre centre_x centre_y
+    set nearest [lindex $group 0]
+    foreach sink $group {
+      if {[reach_from $centre_x $centre_y [list $sink]] < [reach_from $centre_x $centre_y [list $nearest]]} {
+        set nearest $sink
+      }
+    }
+    lappend places [lrange $nearest 0 1]
+  }
+  lassign [lindex $places $keep] keep_x keep_y
+  $inst setLocation [expr {round($keep_x)}] [expr {round($keep_y)}]
+  set moved_sinks [lindex $groups [expr {1 - $keep}]]
+  lassign [lindex $places [expr {1 - $keep}]] twin_x twin_y
+  set name clkbuf_leaf_split_$leaf_split
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block clknet_leaf_split_$leaf_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [$input getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach sink $moved_sinks {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setOrient [$inst getOrient]
+  $twin setLocation [expr {round($twin_x)}] [expr {round($twin_y)}]
+  $twin setPlacementStatus PLACED
+  incr leaf_split
+  puts [format "leaf %s: %d sinks over %.0f um, %.3f ns at ss; %d stay, %d to %s at %.1f %.1f um (%.0f and %.0f um across)" \
+    [$net getName] [llength $sinks] [microns $across] $slew [llength [lindex $groups $keep]] [llength $moved_sinks] \
+    $name [microns $twin_x] [microns $twin_y] \
+    [microns [half_perimeter [concat [list [list $keep_x $keep_y]] [lindex $groups $keep]]]] \
+    [microns [half_perimeter [concat [list [list $twin_x $twin_y]] $moved_sinks]]]]
+}
+puts "clock leaves split in two: $leaf_split"
+if {$leaf_split} {
   detailed_placement
   estimate_parasitics -placement
 }
