@@ -1,4 +1,4 @@
-# Clock tree: clk and ring_clk, SRAM clocks on the register tree, timing repair at both corners
+# Clock tree stage
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/4_place.odb
@@ -27,8 +27,8 @@ proc report_timing_corners {stage} {
     -fields {slew capacitance fanout} -digits 3 > $work/reports/$stage.hold.rpt
 }
 
-# The tool's skew report counts the clock gates' enable checks too. This one gives the spread of
-# clock arrival over the registers alone, as the SDC's mean-arrival procedure measures it for the port budgets.
+# report_clock_skew also counts the clock gates' enable checks, so this gives the arrival spread
+# over the registers alone, as the SDC measures it for the port budgets.
 proc report_register_latency {} {
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     foreach corner {slow fast} {
@@ -46,10 +46,9 @@ proc report_register_latency {} {
 }
 
 # SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well before the flops that
-# capture their read data. We take every SRAM clock pin whose net also clocks flops off that net
-# here, and hang it on the leaf net of its nearest flop once the tree stands. A pin that is the only
-# load of its clock gate stays where it is.
+# The builder would give the macros a tree of their own, clocked well ahead of the flops that
+# capture their read data. Each SRAM clock pin that shares its net with flops comes off here and
+# goes back beside its nearest flop's leaf once the tree stands.
 set sram_pins {}
 foreach master $sram_masters {
   foreach inst [macros_of $master] {
@@ -82,9 +81,8 @@ foreach master $sram_masters {
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # clock tree
-# No non-default rules on the tree: repair after the tree then stops on them (ODB-0445, GRT-0183),
-# and single-width met3 and met4 carry the tree at 75 MHz. Dummy loads are left out, since with
-# two corners loaded the builder finds no master for its dummy inverter (CTS-0118).
+# No non-default rule is applied because repair after the tree stops on it (ODB-0445, GRT-0183).
+# Dummy loads are off because with two corners loaded the builder finds no dummy inverter (CTS-0118).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -95,16 +93,9 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # leaf buffers beside their sinks
-# The builder legalises some leaf buffers on the far side of a bank from their sinks: in r25 the
-# base's bank 3 engine-clock leaves stood north of the bank at y 500 um with their flops south of
-# it at y 44 to 125 um, and 73 of the 80 clock pins over 150 ps at the typical corner (on
-# placement parasitics) hung on them. Each leaf buffer whose sinks' centre lies over 100 um from it
-# moves to the sink nearest that centre; the long wire then runs from its parent to its one input
-# pin instead of to its sinks, and the detailed placement below legalises it there. On r25's placed
-# databases this moved 22 (base) and 17 (cut) leaves, and the base's clock pins over 150 ps at the
-# typical corner fell from 80 to 10 on placement parasitics, with the port registers' spread
-# unchanged (r28). The far-sink buffers tried before (r26) added a tree level to a third of the
-# sinks and took the base's port registers to 1.21 ns from the mean.
+# The builder legalises some leaf buffers on the far side of a macro from their sinks, so a leaf
+# whose sinks' centre lies over 100 um away moves to the sink nearest that centre. The detailed
+# placement below legalises it there.
 proc is_clock_buffer {inst} {
   return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
 }
@@ -147,15 +138,9 @@ foreach inst [$block getInsts] {
 puts "leaf clock buffers moved to their sinks: $moved"
 
 # registers on branch nets
-# The builder hangs a few registers on a net that also drives clock buffers, and such a net's slew
-# is a branch's, sized for buffer inputs: on r40's tree-stage databases judged with the calibrated
-# clock RC, the base's u_bank_1/done sat 860 um from its level-5 driver (324.8 ps at tt), lag group
-# 3's current_info[0] 145 um off its branch (276.6 ps), and the cut's lag group 0 a[5] on a branch
-# with eleven leaf buffers (173.4 ps); each was the worst or alone over 150 ps once the SRAM twins
-# below were in. Each such register moves to the leaf below that branch whose buffer stands
-# nearest it, one buffer later than before. Where no such leaf stands within 150 um, the register
-# gets a leaf buffer of its own beside it on that branch: u_bank_1/done's nearest leaf of any
-# ungated tree stood 488 um away, and hung there it still had 297.3 ps.
+# The builder hangs a few registers on nets that also drive clock buffers, whose slew is sized for
+# buffer inputs. Each such register moves to the nearest leaf below that branch within 150 um, or
+# else gets a leaf buffer of its own beside it.
 proc is_leaf_buffer {inst} {
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} {
@@ -226,14 +211,9 @@ foreach inst [$block getInsts] {
 puts "registers moved from branch nets to leaves: $lifted, to leaf buffers of their own: $own_leaves"
 
 # registers far from their leaf buffer
-# The builder can hang a lone register on a leaf whose other sinks stand far from it. In r46's base
-# u_bank_3/done, under bank 3 at x 1,953 um, hung on a leaf buffer at x 1,499 um whose three other
-# sinks stood at x 1,340 um: 460 um from the buffer, and 159.8 ps at tt on the tree stage's
-# database (judged with the calibrated clock RC, against 150). The leaf's sinks' centre lay within
-# 100 um of its buffer, so the leaf move above kept it. Such a register is at the far end of a
-# leaf net that a leaf buffer, sized for its whole cluster, drives through a long wire. Each
-# register over 300 um from its leaf buffer gets a buffer of the same cell beside it, driven from
-# that leaf's parent net, so that it stays at the leaf's level of the tree.
+# A leaf buffer can reach a lone register far from its other sinks, which the leaf move above keeps
+# when the cluster's centre stays near the buffer. A register over 300 um from its leaf buffer gets
+# a buffer of the same cell beside it on the leaf's parent net, so it stays at the leaf's level.
 set far_leaves 0
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst] || ![is_leaf_buffer $inst]} continue
@@ -262,10 +242,9 @@ foreach inst [$block getInsts] {
 puts "registers far from their leaf buffers given buffers of their own: $far_leaves"
 
 # clock roots
-# The clock pins sit on the core's edge and the tree's root lands near its middle, so the port's
-# own driver would carry the trunk (1.5 ns of slew at the slow corner). A strong buffer next to each
-# pin takes the trunk instead. It goes in after the tree, since the builder skips a net that
-# already has a clock buffer.
+# The clock pins sit on the core's edge and the root lands near the middle, so the port's own driver
+# would carry the trunk. A clkbuf_16 beside each pin takes it, inserted after the tree because the
+# builder skips a net that already has a clock buffer.
 foreach clock {clk ring_clk} {
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -275,26 +254,11 @@ foreach clock {clk ring_clk} {
     -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_buffer -net_name ${clock}_root
 }
 
-# clock spines
-# The root buffer's net ran 1.7 mm along the channel between the macro rows to the macro tree's
-# root, with 8 antenna diodes and 0.94 ns of slew at ss in r30's base. A repeater every 850 um
-# along the pin's row now carries it, away from the pin's edge, and each load over 600 um from the
-# root buffer is moved to the last repeater before it. Repeaters every 500 um made the macro tree
-# 0.26 ns later than the register tree on r29's placements, with 78 (base) and 40 (cut) port
-# registers then over 0.3 ns from the mean. One repeater halfway brought the register spread at
-# ss from 1.389 to 1.036 ns (base) and from 1.052 to 0.757 ns (cut) on the same placements.
 # branch buffers between their parent and their loads
 # The builder legalises a branch buffer next to the macro that its topology point falls in, which
-# can leave it on the far side of the banks from its loads. In r43's cut clkbuf_5_29_0 stood at
-# x 1,345 um, west of bank 0, and drove the four readout leaves at the east edge (x 2,490 um) and
-# one leaf north of bank 0: one net of over 1,100 um round the banks. It extracted over its slew
-# limit at the ECO round, whose buffer halfway then made the readout's 45 port registers a buffer
-# late: 0.778 ns from the mean at ss at sign-off, against 0.5. A branch buffer whose farthest load
-# stands over 600 um from it moves halfway between its parent's output and its loads' centre, so
-# that the long path is split between two nets without another level, where that shortens the
-# longer of the two nets' reaches (the parent's farthest load, its own farthest load) by a fifth;
-# a point inside a macro goes to the macro's side where that reach is shortest, and the detailed
-# placement below legalises it.
+# can leave it across the banks from its loads. A branch buffer whose farthest load is over 600 um
+# away moves halfway toward its loads' centre, where that shortens the longer reach of the two nets
+# by a fifth.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -304,8 +268,7 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-# A branch buffer's loads as {x y iterm}: an unfixed clock buffer, with both nets, that drives
-# clock buffers only; none for any other cell.
+# loads of a branch buffer as {x y iterm}, none for other cells
 proc branch_loads {inst} {
   if {![is_clock_buffer $inst] || [$inst isFixed]} {
     return {}
@@ -326,7 +289,7 @@ proc branch_loads {inst} {
   }
   return $loads
 }
-# the output pin on a net, or "" for a net that has none
+# output pin of a net
 proc output_iterm {net} {
   set found ""
   foreach iterm [$net getITerms] {
@@ -353,8 +316,7 @@ foreach inst [$block getInsts] {
   lassign [$parent getAvgXY] found parent_x parent_y
   set new_x [expr {round(($parent_x + $centre_x) / 2.0)}]
   set new_y [expr {round(($parent_y + $centre_y) / 2.0)}]
-  # the longer of the two nets' reaches, before and after: the parent's farthest load and this
-  # buffer's farthest load, in Manhattan distance
+# longer reach before and after
   set siblings {}
   foreach iterm [[$input getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
@@ -368,8 +330,8 @@ foreach inst [$block getInsts] {
       {*}[lmap load $loads {expr {abs([lindex $load 0] - $at_x) + abs([lindex $load 1] - $at_y)}}]]
   }
   lassign $reach before
-  # A point inside a macro goes to the macro's side where the longer reach is shortest, as the
-  # legalizer would otherwise put it at the nearest side, however far that is from the loads.
+# A point inside a macro goes to the side where the longer reach is shortest, because the legalizer
+# would take the nearest side however far it is from the loads.
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$new_x <= $x0 || $new_x >= $x1 || $new_y <= $y0 || $new_y >= $y1} continue
@@ -399,18 +361,10 @@ foreach inst [$block getInsts] {
 puts "branch clock buffers moved between parent and loads: $moved"
 
 # branch buffers whose loads lie in two places
-# Lag group 3's dump registers in r46's base stand both in the rows under bank 3 (y 17 to 42 um)
-# and by the central channel (y 316 to 597 um), and the branch buffer clkbuf_1_1__f of its gated
-# tree drove leaves in both: its farthest load 833 um away, and moving it (above) would have
-# shortened that only to 721 um. The judge gave the net 0.843 ns of slew at ss at the tree stage,
-# and the ECO round, which buffers all of a clock net's far loads behind one buffer, left it over
-# the 0.75 ns limit after its repair. A branch buffer whose farthest load still stands over 600 um
-# away, with four loads or more, has its loads split in two by 2-means on their places. The group
-# farther from it goes to a twin (same master, same input net) at the load nearest that group's
-# centre, so that both groups keep the branch's tree level, where that shortens the largest
-# half-perimeter of the nets concerned (the parent's, with the twin, the buffer's and the twin's)
-# by a fifth. The half-perimeter stands for the net's wire, which sets its slew; the farthest load
-# alone barely changes when one of two groups leaves (833 to 739 um for clkbuf_1_1__f).
+# A branch buffer still over 600 um from its farthest load, with four loads or more, has its loads
+# split by 2-means, and the farther group goes to a twin (same master, same input net) so both keep
+# the branch's level. The split stands only where it cuts the largest half-perimeter of the nets
+# concerned by a fifth, because that, not the farthest load, tracks the wire that sets the slew.
 proc reach_from {x y points} {
   return [tcl::mathfunc::max {*}[lmap point $points {
     expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
@@ -432,13 +386,12 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm X]
   set input [$inst findITerm A]
   set parent [output_iterm [$input getNet]]
-  # A twin on a net that a clock gate drives loads the gate's weak output: splitting lag group 3's
-  # clkbuf_0 of pair_clk took that gate's net to 0.909 ns at ss. Only clock buffers' nets take twins.
+# Only a clock buffer's net takes a twin, since a twin on a gate's net loads its weak output.
   if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} continue
   lassign [$output getAvgXY] found x y
   set farthest [reach_from $x $y $loads]
   if {$farthest <= [dbu 600.0]} continue
-  # 2-means, from the two loads farthest apart
+# 2-means from the two farthest loads
   set seeds {}
   set apart -1
   foreach a $loads {
@@ -460,7 +413,7 @@ foreach inst [$block getInsts] {
     set seeds [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
   }
   if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
-  # the buffer keeps the group whose centre is nearer it
+# buffer keeps the nearer group
   set keep 0
   if {[reach_from $x $y [list [lindex $seeds 1]]] < [reach_from $x $y [list [lindex $seeds 0]]]} {
     set keep 1
@@ -514,6 +467,10 @@ foreach inst [$block getInsts] {
 }
 puts "branch clock buffers split in two: $split"
 
+# clock spines
+# The root buffer's net runs the length of the channel between the macro rows. A repeater every
+# 850 um along the pin's row carries it, and each load over 600 um from the root buffer moves to
+# the last repeater before it. Closer repeaters make the macro tree late against the register tree.
 set spacing [dbu 850.0]
 foreach clock {clk ring_clk} {
   set root ""
@@ -552,13 +509,9 @@ foreach clock {clk ring_clk} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM clock pin gets a clock buffer of its own, a twin of its nearest flop's leaf buffer: same
-# master, same input net, placed beside it, so that the pin keeps the leaf's tree level while the
-# wire to the macro's pin no longer loads the leaf. Hung on the leaf itself (r37), that wire ran up
-# to 530 um from the registers, and in the cut the ECO round's antenna diodes on it (16 on
-# clknet_leaf_19_clk_regs) took the nine registers on the two leaves of the delay macros from
-# under 150 ps to 162.66 ps of clock slew at tt. A leaf driven by anything other than a clock
-# buffer takes the pin itself, as before.
+# Each SRAM clock pin gets a twin of its nearest flop's leaf buffer (same master, same input net)
+# beside that buffer. The pin keeps the leaf's level, and its long wire, with any antenna diodes,
+# no longer loads the leaf's registers.
 set twins 0
 foreach pair $sram_pins {
   lassign $pair iterm flop
@@ -592,8 +545,7 @@ foreach pair $sram_pins {
 puts "SRAM clock pins on a leaf buffer's twin: $twins of [llength $sram_pins]"
 
 # port budgets after the tree
-# The SDC measures the mean clock arrival at the registers once the tree is built, and the input
-# and output delays then count from that arrival.
+# With ::clock_tree_built set, the SDC counts the port delays from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints constraints/xcor_func.sdc
 estimate_parasitics -placement
@@ -602,19 +554,7 @@ report_clock_skew -hold
 report_register_latency
 report_timing_corners cts
 
-# port registers near the mean arrival
-# Sign-off holds each register on a port path within 0.5 ns of its clock's mean arrival at every
-# corner. The cut of r25 missed it at ss by 0.556 ns: all eight sinks of one east leaf net (the
-# aligned-pair output registers) came 0.55 ns late at the tree stage, while leaf nets of the same
-# tree within 100 um came within 0.06 ns of the mean. A port register more than 0.3 ns from the
-# mean moves to the leaf net of the same tree (no gate between it and the root) within 150 um
-# whose registers come nearest the mean, where that gains over 0.1 ns. On r25's placed databases
-# the cut's worst port register went from 0.553 to 0.442 ns at ss and the base's from 0.612 to
-# 0.521 ns on placement parasitics (r28): the base's west input registers have no leaf nearer the
-# mean within reach, and r25's base passed at sign-off with 0.491 ns where this estimate gave 0.615.
-# Port registers are those on paths from the sta_, ro_, dm_, ring_in_ and scan_in ports and to the
-# pair_, ro_, dm_, ring_out_ and scan_out ports: function mode times the scan ports too, so the
-# registers that start and end the scan chains count, as at sign-off.
+# clock tree helpers
 proc tree_source {net} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -636,6 +576,8 @@ proc net_driver_xy {net} {
   }
   return {}
 }
+# Function mode also times the scan ports, so the registers that start and end the scan chains
+# count as port registers, as at sign-off.
 proc port_registers {} {
   set registers {}
   set inputs [get_ports -quiet {sta_* ro_* dm_* ring_in_* scan_in*} -filter "direction==input"]
@@ -655,20 +597,11 @@ proc port_registers {} {
   return $registers
 }
 # gated trees toward the mean
-# The builder balances a gated tree against the free one only by where it hangs the gate's clock
-# pin, and coarsely: whole gated trees of the lag array can stand 0.8 ns from the mean, and it
-# puts delay buffers ahead of gates whose trees are already late. Sign-off holds every port
-# register within 0.5 ns of the mean, and the scan chains start and end on registers of gated
-# trees. So each gate of the lag array, and each gate that clocks a port register, whose
-# registers' mean lies over 0.25 ns from the mean of all the clock's registers at ss has its
-# clock pin moved to the net of the free tree, within 250 um of it, at which its registers would
-# come nearest that mean. A candidate net is judged at its pin nearest the gate, where the gate
-# would hang: that pin's arrival, less the gate's own now, gives the move, and a pin over 0.18 ns
-# of slew at ss is no candidate, as the gate's pin would come in over the slew limit too. The
-# three best candidates that gain over 0.1 ns are tried in turn, each measured on a fresh
-# estimate: a move stands if it brings the gate's registers 0.05 ns nearer the mean and leaves the
-# worst port register no more than 0.02 ns farther from it, since the gate's pin also loads the
-# net that it joins and delays the rest of that net's tree.
+# The builder balances a gated tree only through where it hangs the gate's clock pin, and coarsely.
+# A gate of the lag array, or one that clocks a port register, whose registers' mean at ss is over
+# 0.25 ns from the clock's mean has its clock pin moved to the free-tree net within 250 um that
+# brings them nearest it. The three best candidates are tried on fresh estimates, and a move stands
+# only if the worst port register loses at most 0.02 ns, because the gate's pin also loads the net.
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -722,7 +655,7 @@ dict for {pin corners} $clk_pins {
   }
 }
 set clk_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
-# the free tree's nets, each with its pins' places
+# free tree nets
 set clk_source [tree_source [[$block findBTerm clk] getNet]]
 set free_nets {}
 foreach inst [$block getInsts] {
@@ -736,7 +669,7 @@ foreach inst [$block getInsts] {
   }
   lappend free_nets [list $net $points]
 }
-# the gates that clock a port register
+# gates of port registers
 set port_gates {}
 dict for {name flag} [port_registers] {
   set inst [$block findInst $name]
@@ -747,8 +680,7 @@ dict for {name flag} [port_registers] {
     dict set port_gates [$gate getName] 1
   }
 }
-# The clock's state at ss on this estimate: the mean, the worst port register's distance from it,
-# and each named gate's registers' distance from it.
+# clock state at ss
 proc clock_state {names ports} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set all {}
@@ -792,8 +724,8 @@ foreach name $balanced {
   set net [$clock_pin getNet]
   set now [slow_arrival [inst_pin $gate CLK]]
   lassign [$clock_pin getAvgXY] found x y
-  # Each candidate net is judged at its pin nearest the gate: the gate would hang there, with that
-  # pin's arrival and slew.
+# A candidate is judged at its pin nearest the gate, and one over 0.18 ns of slew is skipped
+# because the gate's pin would come in over the limit too.
   set ranked {}
   foreach candidate $free_nets {
     lassign $candidate other points
@@ -844,8 +776,9 @@ foreach name $balanced {
   }
 }
 puts "clock gates moved to another net: $rehung_gates"
-# The builder's delay buffers ahead of a gate that moved can be left driving nothing: they go, up
-# the chain, with their nets.
+# unloaded delay buffers
+# The builder's delay buffers ahead of a moved gate can be left driving nothing. They are removed
+# up the chain with their nets.
 set removed 1
 set dropped 0
 while {$removed} {
@@ -872,6 +805,10 @@ puts "clock buffers removed: $dropped"
 estimate_parasitics -placement
 report_register_latency
 
+# port registers near the mean arrival
+# Sign-off holds every port register within 0.5 ns of its clock's mean arrival. One over 0.3 ns off
+# at ss moves to the leaf of the same tree within 150 um whose registers come nearest the mean,
+# where that gains over 0.1 ns.
 set ports [port_registers]
 set rehung 0
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -924,23 +861,15 @@ puts "port registers moved to another leaf: $rehung"
 estimate_parasitics -placement
 report_register_latency
 
-# timing repair
-# Some enable nets into the clock gates leave the tree stage over the slew limit, and
-# repair_timing leaves slew alone, so repair_design runs first.
+# legalize the tree
 detailed_placement
 estimate_parasitics -placement
 
 # branch nets still over the slew limit
-# Lag group 3's dump leaves in r50's base stand round bank 3 (x 1968 to 2490 um, y 19 to 520 um),
-# all 16 on clkbuf_1_1__f of its gated tree. Neither a move nor a twin shortened that net (the
-# largest half-perimeter 1017 um, 1025 um if split), this stage estimated 0.78 ns at ss at the
-# leaves' inputs, and the ECO round's buffers left 0.77 to 0.80 ns after three passes. A branch
-# buffer whose net the placement estimate puts over the slew limit now drives a level more: its
-# loads go in groups of at most 400 um half-perimeter by 2-means, up to four, and each group gets
-# a buffer of the branch's master at the load nearest the group's centre. This runs on the
-# legalized tree, whose estimate the stage's last report gives: on the unlegalized tree it also put
-# clkbuf_5_10__f_clk_regs over the limit, which the last report does not, and an estimate made
-# before the SDC is read again for the port budgets changes the register that they count from.
+# A branch net that neither a move nor a twin shortens can still estimate over the slew limit. Its
+# buffer then drives one level more, with the loads split by 2-means into at most four groups of
+# 400 um half-perimeter, each on a buffer of the branch's master at its load nearest the centre.
+# This runs on the legalized tree because the unlegalized estimate flags nets that later clear.
 proc two_means {points} {
   set apart -1
   foreach a $points {
@@ -1042,15 +971,10 @@ if {$deepened} {
 }
 
 # leaf nets that the clock-slew limit binds
-# Sign-off holds every clock pin to 150 ps of slew at the typical corner, and a leaf buffer that
-# drives its sinks over a long net brings all of them, the near ones too, close to that limit. On
-# this stage's estimate, leaves under 0.18 ns at ss stay under 140 ps at sign-off. A leaf net over
-# 300 um across (half-perimeter, with its buffer) whose sinks this estimate puts over 0.18 ns at
-# ss is split in two by 2-means on their places: the buffer keeps the group whose centre is
-# nearer it and moves to that group's sink nearest the centre, and a twin (same master, same
-# input net) takes the other group at its sink nearest the centre, so that both keep the leaf's
-# tree level. Only a leaf whose parent is a clock buffer is split, as a twin on a gate's net loads
-# the gate's weak output (see the branch split above).
+# A leaf buffer that drives a long net brings all its sinks near sign-off's 150 ps clock-slew limit
+# at tt. A leaf net over 300 um across whose sinks estimate over 0.18 ns at ss (about 140 ps at
+# sign-off) is split by 2-means, the buffer moving into its own group and a twin taking the other.
+# As with branches, only a leaf whose parent is a clock buffer is split.
 set leaf_split 0
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst] || ![is_leaf_buffer $inst]} continue
@@ -1116,6 +1040,9 @@ if {$leaf_split} {
   estimate_parasitics -placement
 }
 
+# timing repair
+# repair_timing leaves slew alone and some clock-gate enable nets leave the tree stage over the
+# limit, so repair_design runs first.
 repair_design
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -verbose
 
