@@ -1,4 +1,4 @@
-# ECO round on the routed database: the last setup, hold and slew misses on extracted parasitics
+# ECO round on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
 set eco $work/eco
@@ -6,26 +6,11 @@ file mkdir $eco
 set corner_rules {slow max fast min}
 
 # passes
-# Each pass extracts its input, repairs what it finds and reroutes the changed nets. Antennas are
-# repaired only once nothing else is left, and in the last repairing pass: in r33 each pass's
-# antenna rounds took three detailed routes of 7 to 15 minutes, most of a pass's time (the base's
-# first pass, 81 minutes), and the next pass's repair rerouted nets again. The nets that a pass changes have only a Steiner estimate in its repair, and the cut's
-# round of r30 estimated 12 slew misses where sign-off found 91 on nets it had rerouted (one scan
-# hop went from 592 to 1,730 um round a congested patch). So the next pass judges them extracted,
-# and a fourth extraction judges the last repair. The round is clean with setup and hold met and
-# no data net over its slew or load limit. Clock nets over their slew limit are buffered too (see
-# below), and a pass repairs while any is left, but the round's verdict does not count them, since
-# they are the clock tree's and sign-off judges the tree as a whole.
-# The round ends with the last pass's finished database (antennas repaired, fill placed) and its
-# verdict in eco/verdict.txt. In r37 neither revision's passes converged: each reroute round a
-# congested patch detoured other nets there (the cut's south rows under banks 2 and 3, at 82% of
-# their row area against the base's 44%; the base's bank channel), and r30, r33 and r37 missed
-# with three different repairs. So an unclean round no longer stops the flow: make signoff fails
-# its own ECO step on the verdict (check-eco), sign-off judges the database, and the hand-off
-# goes on from it as the requirements allow, with the misses listed.
-# Part of that non-convergence was the legalizer's: it took resized cells in full rows up to 212 um
-# from their places, and freed 12,301 cells of the cut for two wire buffers without a site (see
-# the placement below, which now holds both to their neighbourhood).
+# Each pass judges the nets that the previous pass rerouted on extraction, because their Steiner
+# estimate in the repair falls well short. Antennas wait for a pass with nothing else to repair, or
+# for the last repairing one, because a later repair would reroute those nets again.
+# An unclean round does not stop the flow. Its verdict goes to eco/verdict.txt for the check-eco
+# step of make signoff, and sign-off judges the last pass's finished database.
 set passes 3
 if {![info exists ::env(XCOR_ECO_STEP)] && ![info exists ::env(XCOR_CORNER)]} {
   set input $work/6_route.odb
@@ -72,13 +57,10 @@ if {[info exists ::env(XCOR_CORNER)]} {
 }
 
 # pins on a sliver of a router tile
-# The router's first pass works in tiles of seven global-route cells. A met1 pin that reaches
-# less than 170 nm into a tile has no access point there, and when its net keeps wires into that
-# tile while the tile has ECO nets to route, the router stops with DRT-1231 (the cut's RESET_B
-# pins of u_config_cdc/pending_hi[5] and u_pair_out/b_q[6] in r29 to r31, r34). Such nets lose
-# their wires before every detailed route of the round, the antenna rounds included, and are
-# routed afresh with the changed ones. In r33 the cut stopped on DRT-1231 in an antenna round of
-# its second pass, at u_ring_node/read_value[10], whose net had been cleared only before the route.
+# The router's first pass works in tiles of seven global-route cells, and a met1 pin that reaches
+# less than 170 nm into a tile has no access point there. The router stops (DRT-1231) when such a
+# pin's net keeps wires into a tile with ECO nets to route, so these nets are cleared before every
+# detailed route of the round, antenna rounds included.
 proc clear_sliver_nets {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -154,11 +136,8 @@ proc router_markers {} {
 }
 
 # markers left by the route stage
-# The route stage goes on when its router ends with markers, and r47's base ended its iterations
-# with 3 at one spot (u_interpolator/_1296_ and _1681_ on met1, at x 1,083 um, y 540 um) after
-# more than 40 iterations there. The first pass then takes the nets that the stage's report names
-# as changed ones: they lose their wires and are routed again with the round's nets, and the
-# round's own route must end without a marker. A report line that names no net stops the round.
+# The route stage goes on when its router ends with markers. The first pass clears the nets that
+# the stage's report names and routes them with its own, and the round's route must end clean.
 proc stage_marker_nets {} {
   global work pass
   set names {}
@@ -191,9 +170,9 @@ proc stage_marker_nets {} {
 }
 
 # detailed route of the changed nets, in a session of its own
-# The router can stop on a pin of an untouched net that finds no access point beside the new and
-# moved cells (DRT-1231, the cut of r25). The round then runs again with the wires of that
-# instance's nets, and of its neighbours within 10 um, taken away as well.
+# The router can stop on a pin of an untouched net that finds no access point beside new and moved
+# cells (DRT-1231). The route then runs again with the nets of that instance and of its neighbours
+# within 10 um cleared too.
 if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
   read_db $eco/6_eco_placed.odb
   set block [ord::get_db_block]
@@ -262,11 +241,8 @@ if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "route"} {
 }
 
 # legalization of changed cells
-# With every other cell locked, the legalizer found no room for four resized flops of the cut in
-# the release run r29 (DPL-0036). The cells within 20 um of each cell that it could not place are
-# then freed, and after that all of them; cells that move lose their nets' wires below, like the
-# new ones. In r37 this fallback freed the cells within 20 um of every changed cell, 12,301 in the
-# cut's first pass for two wire buffers that had found no site, and 259 nets were rerouted.
+# With every other cell locked the legalizer can find no site for a cell (DPL-0036). The cells
+# within 20 um of each cell that it names are then freed, and after that all of them.
 proc free_near {names reach} {
   set block [ord::get_db_block]
   set bins {}
@@ -312,8 +288,7 @@ proc place_cells {} {
   puts "ECO placement: $message, [llength $names] cells without a site: [join $names {, }]"
   return $names
 }
-# Every cell's master and place, so that only the nets of new, resized and moved cells lose their
-# wires.
+# cell masters and places
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -346,14 +321,9 @@ proc destroy_wires {nets} {
   }
 }
 # gates that diodes do not repair
-# In r40's base one net kept its violation through five diode rounds: its driver reached a nor2_1
-# pin in lag group 1's cell 3 by 257 um of met1 (side-area ratio 454.73 against 400), and each
-# round's diode joined the net by met2, which does not count towards met1's ratio. A larger drive
-# of the same gate has a larger gate area under the pin, and the ratio falls in proportion
-# (nor2_1 to nor2_2 doubles it). From the third round on, each gate still over its ratio goes to
-# the next drive of its family whose gate area on that pin is larger, if the library has one;
-# the resized cells are legalized with every other cell held, and their nets routed again. The
-# gate areas are read from the kit's cell LEF.
+# A diode joins its net on met2, which does not count toward a long met1 run's ratio, so some nets
+# keep their violation through every diode round. Such a gate goes to the next drive of its family
+# with a larger gate area on that pin (from the kit's cell LEF), which lowers the ratio in proportion.
 proc gate_areas {} {
   set file [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
   set areas {}
@@ -468,16 +438,15 @@ proc upsize_antenna_gates {report} {
 }
 
 # antenna rounds, fill and checks, in a session of their own
-# A diode's global reroute in the session that repaired timing marks the guides of congested nets,
-# and the detailed router then refuses to start (DRT-0352, r24). Read back from the database, as
-# in the routing stage, the guides carry no such mark.
+# A diode's global reroute in the session that repaired timing marks congested nets' guides, and
+# the detailed router then refuses to start (DRT-0352). Guides read back from the database carry
+# no such mark.
 if {[info exists ::env(XCOR_ECO_STEP)] && $::env(XCOR_ECO_STEP) eq "finish"} {
   read_db $::env(XCOR_ECO_FINISH_FROM)
   set_routing_layers -signal met1-met4 -clock met3-met4
   remove_fillers
-  # Rerouted long nets can break the antenna rules again. In r33 three rounds left 2 to 4 nets
-  # over the ratio (14, 2 and 3 after each round of the cut's first pass), so up to five are run.
-  # From the third round on, gates still over their ratio are upsized instead (see above).
+  # Rerouted long nets can break the antenna rules again, so up to five rounds run. The first two
+  # add diodes and the later ones upsize gates where the library allows.
   file delete -force $eco/route_drc.rpt
   for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
     if {$round < 2 || ![upsize_antenna_gates $eco/antennas_round_$round.rpt]} {
@@ -518,14 +487,8 @@ read_corners
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-# The parasitics come before the constraints. The port budgets count from the register nearest the
-# mean clock arrival, and the SDC picks that register when it is read, from the arrivals that the
-# timer has then. On r46's last ECO database, read before the parasitics, the fast corner's input
-# delays counted from an early clock arrival of 1.5364 ns (the fast corner alone) or 1.6247 ns
-# (both corners); with the parasitics read first, from 1.4706 and 1.4711 ns. So the round read
-# dm_data[30] to u_model_port/word[30] at +0.1526 ns and left it alone, where sign-off found
-# -0.0007 ns; with the parasitics first it reads -0.0010 ns. The slow corner's budgets moved too:
-# on the input of r46's third pass, setup read -0.049 ns before and +0.450 ns after.
+# The parasitics are read before the constraints, because the SDC picks the register that the
+# port budgets count from by the clock arrivals that the timer has when it is read.
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/pass_${pass}_$corner.spef
 }
@@ -534,7 +497,8 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edf*}]
 
-# Slew misses are split by the pin's clocks: a pin in a clock network is the tree's.
+# Slew misses on clock-network pins are counted apart and left out of the verdict, because they
+# belong to the tree and sign-off judges the tree as a whole.
 proc misses {} {
   global eco pass data_nets clock_nets clock_misses miss_summary
   set data_nets {}
@@ -580,7 +544,8 @@ proc misses {} {
   return [expr {$setup < 0 || $hold < 0 || $data > 0 || $loads > 0}]
 }
 
-# Nothing to mend: the input goes on unchanged. Antennas alone go to the last step.
+# nothing to mend
+# An input with only antennas left goes to the finishing step unchanged.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set antenna_nets [check_antennas]
 puts "ECO pass $pass on its input:"
@@ -589,7 +554,7 @@ set stage_nets [stage_marker_nets]
 if {[llength $stage_nets]} {
   puts "ECO pass $pass: the route stage left router markers on [llength $stage_nets] nets, routed again with the round's"
 }
-# The finishing step places the fill, and with no antenna left it routes nothing.
+# antenna rounds and fill
 proc finish {from} {
   global threads
   exec env XCOR_ECO_STEP=finish XCOR_ECO_FINISH_FROM=$from openroad -no_init -threads $threads -exit [info script] \
@@ -615,9 +580,8 @@ if {!$unclean && $clock_misses == 0 && ![llength $stage_nets]} {
 }
 
 # repair
-# Every cell's master and place are recorded, so that only new, resized and moved cells are
-# legalized and only their nets lose their wires. Pin swaps and buffer removal are left out, since
-# they change nets without changing any cell.
+# Pin swaps and buffer removal are off because they change nets without changing any cell, and
+# only the nets of new, resized and moved cells lose their wires.
 set before {}
 set before_orient {}
 foreach inst [$block getInsts] {
@@ -626,26 +590,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# New and changed nets have no extracted parasitics. Without an estimate the resizer took them at
-# their pin load alone: in r25 it hung long base nets on clkbuf_1 wire buffers (wire12778 drove
-# 583.5 fF against its 81.49 limit) and setup fell from -0.180 to -4.700 ns at sign-off. The
-# placement estimate, read first and then overwritten by the extracted parasitics, gives the
-# resizer Steiner-tree wires for every net it changes and keeps the extracted ones for the rest.
-# The global-route estimate fails here, since the routed database's guides don't give it a tree
-# for every net (RSZ-0074). Steiner estimates fell well short of extraction on the routed
-# databases of r25 (10 against 1,184 slew misses in the base).
-# Every net that the repair has not touched keeps its extracted parasitics, so it needs no margin,
-# and the 30% margins of r27 made the repair resize 446 (base) and 563 (cut) cells of r29 whose
-# extracted nets met their limits; each resized cell's nets were then rerouted, for over an hour.
-# A 10% margin covers the few new nets, and on r29's routed databases resized 22 and 33 cells,
-# with the same setup and hold as the 30% margin (r30 record).
-# The estimate is calibrated on extraction. On the routed databases of r33, the nets that the
-# round's first pass had rerouted extracted at a median of 1.3 to 1.5 times the platform's
-# estimate of their wire capacitance, and 1.6 to 1.9 times at the 90th percentile (up to 4.4 round
-# the cut's bank 2); unchanged nets, 1.2 to 1.3 at the median. An estimate of the platform's
-# met1 values (its setRC.tcl) times 1.8 holds nine in ten of the changed nets, so that a driver
-# sized on it keeps its slew once the net is routed; the few worse ones are found by the next
-# pass's extraction.
+# ECO wire estimate
+# The placement estimate is read first and then overwritten by extraction, so the resizer gets
+# Steiner wires for the nets that it changes and extracted ones for the rest. The global-route
+# estimate fails here because the routed guides do not give a tree for every net (RSZ-0074).
+# The Steiner wire RC is the platform's met1 value times 1.8, which covers nine in ten rerouted
+# nets as extracted. The next pass's extraction catches the rest.
 set eco_wire_factor 1.8
 set file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
 set text [read $file]
@@ -659,9 +609,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $eco/pass_${pass}_$corner.spef
 }
 # macro outputs over their load limit
-# repair_design leaves a macro's output pin alone: three read-data pins of the base's bank 3 stayed
-# over their 27.56 fF limit (83.73 fF the worst) through the ECO round of r30. A buffer beside
-# each such pin takes over its net, and the repair below sizes the buffer.
+# repair_design leaves macro output pins alone, so a buffer beside each pin over its load limit
+# takes its net, and the repair below sizes that buffer.
 proc macro_outputs_over_load {file} {
   report_check_types -max_capacitance -violators > $file
   set report [open $file]
@@ -689,22 +638,15 @@ foreach iterm [macro_outputs_over_load $eco/macro_loads.rpt] {
     -location [list [microns $x] [microns $y]] -buffer_name eco_macro_buffer_$index -net_name eco_macro_net_$index
 }
 # nets over their slew limit as extracted
-# The round of r33 put one buffer halfway between a net's driver and its loads' centre. Where the
-# loads lay on both sides of the driver, the buffer drove them all again (the base's
-# bank_rd_data[113], 0.84 ns before and 2.16 ns after, its loads 500 um west and a scan hop 60 um
-# east), and where the loads were near but the net detoured round a congested patch (the cut's
-# bank 2 nets, about 110 um across and 3 to 4 times their estimate), a buffer only split a weak
-# driver's load. So:
+# One buffer halfway to the loads' centre fails where the loads lie on both sides of the driver,
+# or where the net only detours round a congested patch. The loads are handled by distance:
 # - loads within 80 um of the driver stay on it, and repair_design sizes the driver on the net's
-#   extracted load, which it still has;
-# - the loads further away get one buffer, halfway between the driver and their centre, and only
-#   they hang on it;
-# - a net driven by a tie cell gets a tie cell of its own for each load, beside the load, and its
-#   antenna diodes go, since a constant needs neither a long net nor a diode (the base's
-#   u_delay_buffer/_327_ in r33: one conb_1 for four SRAM write-enable pins 1,467 um apart, with
-#   104 diodes after the first pass's antenna rounds);
-# - clock nets are treated alike, with a clock buffer as strong as the net's driver; a clock net's
-#   buffer adds its delay to the loads behind it, which the next pass's extraction then times.
+#   extracted load
+# - loads further away get one buffer halfway between the driver and their centre
+# - a tie cell's net gets a tie cell beside each load and loses its antenna diodes, since a
+#   constant needs neither a long net nor a diode
+# - a clock net's far loads go in groups of at most 400 um half-perimeter, up to four, each on a
+#   buffer as strong as the net's driver at the load nearest the group's centre
 set nets_with_new_wires {}
 proc tie_split {net} {
   global pass nets_with_new_wires
@@ -748,18 +690,9 @@ proc tie_split {net} {
   puts "ECO: tie net [$net getName] split, [llength [lrange $loads 1 end]] tie cells added"
 }
 set ::eco_tie_count 0
-# A tie net is split only when the pass finds it over its limits (below). r40's base ended with
-# u_delay_buffer/_327_ (one conb_1 for four SRAM write-enable pins, with 121 antenna diodes from the
-# routing stage) at 1.435 ns at ss, after the last pass's antenna rounds; no pass before had found
-# it over its limit. Splitting every spread tie net at the start of each repairing pass (7016421)
-# stopped the next buffer insertion on r40's cut with EST-0104 (inconsistent parasitics): the split
-# net keeps its extracted parasitics for pins it no longer has. Such nets are to be split before
-# routing, where they have neither.
-# A clock net's far loads go in groups of at most 400 um half-perimeter, up to four, each on a
-# buffer of its own at the load nearest the group's centre. One buffer halfway between the driver
-# and all far loads' centre failed on r50's base: lag group 3's dump leaves stand round bank 3
-# (x 1968 to 2490 um, y 19 to 520 um), the centre lay on the bank, and three passes chained three
-# clkbuf_16 along the rows under it, the last driving 12 leaves at 0.77 to 0.80 ns at ss.
+# Tie nets are split only when a pass finds them over a limit. Splitting every spread tie net up
+# front stops the next buffer insertion (EST-0104), because a split net keeps extracted parasitics
+# for pins it no longer has.
 proc half_perimeter {loads} {
   set xs [lmap load $loads {lindex $load 2}]
   set ys [lmap load $loads {lindex $load 3}]
@@ -817,11 +750,7 @@ proc load_groups {loads} {
   return $groups
 }
 
-# A data net whose loads lie within 80 um and that an earlier pass found over its limit too gets
-# a buffer for all its loads beside the driver. On r50's base, repair_design sized the driver of
-# lag group 2 cell 4's sum_i[2] (sdfxtp_1 to _2) in the second and third passes, the legalization
-# took it 87.1 um away both times, so it went back to its old master, and the net, which detoured
-# round its patch to 1.19 ns at ss, stayed on the flop.
+# load pins for insert_buffer
 proc load_pins {loads} {
   set pins {}
   foreach load $loads {
@@ -834,6 +763,7 @@ proc load_pins {loads} {
   return $pins
 }
 
+# nets that detoured in earlier passes
 set detoured_before {}
 if {[file exists $eco/detour_nets.txt]} {
   set file [open $eco/detour_nets.txt]
@@ -881,9 +811,10 @@ foreach {kind nets} [list data $data_nets clock $clock_nets] {
         lappend far $load
       }
     }
-    # Loads within 80 um and a net over its limit as extracted: its route detours (the cut's bank 2
-    # nets of r37, 12 and 30 of them left over their limit after the repair of its second and third
-    # passes). repair_design sizes its driver, and the net loses its wires and is routed again.
+    # A net over its limit with every load within 80 um detours round a congested patch. Its driver
+    # is left to repair_design and its wires are cleared. If a later pass finds it over again, all
+    # its loads get a buffer beside the driver, because a resized driver that lands far away goes
+    # back to its old master.
     if {[llength $far] == 0 && $kind eq "data" && [$net getName] in $detoured_before} {
       incr index
       lassign $driver x y
@@ -925,6 +856,7 @@ foreach {kind nets} [list data $data_nets clock $clock_nets] {
   }
 }
 close $detour_file
+# A 10% slew and load margin is enough, because only new nets lack extracted parasitics.
 proc repair {} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
@@ -963,20 +895,12 @@ proc legalize {} {
   }
 }
 
-# The repair after a legalization
-# repair_design builds every driver's net as a tree, and takes a net without a wire from its global
-# route. A short net's route from the routed database's guides can miss a load, and the resizer
-# then stops (RSZ-0074). In r46's base the third pass's second repair stopped at u_delay_nco/_1429_
-# (a nand2 driving two loads within 10 um, "found route to 1 pins, expected 2"), a net of a cell
-# that the legalization had moved; routing the changed nets globally again gave it the same route,
-# and a dont_touch on those nets did not keep repair_design from building it. The first repair of
-# a pass, which follows the placement estimate and the extracted parasitics, met no such error. So
-# on that error both are read again and the repair runs once more: on r46's third pass it then went
-# through (one slew miss, one cell resized). The extraction then gives the nets that the first
-# repair changed their old parasitics where their names still match (STA-1651 for the pins they
-# lost), and the next pass's extraction judges them. If the error comes again, the repair goes on
-# with repair_timing alone, which builds a net only to buffer it for a violating path. A round that
-# does not meet the error runs as before.
+# repair after a legalization
+# A short net's global route from the routed guides can miss a load, and repair_design then stops
+# (RSZ-0074). On that error the placement estimate and the extraction are read again and the
+# repair runs once more. If it stops again, repair_timing runs alone because it builds a net only
+# to buffer a violating path. The reread gives nets that the first repair changed their old
+# parasitics (STA-1651), which the next pass's extraction corrects.
 proc repair_again {} {
   global eco pass
   if {![catch {repair} message]} {
@@ -1003,33 +927,19 @@ proc repair_again {} {
 }
 
 # resized cells that found no room near their place
-# In r37 the legalizer took resized cells in full rows up to 212 um from where they stood: in the
-# base's bank channel seven of lag group 1's and 3's sum_i and product_i flops (sdfxtp_1 to _2, 96 to
-# 212 um), in the cut bank 2's gates (30 to 121 um). Their nets then ran that far: the clock leaf
-# of lag group 1's cell 5 reached 0.733 ns of slew at tt on sum_i[8] after its flops had moved, and
-# the next pass found new slew misses on the moved cells' nets, so the passes did not converge.
-# A resized cell that lands over 20 um from its place now goes back to its old master and its old
-# place, where it fitted, and the repair runs again. Up to three legalizations a pass; the last one
-# stands as it is. The held cells were first marked dont_touch, and r40's cut stopped in its second
-# pass: repair_design then tried to buffer a net with a held load and failed (RSZ-3006 after
-# ODB-1211).
-# A held cell that the repair resizes again, and that had landed within 50 um, now stands where the
-# next legalization puts it. It used to go back to its old master before that legalization, after
-# the last repair, so that its miss stayed: in r46's base the third pass resized lag group 0 cell
-# 5's _0914_ (o21ai_1 to o21ai_2) for its net's slew, the legalization took it 26.8 um away, it was
-# held, the repair resized it again, and it went back, and sign-off found 4 pins at 0.7553 ns on
-# its net against the 0.75 ns limit. A move of 50 um adds at most 100 um to the cell's nets, 31 fF
-# at the round's estimate (met1's 0.172 fF/um times 1.8), which its stronger master drives. A cell
-# that had landed farther still goes back: r46's base second pass held nine cells that had landed
-# 23.8 to 180.2 um away, seven of which the repair resized again, and moves of 96 to 212 um broke
-# nets in r37.
+# The legalizer can take a resized cell whole rows away, and its nets then run that far. A resized
+# cell that lands over 20 um from its place goes back to its old master and place, is held there,
+# and the repair runs again, for up to three legalizations a pass. Held cells are not marked
+# dont_touch because repair_design then fails to buffer a net with a held load (RSZ-3006).
+# A held cell that the repair resizes again stays where the next legalization puts it if it had
+# landed within 50 um, because that move adds at most 100 um of wire (about 31 fF at the round's
+# estimate), which its stronger master drives. One that had landed farther goes back again.
 set reach [dbu 20.0]
 set held_reach [dbu 50.0]
 set held {}
 set held_moves {}
-# The orientation goes back too: the legalizer flips a cell to its new row's, and r40's base put
-# five held cells back on their old rows flipped, with their rails on the wrong side (twelve
-# supply pins cut off and a VDD to VSS short at sign-off).
+# The orientation is restored too, because the legalizer flips a cell to its new row's, and back
+# on its old row the cell would have its rails on the wrong side.
 proc restore {inst} {
   global before before_orient
   lassign [dict get $before [$inst getName]] master location
@@ -1084,9 +994,8 @@ for {set attempt 1} {1} {incr attempt} {
     lappend held $inst
     dict set held_moves $inst [dict get $moves $inst]
   }
-  # The legalization moved the other new and resized cells off the places where their nets' wires
-  # end, and the resizer builds a net's tree from its routed wire where it has one. Those nets lose
-  # their wires here instead of after the last legalization.
+  # The other changed cells have moved off their nets' wire ends, and the resizer builds a net's
+  # tree from its routed wire, so those wires go now rather than after the last legalization.
   set stale [changed_nets $before]
   destroy_wires $stale
   puts "ECO placement: [llength $far] resized cells back to their masters and places, held; [dict size $stale] nets of moved cells lose their wires; repair again"
@@ -1115,8 +1024,7 @@ for {set attempt 1} {1} {incr attempt} {
   set file [open $log]
   set said [read $file]
   close $file
-  # The router names every pin without access before it stops (two in the cut of r29), and each
-  # one is taken, so that no attempt is spent on a pin it had already named.
+  # The router names every pin without access before it stops, and all of them are taken at once.
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
   if {$attempt >= 5 || $pins eq ""} {
     error "the ECO's detailed route failed (attempt $attempt, $log)"
