@@ -1,4 +1,4 @@
-# Final views: database, DEF, netlist, constraints, parasitics, GDS, abstract and timing views
+# Final views
 
 source [file join [file dirname [info script]] setup.tcl]
 set views $work/views
@@ -69,11 +69,8 @@ if {[info exists ::env(XCOR_CORNER)]} {
 if {[info exists ::env(XCOR_MODE)]} {
   read_corners
   read_db $work/final.odb
-  # The written SDC names the register that each port budget counts from, and the sign-off helper
-  # picks it, nearest the mean clock arrival, when the SDC is read. So the ss and ff parasitics come
-  # first: read without them, the pick follows a tree with no wire delay (on r46's last ECO
-  # database, a register whose early arrival at the fast corner was 1.6247 ns, against 1.4711 ns
-  # with the round's own extraction read first).
+  # The ss and ff parasitics are read before the constraints, because the SDC picks the register
+  # that each port budget counts from, nearest the mean clock arrival, when it is read.
   foreach {corner view} {slow ss fast ff} {
     lassign [dict get $corners $view] library
     read_spef -corner $corner $views/xcor_[regsub {^.*__} $library {}].spef
@@ -113,9 +110,9 @@ file delete -force $views
 file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/xcor.lef
 
-# The cut's die starts one strip above the base's origin, and write_abstract_lef sizes the macro
-# from 0, so the cut's LEF came out with the base's height. Every shape keeps the die's
-# coordinates, and ORIGIN and FOREIGN take the die's lower-left corner as the macro's origin.
+# write_abstract_lef sizes the macro from 0, but the cut's die starts one strip above the base's
+# origin. Every shape keeps the die's coordinates, and ORIGIN and FOREIGN take the die's lower-left
+# corner as the macro's origin.
 set die [$block getDieArea]
 set die_x [format %g [expr {0.0 - [microns [$die xMin]]}]]
 set die_y [format %g [expr {0.0 - [microns [$die yMin]]}]]
@@ -151,10 +148,10 @@ foreach {mode sdc} $modes {
 }
 
 # GDS
-# The layer map of the platform's KLayout technology has no fill layers, so fill shapes from the
-# DEF would land on layers of their own: the run-time copy maps met1.FILL to met5.FILL onto the
-# kit's metal fill layers (36/28, 41/28, 34/28, 51/28 and 59/28). Its LEF paths are absolute, since KLayout counts relative ones from the
-# DEF's folder and otherwise drops the vias with only a warning.
+# The layer map of the platform's KLayout technology has no fill layers, so the run-time copy maps
+# met1.FILL to met5.FILL onto the kit's metal fill layers (36/28, 41/28, 34/28, 51/28 and 59/28).
+# Its LEF paths are absolute because KLayout counts relative ones from the DEF's folder and drops
+# the vias with only a warning.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 file copy -force $platform/sky130hd.lyp $work/xcor.lyp
 set source [open $platform/sky130hd.lyt]

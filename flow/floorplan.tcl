@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, tracks, macros, halos, channel blockages and taps
+# Floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(XCOR_NETLIST_DB)
@@ -211,13 +211,11 @@ create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_south_
 create_blockage -soft -region [list [expr {$bank_x0 + $bank_width}] $bank_north_y $bank_x1 [expr {$bank_north_y + $bank_height}]]
 
 # density screen
-# Every net from the rows around the delay cluster to the middle region runs along those rows or
-# the side gap, since the macros block met1 to met4. Global placement spread the tracker, the
-# interpolator and lag and model-port cells into them, and global routing overflowed there while
-# the middle region routed without overflow at 60 to 70% (r10, r12). So every row west of the
-# middle region is held to a fifth of its area, enough for the input registers, write path,
-# capture flops and address drivers. The screens cover rows only, since global placement would
-# count their area twice where they overlap a macro or its halo.
+# The macros block met1 to met4, so every net from the rows around the delay cluster to the middle
+# region runs along those rows or the side gap. Every row west of the middle region is held to a
+# fifth of its area, enough for the input registers, write path, capture flops and address drivers.
+# The screens cover rows only, because global placement counts their area twice where they overlap
+# a macro or its halo.
 set delay_right [expr {$delay_x1 + $delay_width}]
 set middle_left [expr {$delay_right + $halo}]
 set middle_right [expr {$bank_x0 - $halo}]
@@ -234,16 +232,11 @@ foreach screen $screens {
   create_blockage -max_density 20 -region $screen
 }
 
-# Bank cluster screens
-# The base's global route overflowed at the mouths of the bank column channel (19 edges at x 1,980
-# to 2,015 in r15): that is where the west banks' port 1 address, the east banks' port 0 address
-# and the east banks' read data cross, so the rows at each mouth are held to a quarter. Its bank
-# cluster's edge rows and east side gap are held to 60%, which the placer scales to about 30%.
-# Its bank channel is held to 70% outside the mouth: unscreened, the placer filled its west part
-# to 77 to 82% of the row area, and the base's detailed route then spent iterations 20 to 43
-# (about 90 minutes) on markers in one 100 um tile there (x 1,600 to 1,700 um, tracker and read
-# data nets on met1, r33); the ECO round's reroutes detoured nets in the channel (r37). Judged at
-# global route in r39.
+# bank cluster screens
+# The west banks' port 1 address, the east banks' port 0 address and the east banks' read data
+# cross at the mouths of the bank column channel, so the rows at each mouth are held to a quarter.
+# The edge rows and east side gap are held to 60%, which the placer scales to about 30%, and the
+# bank channel outside the mouths to 70%, to keep the tracker and read-data nets on met1 routable.
 if {$revision eq "base"} {
   set bank_left [expr {$bank_x0 + $bank_width}]
   set bank_right [expr {$bank_x1 + $bank_width}]
@@ -265,38 +258,25 @@ if {$revision eq "base"} {
     create_blockage -max_density 60 -region [list [expr {$bank_right + $halo}] [expr {$y - $halo}] \
       $core_x1 [expr {$y + $bank_height + $halo}]]
   }
-  # The middle region's rows by bank 0's north-west corner, held to 55%. In r43 the placer put
-  # 67% of a 120 x 140 um window there in cells (lag group 1, bank 0's port logic and the
-  # sub-integration table), the global route hung 111 antenna diodes there (r40: 43), and 737 of
-  # the base's 762 detailed-route markers at its fifteenth iteration lay in it; the route had not
-  # converged after eighteen iterations.
+  # The middle region's rows by bank 0's north-west corner are held to 55%, because lag group 1,
+  # bank 0's port logic and the sub-integration table crowd into them and leave the detailed route
+  # with markers that it does not clear.
   create_blockage -max_density 55 -region [list [expr {$middle_right - 100.0}] \
     [expr {$bank_north_y + $bank_height - 80.0}] $middle_right $core_y1]
-  # The middle region's first 100 um east of the delay macros' channel, held to 60%. The channel's
-  # nets leave it there, and the placer filled a 50 um square at its mouth (x 1,050 to 1,100 um,
-  # y 510 to 560 um) to 91% of its area in cells (r46) and 93% (r47). The base's detailed route
-  # spent its last iterations in this window: 94 of its 110 markers at the fifteenth iteration in
-  # r46, and 81 of 128 at the fifteenth, 17 of 17 at the thirtieth and 11 of 11 at the
-  # thirty-fifth in r47, whose route then went past 40 iterations.
+  # The middle region's first 100 um east of the delay macros' channel is held to 60%, because the
+  # channel's nets leave it there and a full mouth leaves the detailed route with markers.
   create_blockage -max_density 60 -region [list $middle_left $channel_bottom \
     [expr {$middle_left + 100.0}] $channel_top]
 }
 
-# The cut's bank cluster keeps r15's single screen. Any screen on its edge rows or mouths spread lag
-# groups 1 and 3 west along the rows, 600 to 900 um from their banks, and the horizontal tracks past
-# the west banks (south rows, channel and north rows) overflowed together, with about a hundred nets
-# taken over the west banks: 8,027 congested edges with edge rows at 60% (r17), 5,656 at 85% (r18)
-# and 4,809 with the mouths alone (r19), against 735 in r15. The cut's bank channel is 35 um
-# narrower than the base's, and with no screen the placer filled it to 60 to 69% with lag, tracker
-# and readout cells, whose nets overflowed the bank cluster by 5,422 (r14), so its rows are held to
-# half.
+# The cut's bank channel is 35 um narrower than the base's, and its rows are held to half. Any
+# screen on the cut's edge rows or mouths pushes lag groups 1 and 3 west along the rows, far from
+# their banks, and the tracks past the west banks overflow.
 if {$revision eq "cut"} {
   create_blockage -max_density 50 -region [list $middle_right [expr {$bank_south_y + $bank_height + $halo}] \
     $core_x1 [expr {$bank_north_y - $halo}]]
-  # The rows under banks 2 and 3, between the core's south edge and the banks' halo, held to 70%.
-  # There the banks block met1 to met4 above, and with no screen the placer filled them to 75% of
-  # their row area (82% after routing and the ECO round, against the base's 44%); the ECO round's
-  # reroutes then detoured every net there (r37). Judged at global route in r38.
+  # The rows under banks 2 and 3 are held to 70%, because the banks block met1 to met4 above them
+  # and a full patch there makes the ECO round's reroutes detour.
   create_blockage -max_density 70 -region [list $middle_right $core_y0 $core_x1 [expr {$bank_south_y - $halo}]]
 }
 

@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, and antenna repair
+# Global routing
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/5_cts.odb
@@ -24,20 +24,11 @@ proc report_routed_timing {stage} {
 }
 
 # routing layers
-# Signals stay on met1 to met4; met5 carries only the grid. The layer adjustments are set here
-# rather than before placement, since the placer reads them too and would inflate the cells.
-# met1 and met2 carry the cells' pins and rails, so the global router is held below their track
-# counts there. At the platform's flat 0.2 it put 36% of the wire on met1, and detailed routing
-# then ended with tens of thousands of met1 shorts (r08). The cut routed in detail without a marker
-# with 30% of met1 and 25% of met2 in reserve (r22), and the base keeps that. met3 and met4
-# carry no pins and had 10% in reserve: the base's remaining congested edges (95 in r17, one with
-# met3 and met4 still at 0.1) are horizontal and vertical edges over the bank cluster's channel
-# and east side gap, and the cut's (34 in r21) horizontal edges in its bank channel, so met3
-# gives up its reserve in both, and met4 in the base (r23). The cut keeps 25% of met1: at 30% its
-# global route left 5 congested edges (overflow 98, 84 of it on met3) in the west mouth of its bank
-# channel and along bank 0's corner, where 184 tracker nets cross against 74 in the base (r54).
-# In trials on r54's cut, neither giving up met4's reserve (12 edges) nor a 15% screen on the mouth
-# (26 edges, the tracker moved further into the channel) cleared them, and 25% of met1 left none.
+# The layer adjustments are set here rather than before placement, because the placer reads them
+# too and would inflate the cells. met1 and met2 carry the cells' pins and rails, so they keep a
+# reserve, without which detailed routing ends in met1 shorts. met3 gives up its reserve, and met4
+# in the base, because the remaining congestion lies over the bank channels. The cut keeps 25% of
+# met1 rather than 30% for the tracker nets that cross the west mouth of its bank channel.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set adjustments [expr {$revision eq "cut" ? {met1 0.25 met2 0.25 met3 0.0 met4 0.1} : {met1 0.3 met2 0.25 met3 0.0 met4 0.0}}]
 foreach {layer adjustment} $adjustments {
@@ -46,7 +37,7 @@ foreach {layer adjustment} $adjustments {
 
 # global route
 # Detailed routing starts only from a global route without overflow, so any congested edge stops
-# the stage, with the database kept for inspection. Both revisions have had none since r23.
+# the stage, with the database kept for inspection.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $work/reports/congestion.rpt
 utl::teeStringBegin
@@ -70,12 +61,10 @@ estimate_parasitics -global_routing
 report_routed_timing global_route
 
 # repair on global-route parasitics
-# Long nets are split before the antenna repair, and slew and capacitance keep a margin: the
-# antenna repair had hung up to 40 diodes on single long nets, whose stubs the estimate did not
-# see, and 1,184 (base) and 1,247 (cut) pins were over the slew limit on the extracted routed
-# databases of r25, where the estimate saw 10 and 188. With these settings the first antenna
-# round placed 1,612 and 1,783 diodes instead of about 2,200 (r28). A margin of 50 had not left
-# the resizer's first iteration after 15 minutes.
+# Long nets are split and slew and capacitance keep a 30% margin before the antenna repair,
+# because a long net otherwise collects many diodes whose stubs the estimate does not see, and its
+# extracted slew comes out far worse.
+# A margin of 50 keeps the resizer in its first iteration for too long.
 global_route -start_incremental
 repair_design -max_wire_length 600 -slew_margin 30 -cap_margin 30
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
@@ -95,9 +84,6 @@ estimate_parasitics -global_routing
 report_routed_timing global_route_repaired
 
 # antennas
-# Without congestion the five rounds placed about 3,000 diodes in each revision in about three
-# minutes and left 4 (base) and 8 (cut) violations for the router's stage (r23). Jumpers to a
-# higher layer come before diodes in each round.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_guides $work/route.guide

@@ -1,4 +1,4 @@
-# Power grid: met1 rails, met4 straps north-south, met5 straps west-east, SRAM rings joined on met4 and met5
+# Power grid
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/2_2_pins.odb

@@ -1,4 +1,4 @@
-# Pins: our own order on each edge, on met3 at the west and east edges and met2 at the north and south
+# Pin placement
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/2_1_floorplan.odb

@@ -1,4 +1,4 @@
-# Placement: port buffers, global placement, repair and detailed placement of the stitched netlist
+# Placement
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/3_pdn.odb
@@ -26,9 +26,8 @@ proc report_stage {stage} {
 }
 
 # scan flops
-# The stitched netlist already holds every flop as its scan twin, on a chain and with its enable
-# on scan_en, and the clock gates are the kit's sdlclkp with their test enable on test_mode.
-# Placement adds nothing to scan, so both revisions keep the same chains.
+# The stitched netlist already holds every flop as its scan twin on a chain, and placement adds
+# nothing to scan, so both revisions keep the same chains.
 set plain {}
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -51,10 +50,9 @@ puts "scan flops: $scan_flops"
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # tie cells beside their loads
-# Synthesis leaves one conb_1 for loads far apart: u_delay_buffer/_327_ ties the write enables of
-# four delay macros 1,467 um apart, took 121 antenna diodes at global route in r40's base and
-# ended over its slew limit at sign-off (1.435 ns at ss). Each tie load gets a tie cell of its own
-# here, before global placement places it beside its load; nets have neither wires nor diodes yet.
+# Synthesis leaves one conb_1 for loads far apart, such as the write enables of four delay macros
+# 1,467 um apart. Each tie load gets its own tie cell here, so global placement puts it beside its
+# load before there are wires or diodes.
 foreach port {HI LO} {
   repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/$port
 }
@@ -62,10 +60,9 @@ foreach port {HI LO} {
 # global placement
 # The CI run stops after this step and leaves out the timing-driven passes, which take most of
 # the stage's time and change nothing that its checks look at.
-# Routability-driven placement is off. It inflated the cells of the middle region and raised the
-# target density to 0.79 there to make room for them, and detailed routing then failed on met1
-# in those bins (r08). A plain target just above the uniform density spreads the middle's logic
-# into the channels and edge rows instead.
+# Routability-driven placement is off because it inflates the middle region's cells, and detailed
+# routing then fails on met1 there. A plain target just above the uniform density spreads the
+# middle's logic into the channels and edge rows instead.
 set stop_after_global [expr {[info exists ::env(XCOR_STOP_AFTER)] && $::env(XCOR_STOP_AFTER) eq "global"}]
 set placement_mode [expr {$stop_after_global ? {} : {-timing_driven}}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -95,9 +92,8 @@ if {$stop_after_global} {
 report_stage global
 
 # repair
-# Setup repair runs here too, not only after the clock tree: the NCO add into the delay
-# buffer's read address is one cycle by design, and how far its wire crosses the west cluster
-# moved its slack by more than a nanosecond between placements.
+# Setup repair runs here as well as after the tree, because the one-cycle NCO add into the delay
+# buffer's read address depends on how far its wire crosses the west cluster.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

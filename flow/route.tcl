@@ -1,4 +1,4 @@
-# Detailed routing, a last antenna repair, fill
+# Detailed routing and fill
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $work/6_1_grt.odb
@@ -17,10 +17,8 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# No antenna round here: the ECO round repairs antennas after its own reroute in any case, and
-# each round here cost a detailed route of 25 to 30 minutes (three rounds, 85 minutes, in the
-# base of r29), while the ECO round's reroute then broke the ratio on other nets again (52 in the
-# base of r29). The antenna check below still reports what is left for the ECO round.
+# No antenna repair runs here, because each round costs a full detailed route and the ECO round
+# reroutes and repairs antennas in any case. The check below reports what is left for it.
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

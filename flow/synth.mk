@@ -32,11 +32,9 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 
 # synthesis
 # Modules keep their names so that floorplan and placement scripts can find units by instance path.
-# The platform's adder map builds ripple chains of full adders, about 1.2 ns a bit at the slow
-# corner, which missed 13.3 ns by 7 ns on the NCO and tracker adds, so it is left empty. With
-# the RTL at 32 lags, ABC's area script (which maps for delay) then met the clock with 2.9 ns
-# to spare before placement, at 58,900 cells. The speed script missed by 0.8 ns, and
-# SYNTH_ARGS = -noabc gave 4.7 ns at 70,600 cells, too close to the 72,000-cell ceiling.
+# The platform's adder map is left empty because its ripple chains of full adders (about 1.2 ns a
+# bit at the slow corner) are far too slow for the NCO and tracker adds. ABC's area script, which
+# also maps for delay, meets the clock where the speed script does not.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =

@@ -308,10 +308,10 @@ foreach net [$block getNets] {
 }
 
 # scan
-# Every flop is a scan flop on a chain, whose enable comes from scan_en through buffers only;
-# the clock gates are the kit's sdlclkp. The buffers are the kit's buf and clkbuf cells and its
-# delay buffers (dlygate, dlymetal, clkdlybuf), whose output follows their one input A: hold repair
-# put a dlygate4sd3_1 into the cut's enable tree in r25.
+# Every flop is a scan flop on a chain, whose enable comes from scan_en through buffers only,
+# and the clock gates are the kit's sdlclkp. The buffers are the kit's buf and clkbuf cells and its
+# delay buffers (dlygate, dlymetal, clkdlybuf), since hold repair can put a delay buffer into the
+# enable tree.
 set scan_enable [[$block findBTerm scan_en] getNet]
 proc from_port {net port_net} {
   global traced

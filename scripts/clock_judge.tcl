@@ -59,9 +59,8 @@ read_sdc $project/constraints/xcor_func.sdc
 
 # calibrated RC
 # The platform's met1 and met2 resistance is under half of what extraction gives on clock nets at
-# ss. These are the per-layer values fitted on r30's extracted clock nets (r34). The typical corner
-# takes them scaled by the ratio of nominal to maximum RC on those nets in r30's sign-off SPEF
-# (0.864 for resistance, 0.919 for capacitance).
+# ss, so these per-layer values are fitted on extracted clock nets. The typical corner scales them
+# by the ratio of nominal to maximum RC on those nets (0.864 for resistance, 0.919 for capacitance).
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 foreach {layer resistance capacitance} {
   met1 1.95e-3 1.86e-4

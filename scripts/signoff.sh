@@ -2,11 +2,11 @@
 # Whole sign-off: both revisions to GDS, the signoff command on each level, then our own checks
 #
 # The two revisions are built side by side, each by a make of its own at the pinned thread
-# count. The cut's detailed route takes about half of the base's (1 h 51 min against 3 h 16 min
-# in r33), so the cut's level is signed off, and the checks that need no final database run,
-# while the base is still being built; the checks that need both final databases come last. The
-# two signoff runs never overlap, since each writes runs/signoff.csv under SIGNOFF_RECORD=1. A
-# level whose flow fails is a failed step, and the other level goes on.
+# count. The cut's detailed route takes about half as long as the base's, so the cut's level is
+# signed off, and the checks that need no final database run, while the base is still being built.
+# The checks that need both final databases come last. The two signoff runs never overlap, since
+# each writes runs/signoff.csv under SIGNOFF_RECORD=1. A level whose flow fails is a failed step,
+# and the other level goes on.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 runs=build/signoff_runs
