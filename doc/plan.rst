@@ -86,10 +86,10 @@ pair still counts for that pair. The add D + r, the limit test and the clamp
 flags then start from registers, and the apply decision only steers the step
 register for the following pair.
 
-The path from the edge 5
-register to the east output register crosses the middle region and the bank
-cluster, about 1.6 mm, and has a whole cycle for it. A pair that is presented
-in cycle c is therefore on the east pins in cycle c + 6.
+The path from the edge 5 register to the east output register crosses the
+middle region and the bank cluster, about 1.6 mm, and has a whole cycle for
+it. A pair that is presented in cycle c is therefore on the east pins in
+cycle c + 6.
 
 The lag array takes A' and B from the edge 5 registers.
 
@@ -250,9 +250,9 @@ the configuration in force for sub-integration s + 1.
 The update for s is skipped, changing nothing, unless s is ``VALID`` and no
 delay was loaded after n0(s) up to and including n0(s + 1). Otherwise:
 
-1. Scale. Over cells k = lo - 1 to hi + 1, M is the OR of the magnitudes of I(k) and Q(k),
-   and sh = max(0, bitlength(M) - 15). Each sum is shifted right by sh with
-   sign (floor), which leaves 16 bits with sign.
+1. Scale. Over cells k = lo - 1 to hi + 1, M is the OR of the magnitudes of
+   I(k) and Q(k), and sh = max(0, bitlength(M) - 15). Each sum is shifted
+   right by sh with sign (floor), which leaves 16 bits with sign.
 2. Power. P(k) = I'(k)^2 + Q'(k)^2 for k = lo - 1 to hi + 1, on the shared
    multiply-accumulate.
 3. Peak. j is the lowest k in lo to hi with the largest P(k).
@@ -276,9 +276,10 @@ but not lock. The same skip rule applies.
 Limits. When the delay was at or past DMAX at n0(s + 1) an update that would
 raise Y is refused (Y' = Y), and when it was at or below DMIN one that would
 lower Y is refused. The direction is that of the step a0 E + a1 E1 (a1 E1 for
-a hold step) before the hold below, and a zero step is taken. An update that moves away from the limit is always
-taken. Y' is then held to -2^24 to 2^24, which likewise never stops a move
-back from that limit. The error history E1 is updated in every case.
+a hold step) before the hold below, and a zero step is taken. An update that
+moves away from the limit is always taken. Y' is then held to -2^24 to 2^24,
+which likewise never stops a move back from that limit. The error history E1
+is updated in every case.
 
 The loop filter is the PI controller discretized with the bilinear
 transform, following the FPGA temperature-controller thesis, section 3.3.3:
@@ -328,10 +329,10 @@ and the stitched netlist is the frozen netlist for both revisions.
 Sizes
 -----
 
-The first synthesis of the whole block (ORFS synthesis, hierarchical, slow
-corner, the flow's settings) counted cells by unit as below, at 32 lags and
-then at 24. Every count includes the buffers that synthesis inserts, which
-are about 5% of the cells.
+The cell counts by unit below are from synthesis of the whole block at 32
+lags (run r01) and at 24 lags (run r03), with ORFS synthesis, hierarchical,
+at the slow corner and with the flow's settings. Every count includes the
+buffers that synthesis inserts, which are about 5% of the cells.
 
 ===================================================  ===========  ===========
 unit                                                 32 lags      24 lags
@@ -351,11 +352,11 @@ total                                                58,024       50,754
 ===================================================  ===========  ===========
 
 No legal lag count reaches 36,000, because the units other than the lag
-array came to about 31,000 cells against the architecture's 16,000. The
-table that carries each sub-integration's delay and rate to its packet
-(1,344 flops for 16 slots) had no line in that estimate. A lag costs about
-800 cells, so 24 lags is the nearest count. The synthesized area at 24 lags
-is given with the floorplan.
+array take about 31,000 cells against the architecture's estimate of 16,000.
+That estimate has no line for the sub-integration table, which carries each
+sub-integration's delay and rate to its packet (1,344 flops for 16 slots). A
+lag costs about 800 cells, so 24 lags is the nearest count. The area of the
+frozen netlist is given with the floorplan.
 
 Floorplan
 ---------
@@ -399,37 +400,42 @@ met1 to met4 almost entirely, so every net from a cell in a channel, an edge
 row or a side gap to the middle region has to run along those narrow rows.
 Global placement therefore works under density screens. Every row west of
 the middle region is held to a fifth of its area, which leaves room for the
-input registers, write path, capture flops and address drivers, and in the
-cut, whose bank channel is 38 um narrower, the bank channel's rows are held
-to half. The middle region, with no macro in the way, routes at about 65%
-(runs r10 to r15). Placed densities (cell area over region area) of r14
-(base) and r15 (cut):
+input registers, write path, capture flops and address drivers. In the base,
+the bank cluster's edge rows and east side gap are held to 60%, its channel
+to 70% and the mouths of its column channel to 25%. Two windows of the base's
+middle region are held as well, to 55% by bank 0's north-west corner and to
+60% over the first 100 um east of the delay channel. The cut's bank channel
+is 38 um narrower, so its rows are held to half, and the rows under banks 2
+and 3 to 70%.
+
+The table gives the placed densities (cell area over region area) of the
+current outline, measured by ``scripts/channel_density.tcl`` on the placed
+databases of run r56, whose placement stage has the same inputs as r55's.
+The script bounds each region by the macro edges, so its middle region runs
+from the delay macros to the banks with the halos included, and a cell
+counts in the region that holds its centre.
 
 ==============  =================  ============  =============  ============
 region          size (base)        base          cut (height)   cut
 ==============  =================  ============  =============  ============
-delay channel   971.0 x 100.3 um   8.2%          64.9 um        6.8%
-bank channel    1,019.8 x 143.8    45.4%         108.4 um       23.0%
-middle region   433.4 x 1,082.6    58.3%         1,047.2 um     67.1%
+delay channel   971.0 x 103.0 um   8.4%          64.9 um        6.0%
+bank channel    1,019.8 x 146.5    30.1%         108.4 um       20.8%
+middle region   516.2 x 1,085.3    59.2%         1,047.2 um     61.1%
 ==============  =================  ============  =============  ============
-
-``scripts/channel_density.tcl`` measures these on a placed database.
 
 Known items
 -----------
 
-The frozen RTL (a1dfbb9) keeps the items below as they are. An RTL change
-needs a reason of its own, and the lag-array change took neither of these
-up, so each waits for a change whose reason covers it.
+The frozen RTL (a1dfbb9) keeps the two items below. Each waits for an RTL
+change that has a reason of its own.
 
-``xcor_delay_nco`` still has the inputs ``record_at_high`` and
-``record_at_low``, which ``xcor_model_port`` drives. Since 6526f69 the NCO
-reads the limit flags of a loaded delay back from D, so both inputs are
-unused and carry a Verilator lint waiver (``UNUSEDSIGNAL``). They carry no
-logic after synthesis.
+``xcor_delay_nco`` has the inputs ``record_at_high`` and ``record_at_low``,
+which ``xcor_model_port`` drives. The NCO reads the limit flags of a loaded
+delay back from D, so both inputs are unused. They carry a Verilator lint
+waiver (``UNUSEDSIGNAL``) and no logic after synthesis.
 
-The sub-integration table is the first area-recovery candidate. It takes about 7,500 cells (7,537 at the first synthesis), which
-are its 1,344 flops for 16 slots with their write enables and read
+The sub-integration table is the first area-recovery candidate. Its cells
+(see Sizes) are its flops for 16 slots with their write enables and read
 multiplexers. At 24 lags a slot uses 12 words of each bank and 16 slots use
 192, so every bank has 64 spare words (2,048 bits), more than the whole table
 needs. Moving the table into those words means fitting its writes and reads
