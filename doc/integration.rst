@@ -36,19 +36,16 @@ The LEF, Liberty and SDC views of the run of record are committed under
 checks that they equal the views that it rebuilds. GDS, netlists and SPEF are
 built only.
 
-Both revisions come from the same stitched netlist
-(``build/flow/scan/xcor_scan.v``), and each level's sign-off holds its layout
-to it.
-
 Revisions
 ---------
 
-We deliver two revisions of the block, laid out from the one frozen netlist.
-The base revision fills the full outline. The cut revision is for the
-stepping in which the tone-extraction block south of us takes a strip along
-our whole south edge. Both keep the same coordinate frame, so a point that
-exists in both has the same coordinates in both. The figures below are from
-the final databases of run r55.
+We deliver two revisions of the block, both laid out from the one frozen,
+scan-stitched netlist (``build/flow/scan/xcor_scan.v``), to which each level's
+sign-off holds its layout. The base revision fills the full outline. The cut
+revision is for the stepping in which the tone-extraction block south of us
+takes a strip along our whole south edge. Both keep the same coordinate frame,
+so a point that exists in both has the same coordinates in both. The figures
+below are from the final databases of run r55.
 
 ========  ========================  ======================  ==========================
 revision  die (um)                  die lower-left (um)     core (um)
@@ -106,14 +103,13 @@ Clocks
 edge) clocks the ring node and the ring half of each crossing. The two are
 asynchronous. ``ring_clk`` may have any phase to ``clk``, but every
 ``ring_clk`` period must be 2 to 10 ``clk`` periods long (7.5 to 37.5 MHz with
-``clk`` at 75 MHz). Below that range a status capture that a core reset cut off
-can land after the core has loaded its next snapshot, and the copy can then
-hold half of one snapshot and half of the next until it is refreshed.
-Configuration and status cross by
-four-phase handshakes behind two-flop synchronizers, and the block's SDC
-bounds each crossing path with ``set_max_delay -ignore_clock_latency``
-instead of timing it. The top should treat the two clocks as asynchronous
-as well.
+``clk`` at 75 MHz). Below that range a status capture that a core reset cut
+off can land after the core has loaded its next snapshot, and the copy can
+then hold half of one snapshot and half of the next until it is refreshed.
+Configuration and status cross by four-phase handshakes behind two-flop
+synchronizers, and the block's SDC bounds each crossing path with
+``set_max_delay -ignore_clock_latency`` instead of timing it. The top should
+treat the two clocks as asynchronous as well.
 
 Each clock has its own tree inside the block. The top should take the mean
 arrival at the block's registers as the latency of each clock pin. Sign-off
@@ -130,8 +126,8 @@ from the clock pin. ``constraints/xcor_func.sdc`` sources the sign-off
 helper, which references every input and output delay to the register whose
 arrival is nearest that mean. So an input on the west edge may arrive up to
 5.3 ns after ``clk`` reaches the block's registers, which at ss in the base
-revision of r55 is about 4.50 + 5.3 = 9.8 ns after the edge at the ``clk`` pin. The
-minimum is 0 for every port, so hold is met inside the block for any
+revision of r55 is about 4.50 + 5.3 = 9.8 ns after the edge at the ``clk``
+pin. The minimum is 0 for every port, so hold is met inside the block for any
 external delay from 0 up.
 
 =========================================================  =====  ========  ==========  =======
@@ -171,23 +167,13 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low, asserted asynchronously and released through a two-flop synchronizer in
-their own domain, so the top needs no reset synchronizer of its own. The
-logic leaves reset on the second rising edge of its own clock after the pin
-rises. Each reset can be used alone, and what each one clears is in the
-interface document. The reset pins have no timing relation to either clock
-and carry no budget. The minimum lengths are:
-
-====================  ====================================
-reset                 minimum length
-====================  ====================================
-``rst_n``             4 ``clk`` cycles (53.3 ns)
-``ring_rst_n``        4 ``ring_clk`` cycles (320 ns)
-both together         4 ``ring_clk`` cycles (320 ns)
-====================  ====================================
-
-The lengths are in cycles of a running clock. In
-``test_mode`` each reset bypasses its synchronizer and follows its pin, so
-both pins must be held high during scan shift.
+their own domain, so the top needs no reset synchronizer of its own. Each
+reset can be used alone. The reset pins have no timing relation to either
+clock and carry no budget. The release timing, the minimum length of each
+reset in cycles of a running clock, and what each one clears are given in
+the interface document (Resets). In ``test_mode`` each reset bypasses its
+synchronizer and follows its pin, so both pins must be held high during scan
+shift.
 
 Scan
 ----
@@ -199,13 +185,13 @@ netlist. ``flow/scan.tcl`` lists each chain's flops in order in
 =====  ========  ==========================  ======
 chain  clock     ports                       flops
 =====  ========  ==========================  ======
-0-7    clk       ``scan_in[0]`` to ``[7]``,  802
+0-7    clk       ``scan_in[0]`` to ``[7]``,  803
                  ``scan_out[0]`` to ``[7]``  each
 8      ring_clk  ``scan_in[8]``,             347
                  ``scan_out[8]``
 =====  ========  ==========================  ======
 
-That is 6,763 flops. A full load takes 802 shift cycles, about 32 us at
+That is 6,771 flops. A full load takes 803 shift cycles, about 32 us at
 25 MHz. ``test_mode`` high opens every clock gate and passes each reset pin
 straight to its flops. ``scan_en`` high selects the scan input of every
 flop. Shift needs both high with ``rst_n`` and ``ring_rst_n`` high. In
@@ -244,15 +230,14 @@ Keep-out
 
 The block uses met1 to met5 over its whole outline, so the top must route
 around it and place nothing over it. Pins must be reached from outside the
-die edge on their own layer. The west and east pins all lie between
-y = 531.42 and 600.78 um, so the top's station and east-side buses should
-arrive at that height.
+die edge on their own layer. The west and east pins all lie in the central
+channel (see Pins), so the top's station and east-side buses should arrive
+at that height.
 
 In the cut, the strip from y = 0 to 38.08 um along the full width of
 2,599.00 um belongs to the tone-extraction block. Our south edge, with its
-40 ring, reset, clock and scan pins at x = 1,239.01 to 1,310.77 um, then
-faces that block directly. The top must bring those nets to the pins through
-or around it.
+40 ring, reset, clock and scan pins, then faces that block directly. The
+top must bring those nets to the pins through or around it.
 
 Bring-up
 --------
