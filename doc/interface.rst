@@ -151,9 +151,10 @@ A packet is streamed once its sub-integration is finished and the tracker has
 read it. A sub-integration is finished when LAGS/2 + 1 pairs of the next one
 have arrived. The lags below the centre use A samples up to LAGS/2 pairs after
 its last B sample, and the pair after that closes the sub-integration in the
-lag array, which then moves the sums out without waiting for more pairs. The words of a packet need not be consecutive in time. ``ro_tvalid``
-may fall between words only where the tracker holds the bank port, and never
-while a word waits for ``ro_tready``. Once ``ro_tvalid`` is high it stays high
+lag array, which then moves the sums out without waiting for more pairs. The
+words of a packet need not be consecutive in time. ``ro_tvalid`` may fall
+between words only where the tracker holds the bank port, and never while a
+word waits for ``ro_tready``. Once ``ro_tvalid`` is high it stays high
 with the same word until it is taken.
 
 Sub-integrations, slots and drops
@@ -168,8 +169,9 @@ When the next slot is still in use at the first pair of a sub-integration, the
 whole sub-integration is dropped and takes no slot, so the one after it asks
 for the same slot again. A slot whose last word is taken in the cycle in which
 the first pair of a sub-integration is presented, or later, still counts as in
-use for it, and one taken in the cycle before is free. A dropped sub-integration is not accumulated or sent, the drop
-count is incremented (saturating at 65,535) and the sticky bit ``DROP`` is set.
+use for it, and one taken in the cycle before is free. A dropped
+sub-integration is not accumulated or sent, the drop count is incremented
+(saturating at 65,535) and the sticky bit ``DROP`` is set.
 Data that has not been read out is never overwritten. A dropped
 sub-integration still takes a sequence number, and the tracker runs its
 hold step for it (see the plan).
@@ -240,8 +242,7 @@ core take the shadows. A write to ``COMMIT`` while bit 0 reads 1 is ignored, a
 clear too. Bit 1 of a ``COMMIT`` write clears the sticky status bits and both
 counts in the core when it arrives there, and reads as busy in bit 0 until
 then. Both bits may be set in one write, and a write with neither does
-nothing. A ring reset clears bit 0, and a commit that it cut off is applied
-whole or not at all.
+nothing. A ring reset clears bit 0.
 
 With R a ``ring_clk`` period and T a ``clk`` period, and times counted from the
 ``ring_clk`` edge that takes the write's last byte, the transfer follows the
@@ -256,8 +257,8 @@ sticky bits and counts cleared in the core               R + 3T            3R + 
 =======================================================  ================  ========
 
 The latest times apply to a write that follows the previous transfer's fall
-of bit 0 at once, whose own handshake is still closing; otherwise the core
-takes it by R + 4T and bit 0 falls by 5R + 4T. At 12.5 and 75 MHz, 3R + 8T is
+of bit 0 at once, while that transfer's handshake is still closing. Otherwise
+the core takes it by R + 4T and bit 0 falls by 5R + 4T. At 12.5 and 75 MHz, 3R + 8T is
 347 ns and 7R + 8T is 667 ns. A sub-integration that starts after the core
 has taken the shadows uses them, so once bit 0 reads 0 the next first pair
 uses the committed setting. One that starts earlier may take either setting.
@@ -338,9 +339,10 @@ reset                  minimum length  what it does alone
                                        configuration back to its reset values. A packet in
                                        progress is cut off without ``ro_tlast``. The ring
                                        shadows keep their values, so the host must commit
-                                       again. A commit that was busy is either completed
-                                       after the release or lost, and ``COMMIT`` bit 0
-                                       falls in both cases.
+                                       again. A commit that was busy is completed after
+                                       the release, or lost if the core had taken it
+                                       just before the reset, and ``COMMIT`` bit 0 falls
+                                       in both cases.
 ``ring_rst_n``         4 ``ring_clk``  clears the ring node: shadows to reset values, status
                        cycles          copy to 0, a frame in progress is lost. The core keeps
                                        its configuration and keeps running.
@@ -349,9 +351,6 @@ both                   4 ``ring_clk``  as both of the above
 =====================  ==============  ====================================================
 
 The two halves of each crossing recover when only one side is reset. A
-configuration transfer that the ring side had started either completes once
-the core is out of reset or is lost, if the core had taken it just before its
-reset. One that a ring reset cuts off is either applied whole or not
-at all, because the ring side holds the data stable through its own reset. The
-memories keep their contents across a reset, but the block treats them as
-empty.
+commit that a ring reset cuts off is applied whole or not at all, because
+the ring side holds the data stable through its own reset. The memories keep
+their contents across a reset, but the block treats them as empty.
