@@ -114,15 +114,7 @@ is dropped or invalid in mid-window lowers the figure. The bench also prints
 the products over the ``pairs_per_cycle`` window on a plain line, for
 comparison. A workload run in which nothing can be measured fails.
 
-In the bench run of branch bench-window (``signoff run signoff/xcor.toml
---only bench``), the workload delivered 46 packets. Packet 0 has ``VALID`` =
-0, because the first 41 of the 12,000 pairs find the buffer still filling
-and are not driven east. Packets 1 to 45 carry 24 lags and 256 pairs each,
-which gives 276,480 lag products. The log shows::
-
-  lag products: 276480 in valid packets, 23.1190 per cycle over the 11959 cycles of the east pairs
-  sustained window: sub-integrations 1 to 45, 11520 cycles
-  FIGURE lag_products_per_cycle 24.0000
+In r55 the workload gave these figures on both levels:
 
 ===========================  ========  ==============
 figure                       value     goal
@@ -134,58 +126,72 @@ figure                       value     goal
 
 The goal is met with no margin, because 24 lags at one pair per cycle is
 the most the array can give. A single cycle without a pair inside the window
-takes the figure below 24. The whole-run value of 23.119 is lower because
-its window also holds sub-integration 0 and the last 224 pairs, which start
-sub-integration 46. That one never finishes, so its packet is never sent.
+takes the figure below 24.
 
-To see that the figure falls, a copy of the bench that was not committed
-left packet 20 out of the sum, which gave 23.467 (270,336 products over the
-same 11,520 cycles). Another copy held the stations idle for 100 cycles at
-pair 6,000, which gave 23.794 over 11,620 cycles. With every packet left
-out, the run failed with ``lag products per cycle not measured (0 products,
-0 cycles)``. Note that a packet missing at either end of the run only
-shortens the window and leaves the figure at 24. All twelve runs took 3.3 s
-of simulation.
+In the bench run at c18ee21 (``signoff run signoff/xcor.toml --only
+bench``), the workload delivered 46 packets. Packet 0 has ``VALID`` = 0,
+because the first 41 of the 12,000 pairs find the buffer still filling and
+are not driven east. Packets 1 to 45 carry 24 lags and 256 pairs each, which
+gives 276,480 lag products. The log shows::
+
+  lag products: 276480 in valid packets, 23.1190 per cycle over the 11959 cycles of the east pairs
+  sustained window: sub-integrations 1 to 45, 11520 cycles
+  FIGURE lag_products_per_cycle 24.0000
+
+The whole-run value of 23.119 is lower because its window also holds
+sub-integration 0 and the last 224 pairs, which start sub-integration 46.
+That one never finishes, so its packet is never sent.
+
+The figure falls when a packet inside the window is missing or the stations
+pause. With packet 20 left out of the sum it is 23.467 (270,336 products
+over the same 11,520 cycles), and with the stations idle for 100 cycles at
+pair 6,000 it is 23.794 over 11,620 cycles. With every packet left out, the
+run fails with ``lag products per cycle not measured (0 products, 0
+cycles)``. Note that a packet missing at either end of the run only shortens
+the window and leaves the figure at 24.
 
 Results
 -------
 
-These figures come from the mutant run of 5185602 (``signoff run
-signoff/xcor.toml --only bench,coverage,mutants``) on the RTL at 24 lags. The
-design check passed on the same commit in a run of its own, and the lock
-check was not run.
+The table gives the bench and coverage figures of r55 (``make signoff``
+begun empty of e77830e) on the RTL at 24 lags, and the mutant counts of the
+mutant run of 5185602 (``signoff run signoff/xcor.toml --only
+bench,coverage,mutants``). The mutant check also passed on both levels in
+r55.
 
-=============================  ===========  ==========
-check                          result       bar
-=============================  ===========  ==========
-bench runs                     12 of 12     all
-lines covered                  99.7%        90%
-branches covered               98.9%        90%
-mutants caught                 30 of 30     26 of 30
-control mutants caught         18 of 20     14 of 20
-=============================  ===========  ==========
+=============================  ===========  ==========  ========
+check                          result       bar         run
+=============================  ===========  ==========  ========
+bench runs                     12 of 12     all         r55
+bench items                    16 of 16     all         r55
+lines covered                  99.7%        90%         r55
+branches covered               98.9%        90%         r55
+mutants caught                 30 of 30     26 of 30    5185602
+control mutants caught         18 of 20     14 of 20    5185602
+=============================  ===========  ==========  ========
 
-The ``clip`` case closed a gap in the tests. A mutant of the model port's
-clipping of a loaded delay (``int_at_max``) changes only a record whose delay
-lies between 4,080 and 4,081 samples, and before that case no run sent one.
-It is now caught by the ``records`` run, which carries ``clip``. Control
-mutants rose from 16 to 17 of 20, and line and branch coverage from 98.8% and
-98.0% to 99.3% and 98.6%.
+In r55 gate-level simulation passed 24 of 24 items on each final netlist,
+and equivalence with the synthesized netlist and the crossing check passed
+on both levels.
 
-The reset at power-up closed another. With the reset of the readout's FIFO
-count (``fifo_count``) removed, the count still drains by one on every edge
-of a reset, because ``ro_tvalid`` is low there. The FIFO holds at most four
-words and a minimum ``rst_n`` lasts six edges with the synchronizer, so any
-reset after traffic still clears it. A count of 7, which only a power-up can
-leave, ends at 1, and a word leaves the readout right after the release.
-From an all-ones start every run but ``reset`` now catches this mutant. The
-``ring`` run starts that way in the bench, and the mutant check, which ran
-the ``centre`` run from all ones, caught it there. Control mutants rose from
-17 to 18 of 20, and line and branch coverage to 99.7% and 98.9%.
+A mutant of the model port's clipping of a loaded delay (``int_at_max``)
+changes only a record whose delay lies between 4,080 and 4,081 samples. The
+``clip`` case sends such a record, so the ``records`` run, which carries
+``clip``, catches it.
+
+A mutant that removes the reset of the readout's FIFO count
+(``fifo_count``) is caught only from a start state that a power-up can
+leave. The count drains by one on every edge of a reset, because
+``ro_tvalid`` is low there. The FIFO holds at most four words and a minimum
+``rst_n`` lasts six edges with the synchronizer, so any reset after traffic
+clears it. A count of 7 ends at 1, and a word leaves the readout right after
+the release. From an all-ones start every run but ``reset`` catches this
+mutant. The bench starts the ``ring`` run that way, and the mutant check
+runs the ``centre`` run from all ones.
 
 Two control mutants survive the port-level bench (108 and 110 in the
-mutant report of ``signoff``). Our formal checks (below) now cover both, but
-``signoff`` counts only its own runs, so the figure stays at 18 of 20.
+mutant report of ``signoff``). Our formal checks (below) cover both, but
+``signoff`` counts only its own runs, so its figure is 18 of 20.
 
 * The tracker's lower window bound (``update_lo``) loaded on every cycle
   instead of at the start of an update. This one is equivalent as long as
@@ -205,9 +211,9 @@ mutant report of ``signoff``). Our formal checks (below) now cover both, but
   intended one. This one is not equivalent, but no port-level test written
   from the specification can catch it. The ring side still takes the snapshot
   from one ``clk`` cycle, so the copy is only a few ring cycles fresher, and
-  the specification allows any age up to about 20 ring cycles. What the
-  mutant breaks is that the data stays stable while the ring side samples it,
-  and a zero-delay simulation does not show that at the ports. The sign-off
+  the interface allows that age. What the mutant breaks is that the data
+  stays stable while the ring side samples it, and a zero-delay simulation
+  does not show that at the ports. The sign-off
   rules keep the testbench at the ports, because the same bench runs on the
   netlists, so the check is a formal proof of the crossing instead. It fails
   on this mutant with a trace from reset.
@@ -218,11 +224,10 @@ Formal checks
 ``scripts/formal.sh`` runs a task of a proof under ``tests/formal`` with
 SymbiYosys on a copy of the RTL in ``build/``, on one thread, and passes only
 on ``PASS``. A failed, undecided or unknown result, a time-out (900 s in the
-task, 1,200 s around it) or a missing tool fails it. The crossing proof took
-60 to 93 s on an idle machine and 275 s beside two routing runs. ``make check-formal`` runs
-the four passing tasks below, and ``make check-formal-bad`` runs each proof on its
-bad input through ``scripts/expect_failure.sh``, which passes only when the
-expected assertion fails with a trace from reset.
+task, 1,200 s around it) or a missing tool fails it. ``make check-formal``
+runs the four passing tasks below, and ``make check-formal-bad`` runs each
+proof on its bad input through ``scripts/expect_failure.sh``, which passes
+only when the expected assertion fails with a trace from reset.
 
 The crossing proof (``config_cdc``) takes ``xcor_config_cdc`` with its
 synchronizers and the two reset synchronizers that the top level puts in
@@ -234,10 +239,10 @@ proves:
   that loads it and raises ``status_req`` until the core has seen
   ``status_ack`` fall. That is every span in which the ring side can capture,
   apart from a late capture after a core reset has cleared the request,
-  which the next property covers;
+  which the next property covers.
 * ``status_stable``: every value that the ring side copies has stood
   unchanged through the two ``ring_clk`` edges before the copy, which is the
-  depth of the request synchronizer, also across either reset at any time;
+  depth of the request synchronizer, also across either reset at any time.
 * ``config_at_start``: the window and gains (``cfg_lo``, ``cfg_hi``,
   ``cfg_a0``, ``cfg_a1``) change only on the ``clk`` edge after
   ``subint_start``, or in a core reset.
@@ -245,7 +250,7 @@ proves:
 The proof assumes that every ``ring_clk`` period holds 2 to 10 rising edges
 of ``clk``, where the design runs at 6. The lower bound matters after a ring
 reset. With the bounds at 0 and 15, a bounded run outside ``make`` (100
-steps, the handshake invariants left out, 3 min) found a trace in which both
+steps, the handshake invariants left out, 3 min) finds a trace in which both
 clocks run at about the same rate, the ring side samples the old request
 again after its reset, and the core loads a new snapshot one step before the
 copy. The upper bound keeps three ``ring_clk`` edges inside the 32 cycles
@@ -255,20 +260,19 @@ shows that a copy, a late copy after a core reset, a second copy and a
 configuration change are reached.
 
 The tracker miter (``tracker_window``) puts ``xcor_tracker`` beside a copy
-that carries mutant 108 (``tests/cases/tracker_window``), with the same
-inputs from reset, and assumes only that ``cfg_lo`` holds while ``trk_busy``
-is high. It proves that the outputs are equal, with every register of the
-two trackers in correspondence and ``update_lo`` equal while an update runs. The copy's MAC
+that carries mutant 108 (``tests/cases/tracker_window``), with the same inputs
+from reset, and assumes only that ``cfg_lo`` holds while ``trk_busy`` is high.
+It proves that the outputs are equal, with every register of the two trackers
+in correspondence and ``update_lo`` equal while an update runs. The copy's MAC
 repeats the outputs of the original's, because the solver cannot show two
 16x16 multipliers equal in reasonable time. That is exact while both MACs see
 the same operands, which the miter proves on every cycle. Its cover task
-reaches the two copies' windows apart between updates, a read of
-``update_lo`` in the peak search and an update's error step, so the
-assumption leaves the mutant's difference in play. Without the assumption
-(task ``free_window``) the two copies hold different windows during an
-update three steps after reset, and a longer bounded run outside ``make``
-(60 steps, bank data held at zero, 5 min) found their outputs apart at
-step 39.
+reaches the two copies' windows apart between updates, a read of ``update_lo``
+in the peak search and an update's error step, so the assumption leaves the
+mutant's difference in play. Without the assumption (task ``free_window``) the
+two copies hold different windows during an update three steps after reset,
+and a longer bounded run outside ``make`` (60 steps, bank data held at zero, 5
+min) finds their outputs apart at step 39.
 
 Figures of ``make check-formal check-formal-bad`` at 2cbaf83:
 
@@ -288,9 +292,10 @@ The crossing proof's depth of 74 lets its base case reach the first load of
 fails with a trace rather than as an undecided induction. Depths count
 solver steps, and in the crossing proof each step moves one clock or both,
 so a ``clk`` cycle takes at least two. The proof's time varies with the
-load of the machine (60 s to 93 s in our runs). It runs on yices, because z3
-did not finish its base case within the timeout. The tracker miter runs on
-z3 (yices also closes it, in 6 s), and its cover on yices.
+load of the machine, from 60 to 93 s when it is idle to 275 s beside two
+routing runs. It runs on yices, because z3 does not finish its base case
+within the time-out. The tracker miter runs on z3 (yices also closes it, in
+6 s), and its cover on yices.
 
 Own checks
 ----------
@@ -321,27 +326,4 @@ Each of them is shown to fail on a planted fault by
 tracker miter without its assumption) and by the floorplan check's bad case
 (``tests/cases/floorplan_bad``).
 
-Gate-level simulation of the synthesized netlist (``signoff run --only
-size,gatesim``) of 0b1ca52, the RTL with the NCO's registered step and the
-``clip`` case, passed all twelve runs from three random starts and from all
-ones, and the size check counted 50,840 cells (48,581 without buffers and
-ties, 6,763 registers). That was with the bench before the reset at
-power-up. With that reset (fae4970), ``signoff run --only gatesim`` again
-passed all twelve runs on the synthesized netlist of 0b1ca52. In the
-release run r25, ``make signoff`` ran the same check on both final
-netlists, and it passed there (24 of 24 items on each level), as did
-equivalence with the synthesized netlist (61 of 61 outputs and 6,771 of
-6,771 register next states), the crossing check and the scan-shift and
-four-state checks on each final netlist (runs/r25_release.rst). In r30,
-``make signoff`` of ce3938d over r29's routed databases, the same checks
-passed again on both final netlists: gate-level simulation 24 of 24 items
-on each level, equivalence 61 of 61 outputs and 6,771 of 6,771 register
-next states, crossings, and the scan-shift and four-state checks
-(runs/r30_release_eco.rst).
-
-The latest run is r55, ``make signoff`` begun empty of e77830e, with the
-lag-array change and the ``tail`` run. There the bench passed 16 of 16 items
-on the RTL, gate-level simulation 24 of 24 items on each final netlist, and
-equivalence, crossings, coverage (99.7% of lines, 98.9% of branches) and
-mutants passed on both levels, as did the scan-shift and four-state checks
-on each final netlist (runs/r54_r55_new_outline.rst).
+In r55 the scan-shift and four-state checks passed on each final netlist.
