@@ -299,6 +299,23 @@ proc output_iterm {net} {
   }
   return $found
 }
+
+# new clock buffer on a net, taking over the given pins
+proc add_clock_buffer {master input name net_name iterms orient x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setOrient $orient
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+}
 set moved 0
 foreach inst [$block getInsts] {
   set loads [branch_loads $inst]
@@ -447,19 +464,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name clkbuf_split_$split
-  set twin [odb::dbInst_create $block [$inst getMaster] $name]
-  set net [odb::dbNet_create $block clknet_split_$split]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [$input getNet]
-  [$twin findITerm X] connect $net
-  foreach load $moved_loads {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $twin setOrient [$inst getOrient]
-  $twin setLocation [expr {round($twin_x)}] [expr {round($twin_y)}]
-  $twin setPlacementStatus PLACED
+  add_clock_buffer [$inst getMaster] [$input getNet] $name clknet_split_$split \
+    [lmap load $moved_loads {lindex $load 2}] [$inst getOrient] $twin_x $twin_y
   incr split
   puts [format "branch buffer %s: farthest load %.0f um away, %d of %d loads to its twin %s at %.1f %.1f um (the largest half-perimeter %.0f to %.0f um)" \
     [$inst getName] [microns $farthest] [llength $moved_loads] [llength $loads] $name [microns $twin_x] \
@@ -529,16 +535,8 @@ foreach pair $sram_pins {
   }
   set parent [[$driver findITerm A] getNet]
   set name clkbuf_sram_$twins
-  set twin [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block clknet_sram_$twins]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect $parent
-  [$twin findITerm X] connect $net
-  $iterm connect $net
   lassign [$driver getLocation] x y
-  $twin setOrient [$driver getOrient]
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
+  add_clock_buffer [$driver getMaster] $parent $name clknet_sram_$twins [list $iterm] [$driver getOrient] $x $y
   incr twins
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$driver getName], the leaf of [$flop getName]"
 }
@@ -946,19 +944,8 @@ dict for {name inst} $over {
     }
     lassign $nearest x y
     set buffer_name clkbuf_level_$deepened
-    set level [odb::dbInst_create $block [$inst getMaster] $buffer_name]
-    set net [odb::dbNet_create $block clknet_level_$deepened]
-    $net setSigType CLOCK
-    [$level findITerm A] connect [[$inst findITerm X] getNet]
-    [$level findITerm X] connect $net
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $level setOrient [$inst getOrient]
-    $level setLocation [expr {round($x)}] [expr {round($y)}]
-    $level setPlacementStatus PLACED
+    add_clock_buffer [$inst getMaster] [[$inst findITerm X] getNet] $buffer_name clknet_level_$deepened \
+      [lmap load $group {lindex $load 2}] [$inst getOrient] $x $y
     incr deepened
     puts [format "branch buffer %s over the slew limit: %d of its %d loads on %s at %.1f %.1f um (%.0f um across)" \
       $name [llength $group] [llength $loads] $buffer_name [microns $x] [microns $y] [microns [half_perimeter $group]]]
@@ -1014,19 +1001,8 @@ foreach inst [$block getInsts] {
   set moved_sinks [lindex $groups [expr {1 - $keep}]]
   lassign [lindex $places [expr {1 - $keep}]] twin_x twin_y
   set name clkbuf_leaf_split_$leaf_split
-  set twin [odb::dbInst_create $block [$inst getMaster] $name]
-  set twin_net [odb::dbNet_create $block clknet_leaf_split_$leaf_split]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [$input getNet]
-  [$twin findITerm X] connect $twin_net
-  foreach sink $moved_sinks {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  $twin setOrient [$inst getOrient]
-  $twin setLocation [expr {round($twin_x)}] [expr {round($twin_y)}]
-  $twin setPlacementStatus PLACED
+  add_clock_buffer [$inst getMaster] [$input getNet] $name clknet_leaf_split_$leaf_split \
+    [lmap sink $moved_sinks {lindex $sink 2}] [$inst getOrient] $twin_x $twin_y
   incr leaf_split
   puts [format "leaf %s: %d sinks over %.0f um, %.3f ns at ss; %d stay, %d to %s at %.1f %.1f um (%.0f and %.0f um across)" \
     [$net getName] [llength $sinks] [microns $across] $slew [llength [lindex $groups $keep]] [llength $moved_sinks] \
