@@ -1,7 +1,7 @@
 # Hand-off views
 
 This folder and this file are written by `make views-commit` (scripts/commit_views.sh) from the
-views of run r55. Every file in `base/` (base revision) and `cut/` (cut revision) is written by
+views of run r56. Every file in `base/` (base revision) and `cut/` (cut revision) is written by
 flow/final.tcl from that revision's final database and opens with a line saying so. Sign-off's
 `rebuilt` check compares them with the views of the current build under
 `build/flow/<revision>/views/`, so they are never edited by hand. GDS, netlists and SPEF are built
