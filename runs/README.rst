@@ -252,6 +252,15 @@ r55  e77830e  ECO pass 1 input, cut          +0.269    -         +0.033     -   
 r55  e77830e  ECO pass 2 input, cut          +0.300    -         +0.032     -         0       359,783
 r55  e77830e  ECO round end, cut             +0.298    -         +0.037     -         0       359,783
 r55  e77830e  sign-off, cut                  +0.541    0.000     +0.036     0         0       359,783
+r56  cd49030  clock tree, base               +1.12     0.000     +0.10      -         -       359,783
+r56  cd49030  clock tree, cut                +1.37     0.000     +0.10      -         -       359,783
+r56  cd49030  global route, base             -         -         -          0         -       359,783
+r56  cd49030  global route, cut              -         -         -          0         -       359,783
+r56  cd49030  detailed route, base           -         -         -          0         0       359,783
+r56  cd49030  detailed route, cut            -         -         -          0         0       359,783
+r56  cd49030  sign-off, base                 +0.959    0.000     +0.042     0         0       359,783
+r57  fb70452  sign-off, base                 +0.959    0.000     +0.042     0         0       359,783
+r57  fb70452  sign-off, cut                  +0.548    0.000     +0.067     0         0       359,783
 ===  =======  =============================  ========  ========  =========  ========  ======  ==========
 
 r27 repaired r25's routed databases in a scratch session without routing
@@ -448,3 +457,11 @@ r51 and r52 are trials of the base alone from r50's placement, each in a
 work tree of its own: r51 the ECO round's changes on r50's routed base,
 r52 d32dc1b from the tree stage on. r52's base passed every design check
 at sign-off (record: r51_r52_base_electrical.rst).
+
+r56 is ``make signoff`` begun empty of cd49030, the tree stage that moves
+gated trees toward the mean and splits long leaves. Its base passed every
+design check but ``rebuilt``, its views were committed (fb70452), and it
+was stopped before the cut's sign-off after a second checkout linked to
+its build folder began to rebuild there (record: r56_r57_tree_mend.rst).
+r57 is ``make signoff`` begun empty of fb70452. Both levels gave SIGNOFF
+PASS with no pending row, and the views rebuilt unchanged (same record).
